@@ -1,0 +1,475 @@
+Ascella-HMD specification
+=========================
+
+Ascella-HMD decodes the hit-map streams of the four front-end chips of one
+detector module and merges the decoded hits, in trigger-tag order, onto the
+256-bit hit bus of the readout concentrator. It is one flat sky130hd block
+(top module ``ascella_hmd``) with eight 512x32 SRAMs, clocked by one clock,
+``clk``, at 75 MHz. A second revision at 78 MHz is derived from the routed
+75 MHz database by timing ECO rounds, with the netlist, macros, pins and clock
+tree frozen.
+
+Ports and registers are listed in :doc:`interface`. The review findings that
+shaped this plan are in :doc:`design_review`.
+
+Stream code
+-----------
+
+Each chip sends 64-bit payload words on a valid/ready port. A word whose frame
+bit is set starts a frame, and a frame carries exactly one event. Fields are
+packed from bit 63 of a word downward and continue across word boundaries
+into the next word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - tag
+     - 8
+     - trigger tag; the first field of a frame
+   * - column
+     - 6
+     - 1 to 63 open a run of regions in that core column; 0 ends the event,
+       and the rest of that word is padding
+   * - region flags
+     - 2
+     - ``last`` first, then ``neighbour``
+   * - row
+     - 8
+     - present only when ``neighbour`` is 0
+   * - hit map
+     - 4 to 30
+     - binary tree over the region's 16 pixels
+   * - time over threshold
+     - 4 per hit
+     - one value for each hit, in pixel order
+
+A frame is therefore a tag, a column, the regions of that column run, and
+further column runs until a column field of 0. A region whose ``last`` flag is
+0 is followed by another region of the same run. A region whose ``last`` flag
+is 1 is followed by a column field.
+
+A region covers two pixel rows of eight pixels. When ``neighbour`` is 1 the
+region's row is the previous region's row plus one, modulo 256. The previous
+region is the one before it in the same event, in any run. At the start of
+each event the previous row is taken as 0, so a first region with
+``neighbour`` set has row 1.
+
+Hit map
+~~~~~~~
+
+The map is a binary tree written depth-first. Each node that contains at
+least one hit is written as a pair (left half hit, right half hit), and the
+pair 01 is shortened to a single 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Left half
+     - Right half
+   * - ``0``
+     - no hit
+     - hit
+   * - ``10``
+     - hit
+     - no hit
+   * - ``11``
+     - hit
+     - hit
+
+The root splits pixel row 0 (left) from pixel row 1 (right). Each row splits
+into columns 0 to 3 and 4 to 7, then into pairs of columns, and each pair into
+the even and the odd column. After a node's code come its left subtree, if the
+left half is hit, and then its right subtree, if the right half is hit. A
+single hit costs 4 to 8 map bits, and a full region 30.
+
+Pixels are numbered ``p = 8 * pixel_row + pixel_column``. The tree visits the
+hit pixels in increasing ``p``, and the time-over-threshold values follow in
+the same order, 4 bits each, most significant bit first.
+
+A region is 10 to 104 bits long: 2 flag bits, 8 row bits or none, 4 to 30 map
+bits and 4 to 64 time bits.
+
+Example
+~~~~~~~
+
+One frame with tag 0x2A and one column run in core column 5, holding two
+regions. The first region has row 0x12 and one hit at pixel row 0, column 2
+with time 0x9. The second is a neighbour region with hits at pixel row 1,
+columns 6 and 7, times 0x3 and 0xC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - tag 0x2A
+     - ``00101010``
+   * - column 5
+     - ``000101``
+   * - flags, last 0, neighbour 0
+     - ``00``
+   * - row 0x12
+     - ``00010010``
+   * - map: root ``10``, row 0 halves ``10``, columns 0-3 pairs ``0``,
+       pair 2-3 ``10``
+     - ``1010010``
+   * - time 0x9
+     - ``1001``
+   * - flags, last 1, neighbour 1
+     - ``11``
+   * - map: root ``0``, row 1 halves ``0``, columns 4-7 pairs ``0``,
+       pair 6-7 ``11``
+     - ``00011``
+   * - times 0x3 and 0xC
+     - ``00111100``
+   * - column 0 (end)
+     - ``000000``
+
+These are 66 bits. The frame's first word holds the first 64, with its frame
+bit set, and the second word starts with ``00`` followed by 62 bits of
+padding. The block sends three hits for tag 0x2A (chip identifier ``c`` of the
+stream):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Column
+     - Row
+     - Time
+   * - c
+     - 42 (5 x 8 + 2)
+     - 36 (0x12 x 2 + 0)
+     - 0x9
+   * - c
+     - 46
+     - 39 (0x13 x 2 + 1)
+     - 0x3
+   * - c
+     - 47
+     - 39
+     - 0xC
+
+Hit word
+~~~~~~~~
+
+Each hit leaves the block as one 32-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:22
+     - chip identifier of the stream, from configuration
+   * - 21:13
+     - column, core column x 8 + pixel column
+   * - 12:4
+     - row, region row x 2 + pixel row
+   * - 3:0
+     - time over threshold
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+Every bit string decodes, so the block cannot detect a corrupt field. It
+detects these cases and recovers from each at the next frame:
+
+* A word with its frame bit set arrives while a frame is still open. The open
+  event is closed with its error flag, the region being received is dropped,
+  and a new frame starts at bit 63 of that word.
+* A word without a frame bit arrives while no frame is open. It is accepted
+  and discarded.
+* The stream stays idle for the configured timeout while a frame is open. The
+  event is closed with its error flag (see Event building).
+
+Regions that were fully received before a frame was cut short are delivered.
+
+Units and pipeline
+------------------
+
+Each stream has one ``stream_decoder`` and one ``hit_buffer``. The four
+streams share the ``event_builder`` and the ``config_unit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Pipeline
+   * - ``stream_aligner``
+     - input register and skid buffer behind ``streamN_ready`` (bypassed when
+       empty); a 256-bit bit buffer that presents one slice of ``SLICE_BITS``
+       bits per cycle with 142 bits of look-ahead and a count of valid bits
+     - 1 stage when the skid buffer is empty
+   * - ``length_speculator``
+     - for every bit offset of a slice and every context, the length of the
+       entry that would start there, and whether all its bits are present
+     - 2 stages
+   * - ``boundary_decoder``
+     - the boundary loop; commits up to two entry starts per cycle
+     - 1 stage
+   * - ``region_extractor``
+     - cuts the committed regions' row, map and time bits from the window,
+       resolves neighbour rows, writes up to two region records per cycle
+       into the region FIFO
+     - 1 stage
+   * - ``hit_expander``
+     - two hits per cycle, taken across region boundaries
+     - 1 stage plus one cycle for each two hits
+   * - ``event_tracker``
+     - 16 events in flight: tag, hit count, open, complete and error flags,
+       and enable-change markers
+     - table
+   * - ``hit_buffer``
+     - two 512x32 SRAMs as one 1,024-hit circular buffer
+     - write 1 cycle; read half a cycle plus a capture register
+   * - ``event_builder``
+     - reads each buffer ahead into a staging FIFO, packs the current tag's
+       hits into eight lanes
+     - read, capture, staging, packing, output register
+   * - ``config_unit``
+     - configuration words, registers, status requests
+     -
+
+Entries and contexts
+~~~~~~~~~~~~~~~~~~~~
+
+The boundary loop does not spend a select on tag, column or end fields. It
+steps from entry to entry, where an entry is one region together with the
+fields that its context places in front of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context
+     - Entry at the offset
+   * - frame start
+     - tag, column, then a region; or tag and a column of 0, an end entry
+   * - after a last region
+     - column, then a region; or a column of 0, an end entry
+   * - inside a run
+     - a region
+
+An end entry has no hits. It reaches to the end of its word, so its length
+depends on the offset's position in the word. A region is committed as soon
+as its own bits are present. The column that follows a last region belongs to
+the next entry, so a pause after a region that ends on a word boundary never
+holds that region back.
+
+Boundary loop and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Speculated slices wait in a short queue ahead of the loop, which is bypassed
+when empty. The loop keeps an offset into the head slice. Each cycle it
+selects the first entry's end from the offset, then the second entry's end
+from the first one's, and the second select may take an entry that starts in
+the following slice. A slice is retired when the offset passes its end. Two
+starts per cycle therefore serve any data whose entries average 16 bits or
+more, across slice boundaries: single-hit regions at exactly 16 bits per hit
+(a 6-bit column, a 22-bit region with a row and three 12-bit neighbour
+regions in 64 bits) keep one slice per cycle.
+
+``SLICE_BITS`` is 24 to 32. A stream decodes ``SLICE_BITS`` payload bits per
+cycle at most, so its rate is ``SLICE_BITS`` times the clock, 2.4 Gbit/s at 32
+bits and 75 MHz. The value is set after the first synthesis to bring the block
+nearest 38,000 cells; the run record in runs/ gives both counts.
+
+Latency
+~~~~~~~
+
+A region's hits are written into its buffer at most 15 cycles after the
+stream's last word of that region is accepted, when the stream's pipeline
+holds nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - aligner, skid buffer empty
+     - 1
+   * - speculator
+     - 2
+   * - boundary loop
+     - 1
+   * - extractor
+     - 1
+   * - expander stage
+     - 1
+   * - sixteen hits at two a cycle
+     - 8
+   * - SRAM write
+     - 1
+   * - total
+     - 15
+
+There is no margin, so no stage may be added. An assertion in the decoder
+checks the bound on every region.
+
+Hit buffer
+~~~~~~~~~~
+
+Hit ``k`` of a stream, counted from reset, is written to SRAM ``k mod 2`` at
+address ``(k / 2) mod 512`` through port 0. The event builder reads through
+port 1. It reads only hits whose write completed in an earlier cycle, so a
+read never meets a write to the same address. The read data is valid after
+the falling edge of the cycle in which the address is registered, and is
+captured at the next rising edge in a register next to the macro. When the
+buffer holds 1,024 hits the decoder stalls, and ``streamN_ready`` falls once
+the aligner is full.
+
+Event building
+--------------
+
+The builder serves one tag at a time, the current tag. It reads each stream's
+buffer continuously, two hits per cycle, into a staging FIFO, across event
+boundaries. From the staging FIFOs it packs the current tag's hits into the
+eight lanes, from any streams, lane 0 first. Each stream's hits keep their
+decode order; the order of hits from different streams within a tag is free.
+Hits are read as soon as they are written, so an event larger than the buffer
+is delivered while it is still being decoded.
+
+Each event table entry is an event (tag, hit count, complete and error flags)
+or an enable-change marker. Markers are taken in table order, so the builder
+changes its view of a stream only when it reaches the marker. A stream is
+finished with the current tag when one of these holds:
+
+* its event for the current tag is complete and all its hits are sent;
+* its oldest table entry is an event for a later tag;
+* its view is disabled;
+* it is marked missing.
+
+A stream is marked missing for the current tag when its table is empty, it
+has no open frame, its input has been idle (``streamN_valid`` low) for the
+configured timeout, and another enabled stream holds an event in its table.
+With no event pending anywhere the current tag is kept, however long the
+pause. A stream whose frame is open and whose words keep arriving is always
+waited for. An open frame whose input stays idle for the timeout is closed
+with its error flag, and its hits so far are delivered.
+
+When every stream is finished the builder ends the tag and moves to the next
+one. The last beat of a tag has ``hit_last`` set. A tag for which at least one
+stream delivered an event gives at least one beat, and an event with no hits
+at all gives one beat with ``hit_lanes`` zero. A tag for which no stream
+delivered an event gives no beat.
+
+Tag window
+~~~~~~~~~~
+
+Tags count modulo 256. For the current tag ``c`` and an arriving tag ``t``,
+let ``d = (t - c) mod 256``, and let ``W`` be the configured window (1 to
+16). The tracker acts when the tag is decoded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Outcome
+   * - 0 to ``W`` - 1
+     - the event is entered in the table
+   * - ``W`` to 127
+     - the stream is stalled until the tag comes inside the window
+   * - 128 to 255
+     - the tag is passed: the frame is accepted, its hits are dropped, and
+       the stream's discard counter counts it
+
+An event whose tag is passed while it waits at the head of the table, which
+happens only when a chip sends tags out of order, is read out and dropped in
+the same way. A full table (16 entries, markers included) stalls the stream.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+A disable acts at once. The open event is closed with its error flag, a
+disable marker is entered, and the stream accepts and discards words until it
+is enabled again. Its clock gate stays open until the hits already in its
+pipeline are written, so the closed event is delivered whole. An enable acts
+at the next word whose frame bit is set: an enable marker is entered, then the
+event of that frame. The enable logic, the ready output and the event table
+are on the ungated clock.
+
+Status
+~~~~~~
+
+A status request, written through the configuration channel, sends one status
+beat between events: after the last beat of a tag, or at once when no tag is
+being sent. Requests that arrive while one is waiting are merged.
+
+Configuration
+-------------
+
+Configuration words arrive on the 16-bit channel, one word per transfer, and
+act in the cycle after they are accepted. Each word carries a register address
+in bits 15:12 and data in bits 11:0; the registers are listed in
+:doc:`interface`. After reset all four streams are enabled, the chip
+identifiers are 0 to 3, the window is 16, the timeout is 1,024 cycles and the
+current tag is 0.
+
+Clocks, reset, modes and test
+-----------------------------
+
+There is one clock, ``clk``, with one root at the west edge, and one clock
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Case analysis
+   * - ``func``
+     - 13.333 ns (75 MHz); 12.821 ns (78 MHz) in the ECO revision
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer, so a reset resets the whole block. While the block is in reset
+every ready output and ``hit_valid`` are 0. When ``test_mode`` is 1 the
+synchronizer is bypassed and ``rst_n`` drives the reset directly, so that
+scan controls it.
+
+Clock gates are ``clock_gate`` wrappers around the library's gate with a scan
+enable, with ``scan_en`` on its test input. Each stream has a gate that
+follows its enable, held open while the stream's pipeline drains. Register
+banks with a common load enable have gates of their own. Every flop becomes a
+scan flop after the floorplan, and 16 chains are stitched by location after
+global placement.
+
+Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95
+for hold. Setup uncertainty is 3% of the period (0.40 ns), hold uncertainty
+50 ps, and derates are 5% early and late, 10% on the SRAMs, which have a
+typical view only. Port budgets count from the mean clock arrival at the
+registers: streams 40% of the period, configuration 50%, hit bus 45%, in both
+directions.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle at 44% starting utilization, which is the
+synthesized standard-cell area plus the macro area over the core area. The
+eight macros (683.1 x 416.5 um each, 2.28 mm2 together) stand in two columns
+of four along the west edge (streams 0 and 1) and the east edge (streams 2
+and 3), about 40 um in from the core edge. Within a column the orientations
+alternate, R0, MX, R0, MX from the south in the east column and MY, R180, MY,
+R180 in the west column, so that the read faces of the first and second
+macros share one horizontal strip, the write faces of the second and third
+the next, and the read faces of the third and fourth the one above. The
+central region holds the stream decoders above their pins, the configuration
+unit, and the event builder and output registers above the hit pins in the
+south-east. A south strip of about 200 um under the macro columns holds the
+input and output registers. Placement halos of 20 um surround every macro.
+
+All stream, configuration and hit pins (562) sit on the south edge in the
+hub's order: streams 0 to 3 from the west, then configuration, then the hit
+bus. Clock, reset and scan pins are on the west edge. Signals route on met1 to
+met4. The power grid has met1 rails, met4 straps in the logic areas and met5
+straps across the core, which also join the macros' rings; the supply pins
+are the met5 straps. Static IR drop is held to 3% per rail with 6 mW for each
+SRAM.
