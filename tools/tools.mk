@@ -1,0 +1,13 @@
+# Tool commands for the Makefile
+
+# Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES...
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route sessions: one Tcl stage script, with the thread count pinned
+PNR = laypnr -exit -no_splash -threads 8
+
+# Equivalence check of the flow netlist against the RTL
+EQUIV_CHECK = tools/eqcheck/run.sh
+
+# Simulator
+SIMULATE = poppy sim
