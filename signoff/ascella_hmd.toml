@@ -1,0 +1,69 @@
+include = "signoff/ascella_hmd.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/synth/ascella_hmd.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# The run-time LEF adds an antenna gate area to every input pin, which the
+# kit's view lacks; the layout is made with it.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for a scan flop after the floorplan, and the 16 chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls the reset, and shift holds rst_n at 1"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell of the library drives; the SDC's limit of 0.50 ns holds there"
+
+# Scan chains in both modes, half the period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Functional ports during scan shift keep their functional shares
+[[timing.port]]
+name = ["stream*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
