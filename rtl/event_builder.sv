@@ -1,0 +1,484 @@
+// Event builder
+
+module event_builder #(
+  parameter int STAGE_DEPTH = 48
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // hits read from the four buffers
+  input  logic [3:0][1:0]  read_count,
+  input  logic [3:0]       read_swap,
+  input  logic [3:0][31:0] read_even,
+  input  logic [3:0][31:0] read_odd,
+  output logic [3:0][3:0]  credit_return,
+
+  // event table heads
+  input  logic [3:0]       head_valid,
+  input  logic [3:0][1:0]  head_kind,
+  input  logic [3:0][7:0]  head_tag,
+  input  logic [3:0]       head_complete,
+  input  logic [3:0][15:0] head_hits,
+  output logic [3:0]       head_pop,
+  input  logic [3:0]       pending_event,
+  input  logic [3:0]       frame_open,
+  input  logic [3:0]       idle_timeout,
+  input  logic [3:0][9:0]  discard_count,
+  input  logic [3:0][9:0]  error_count,
+
+  // configuration
+  input  logic [3:0]       enable,
+  input  logic [4:0]       window,
+  input  logic [11:0]      timeout,
+  input  logic             status_request,
+  input  logic             tag_write,
+  input  logic [7:0]       tag_value,
+  output logic [7:0]       current_tag,
+
+  // hit bus
+  output logic [255:0]     hit_data,
+  output logic [7:0]       hit_lanes,
+  output logic [7:0]       hit_tag,
+  output logic             hit_last,
+  output logic             hit_status,
+  output logic             hit_valid,
+  input  logic             hit_ready
+);
+
+  localparam int POINTER_BITS = $clog2(STAGE_DEPTH);
+  localparam logic [1:0] KIND_EVENT   = 2'd0;
+  localparam logic [1:0] KIND_ENABLE  = 2'd1;
+  localparam logic [1:0] KIND_DISABLE = 2'd2;
+
+  // Staging FIFOs
+  logic [3:0][POINTER_BITS:0]   occupancy;
+  logic [3:0][POINTER_BITS-1:0] head_pointer;
+  logic [3:0][POINTER_BITS-1:0] view_pointer;
+  logic [3:0][7:0][31:0]        view_words;
+  logic [3:0][3:0]              popped;
+
+  for (genvar s = 0; s < 4; s++) begin : gen_staging
+    staging_fifo #(
+      .DEPTH (STAGE_DEPTH)
+    ) u_staging (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .write_count  (read_count[s]),
+      .write_swap   (read_swap[s]),
+      .write_even   (read_even[s]),
+      .write_odd    (read_odd[s]),
+      .pop_count    (popped[s]),
+      .occupancy    (occupancy[s]),
+      .head_pointer (head_pointer[s]),
+      .view_pointer (view_pointer[s]),
+      .view_words   (view_words[s])
+    );
+  end
+
+  // Local copies of the table heads, two entries a stream
+  logic [3:0][1:0]       entry_count;
+  logic [3:0][1:0][1:0]  entry_kind;
+  logic [3:0][1:0][7:0]  entry_tag;
+  logic [3:0][1:0][15:0] entry_hits;
+  logic [3:0][1:0]       entry_complete;
+  logic [3:0][1:0]       entry_linked;
+
+  logic [3:0][1:0]       entry_count_next;
+  logic [3:0][1:0][1:0]  entry_kind_next;
+  logic [3:0][1:0][7:0]  entry_tag_next;
+  logic [3:0][1:0][15:0] entry_hits_next;
+  logic [3:0][1:0]       entry_complete_next;
+  logic [3:0][1:0]       entry_linked_next;
+  logic [3:0]            head_pop_next;
+
+  // Per-stream state
+  logic [3:0][15:0] sent;
+  logic [3:0]       view;
+  logic [3:0]       missing;
+  logic [3:0]       delivered;
+  logic [3:0]       reading;
+  logic [3:0][9:0]  missing_count;
+  logic [3:0][9:0]  passed_count;
+  logic [3:0]       head_valid_seen;
+  logic [3:0]       head_pop_seen;
+  logic [3:0]       frame_open_seen;
+  logic [3:0]       idle_seen;
+  logic [3:0]       pending_seen;
+
+  // Tag state
+  logic             has_event;
+  logic             tag_started;
+  logic             status_pending;
+
+  // Packer stage
+  logic                         beat_valid;
+  logic                         beat_status;
+  logic                         beat_last;
+  logic [7:0]                   beat_tag;
+  logic [7:0]                   beat_lanes;
+  logic [7:0][3:0]              lane_select;
+  logic [1:0]                   output_occupancy;
+
+  // Builder loop signals
+  logic [3:0]       entry_valid;
+  logic [3:0]       is_event;
+  logic [3:0]       is_marker;
+  logic [3:0]       is_current;
+  logic [3:0]       is_later;
+  logic [3:0]       is_passed;
+  logic [3:0][7:0]  distance;
+  logic [3:0][15:0] remaining;
+  logic [3:0][3:0]  available;
+  logic [3:0]       all_here;
+  logic [3:0]       table_empty;
+  logic [3:0]       holds_event;
+  logic [3:0]       other_pending;
+  logic [3:0]       missing_now;
+  logic [3:0]       can_send;
+  logic [3:0]       finished;
+  logic [3:0][3:0]  sendable;
+  logic [5:0]       total;
+  logic             ending;
+  logic             has_event_now;
+  logic             output_space;
+  logic             status_go;
+  logic             advance;
+  logic [3:0]       lane_cap;
+  logic [3:0]       lanes_left;
+  logic [3:0]       lanes_used;
+  logic [3:0][3:0]  lanes_taken;
+  logic [3:0][3:0]  lane_base;
+  logic             beat_go;
+  logic [3:0][3:0]  dropped;
+  logic [3:0]       event_done;
+  logic [3:0]       entry_pop;
+  logic [7:0][3:0]  lane_select_next;
+
+  // Classify each stream's oldest entry against the current tag
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      entry_valid[s] = entry_count[s] != 2'd0;
+      is_event[s]    = entry_valid[s] && entry_kind[s][0] == KIND_EVENT;
+      is_marker[s]   = entry_valid[s] && entry_kind[s][0] != KIND_EVENT;
+      distance[s]    = entry_tag[s][0] - current_tag;
+      is_current[s]  = is_event[s] && distance[s] == 8'd0;
+      is_later[s]    = is_event[s] && !distance[s][7] && distance[s] != 8'd0;
+      is_passed[s]   = is_event[s] && distance[s][7];
+
+      // Count the head event's hits that wait in staging, eight at most
+      remaining[s] = entry_hits[s][0] - sent[s];
+      available[s] = 4'd8;
+      if (occupancy[s] < (POINTER_BITS+1)'(8)) begin
+        available[s] = 4'(occupancy[s]);
+      end
+      if (remaining[s] < 16'(available[s])) begin
+        available[s] = remaining[s][3:0];
+      end
+      all_here[s] = entry_complete[s][0] && remaining[s] == 16'(available[s]);
+
+      // The decoder's head as seen last cycle is stale while a pop was under way
+      table_empty[s] = !entry_valid[s] && !head_valid_seen[s] && !head_pop_seen[s];
+      holds_event[s] = (entry_count[s] != 2'd0 && entry_kind[s][0] == KIND_EVENT)
+                    || (entry_count[s] == 2'd2 && entry_kind[s][1] == KIND_EVENT);
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      other_pending[s] = 1'b0;
+      for (int o = 0; o < 4; o++) begin
+        if (o != s && view[o] && (pending_seen[o] || holds_event[o])) begin
+          other_pending[s] = 1'b1;
+        end
+      end
+      missing_now[s] = !missing[s] && !delivered[s] && view[s] && table_empty[s]
+                    && !frame_open_seen[s] && idle_seen[s] && other_pending[s];
+      can_send[s]    = is_current[s] && !missing[s] && !delivered[s];
+      sendable[s]    = can_send[s] ? available[s] : 4'd0;
+      finished[s]    = delivered[s] || missing[s] || missing_now[s] || is_later[s]
+                    || (!view[s] && table_empty[s]) || (can_send[s] && all_here[s]);
+    end
+  end
+
+  // Decide the beat: end the tag when every stream is finished, else hold
+  // back one hit so that the tag's last beat always carries a hit
+  always_comb begin
+    total         = 6'(sendable[0]) + 6'(sendable[1]) + 6'(sendable[2]) + 6'(sendable[3]);
+    has_event_now = has_event || (can_send != 4'd0);
+    output_space  = 3'(output_occupancy) + 3'(beat_valid) < 3'd3;
+    status_go     = status_pending && !tag_started && output_space && !tag_write;
+    ending        = finished == 4'hf && total <= 6'd8;
+    advance       = ending && (has_event_now || is_later != 4'd0) && !status_go && !tag_write
+                 && (output_space || !has_event_now);
+
+    if (!output_space || status_go || tag_write) begin
+      lane_cap = 4'd0;
+    end else if (advance || total > 6'd8) begin
+      lane_cap = 4'd8;
+    end else if (total == 6'd0) begin
+      lane_cap = 4'd0;
+    end else begin
+      lane_cap = 4'(total - 6'd1);
+    end
+
+    // Give lanes first to the streams whose event still has hits in the
+    // buffer, so that their staging drains and their reads go on
+    lanes_left = lane_cap;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (reading[s] == (pass == 0)) begin
+          lane_base[s]   = lane_cap - lanes_left;
+          lanes_taken[s] = sendable[s] < lanes_left ? sendable[s] : lanes_left;
+          lanes_left     = lanes_left - lanes_taken[s];
+        end
+      end
+    end
+    lanes_used = lane_cap - lanes_left;
+    beat_go    = (advance && has_event_now) || lanes_used != 4'd0;
+
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        lane_select_next[i][s] = 4'(i) >= lane_base[s] && 4'(i) < lane_base[s] + lanes_taken[s];
+      end
+    end
+
+    // Drop the hits of passed events, retire finished entries and markers
+    for (int s = 0; s < 4; s++) begin
+      dropped[s]    = is_passed[s] ? available[s] : 4'd0;
+      popped[s]     = lanes_taken[s] + dropped[s];
+      event_done[s] = (can_send[s] && entry_complete[s][0] && remaining[s] == 16'(lanes_taken[s]))
+                   || (is_passed[s] && all_here[s]);
+      entry_pop[s]  = event_done[s] || is_marker[s];
+    end
+  end
+
+  // Refresh, retire and fetch the local copies of the table heads
+  always_comb begin
+    entry_count_next    = entry_count;
+    entry_kind_next     = entry_kind;
+    entry_tag_next      = entry_tag;
+    entry_hits_next     = entry_hits;
+    entry_complete_next = entry_complete;
+    entry_linked_next   = entry_linked;
+    head_pop_next       = '0;
+
+    for (int s = 0; s < 4; s++) begin
+      logic       tail;
+      logic       linked;
+      logic       fetch;
+      logic [1:0] count;
+
+      // Follow the hit count of an entry still open in the decoder
+      tail   = entry_count[s] == 2'd2;
+      linked = entry_count[s] != 2'd0 && entry_linked[s][tail];
+      if (linked && !head_pop[s]) begin
+        entry_hits_next[s][tail]     = head_hits[s];
+        entry_complete_next[s][tail] = head_complete[s];
+        entry_linked_next[s][tail]   = !head_complete[s];
+        head_pop_next[s]             = head_complete[s];
+      end
+
+      count = entry_count[s];
+      if (entry_pop[s]) begin
+        entry_kind_next[s][0]     = entry_kind_next[s][1];
+        entry_tag_next[s][0]      = entry_tag_next[s][1];
+        entry_hits_next[s][0]     = entry_hits_next[s][1];
+        entry_complete_next[s][0] = entry_complete_next[s][1];
+        entry_linked_next[s][0]   = entry_linked_next[s][1];
+        count                     = count - 2'd1;
+      end
+
+      // Copy a new head once the last pop has reached the decoder
+      fetch = head_valid[s] && !head_pop[s] && !linked && entry_count[s] != 2'd2;
+      if (fetch) begin
+        entry_kind_next[s][count[0]]     = head_kind[s];
+        entry_tag_next[s][count[0]]      = head_tag[s];
+        entry_hits_next[s][count[0]]     = head_hits[s];
+        entry_complete_next[s][count[0]] = head_complete[s] || head_kind[s] != KIND_EVENT;
+        entry_linked_next[s][count[0]]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
+        head_pop_next[s]                 = head_complete[s] || head_kind[s] != KIND_EVENT;
+        count                            = count + 2'd1;
+      end
+      entry_count_next[s] = count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count    <= '0;
+      entry_kind     <= '0;
+      entry_tag      <= '0;
+      entry_hits     <= '0;
+      entry_complete <= '0;
+      entry_linked   <= '0;
+      head_pop       <= '0;
+    end else begin
+      entry_count    <= entry_count_next;
+      entry_kind     <= entry_kind_next;
+      entry_tag      <= entry_tag_next;
+      entry_hits     <= entry_hits_next;
+      entry_complete <= entry_complete_next;
+      entry_linked   <= entry_linked_next;
+      head_pop       <= head_pop_next;
+    end
+  end
+
+  // Sample the decoders' status one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_seen <= '0;
+      head_pop_seen   <= '0;
+      frame_open_seen <= '0;
+      idle_seen       <= '0;
+      pending_seen    <= '0;
+    end else begin
+      head_valid_seen <= head_valid;
+      head_pop_seen   <= head_pop;
+      frame_open_seen <= frame_open;
+      idle_seen       <= idle_timeout;
+      pending_seen    <= pending_event;
+    end
+  end
+
+  // Per-stream counts, views and missing marks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent          <= '0;
+      view          <= 4'hf;
+      missing       <= '0;
+      delivered     <= '0;
+      missing_count <= '0;
+      passed_count  <= '0;
+      credit_return <= '0;
+      reading       <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        reading[s]       <= remaining[s] > 16'(occupancy[s]);
+        sent[s]          <= entry_pop[s] ? 16'd0 : sent[s] + 16'(popped[s]);
+        credit_return[s] <= popped[s];
+        if (is_marker[s] && entry_kind[s][0] == KIND_ENABLE) begin
+          view[s] <= 1'b1;
+        end
+        if (is_marker[s] && entry_kind[s][0] == KIND_DISABLE) begin
+          view[s] <= 1'b0;
+        end
+        if (advance || tag_write) begin
+          missing[s] <= 1'b0;
+        end else if (missing_now[s]) begin
+          missing[s] <= 1'b1;
+        end
+        if (advance || tag_write) begin
+          delivered[s] <= 1'b0;
+        end else if (can_send[s] && event_done[s]) begin
+          delivered[s] <= 1'b1;
+        end
+        if (missing_now[s] && missing_count[s] != 10'h3ff) begin
+          missing_count[s] <= missing_count[s] + 10'd1;
+        end
+        if (is_passed[s] && event_done[s] && passed_count[s] != 10'h3ff) begin
+          passed_count[s] <= passed_count[s] + 10'd1;
+        end
+      end
+    end
+  end
+
+  // Current tag and its progress
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_tag    <= '0;
+      has_event      <= 1'b0;
+      tag_started    <= 1'b0;
+      status_pending <= 1'b0;
+    end else begin
+      if (tag_write) begin
+        current_tag <= tag_value;
+      end else if (advance) begin
+        current_tag <= current_tag + 8'd1;
+      end
+      has_event      <= !(advance || tag_write) && has_event_now;
+      tag_started    <= !(advance || tag_write) && (tag_started || beat_go);
+      status_pending <= (status_pending && !status_go) || status_request;
+    end
+  end
+
+  // Register the lane choices for the packer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid   <= 1'b0;
+      beat_status  <= 1'b0;
+      beat_last    <= 1'b0;
+      beat_tag     <= '0;
+      beat_lanes   <= '0;
+      lane_select  <= '0;
+      view_pointer <= '0;
+    end else begin
+      beat_valid  <= beat_go || status_go;
+      beat_status <= status_go;
+      beat_last   <= advance || status_go;
+      beat_tag    <= current_tag;
+      beat_lanes  <= 8'((9'd1 << lanes_used) - 9'd1);
+      lane_select <= lane_select_next;
+      for (int s = 0; s < 4; s++) begin
+        if (head_pointer[s] < POINTER_BITS'(lane_base[s])) begin
+          view_pointer[s] <= head_pointer[s] + POINTER_BITS'(STAGE_DEPTH) - POINTER_BITS'(lane_base[s]);
+        end else begin
+          view_pointer[s] <= head_pointer[s] - POINTER_BITS'(lane_base[s]);
+        end
+      end
+    end
+  end
+
+  // Pack the lanes from the staged hits
+  logic [7:0][31:0] lane_words;
+  logic [7:0][31:0] status_words;
+  logic [255:0]     beat_data;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_words[i] = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (lane_select[i][s]) begin
+          lane_words[i] = lane_words[i] | view_words[s][i];
+        end
+      end
+    end
+  end
+
+  // Assemble the status beat
+  always_comb begin
+    status_words    = '0;
+    status_words[0] = {beat_tag, enable, view, window, 11'd0};
+    for (int s = 0; s < 4; s++) begin
+      logic [10:0] discards;
+      discards = 11'(discard_count[s]) + 11'(passed_count[s]);
+      if (discards > 11'd1023) begin
+        discards = 11'd1023;
+      end
+      status_words[1 + s] = {2'd0, discards[9:0], error_count[s], missing_count[s]};
+    end
+    status_words[5] = {20'd0, timeout};
+  end
+
+  assign beat_data = beat_status ? status_words : lane_words;
+
+  hit_output u_output (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_lanes  (beat_lanes),
+    .beat_tag    (beat_tag),
+    .beat_last   (beat_last),
+    .beat_status (beat_status),
+    .occupancy   (output_occupancy),
+    .hit_data    (hit_data),
+    .hit_lanes   (hit_lanes),
+    .hit_tag     (hit_tag),
+    .hit_last    (hit_last),
+    .hit_status  (hit_status),
+    .hit_valid   (hit_valid),
+    .hit_ready   (hit_ready)
+  );
+
+endmodule
