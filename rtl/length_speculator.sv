@@ -1,0 +1,245 @@
+// Length speculator
+
+module length_speculator #(
+  parameter int SLICE_BITS = 32,
+  localparam int WINDOW_BITS = SLICE_BITS + 117,
+  localparam int REGIONS = SLICE_BITS + 6
+) (
+  input  logic                     clk,
+  input  logic                     stream_clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     flush,
+
+  input  logic                     issue_valid,
+  output logic                     issue_ready,
+  input  logic [0:WINDOW_BITS-1]   issue_window,
+  input  logic [7:0]               issue_bits,
+  input  logic [5:0]               issue_boundary,
+  input  logic [2:0]               issue_frames,
+  input  logic [7:0]               issue_tag,
+  input  logic [1:0]               issue_sequence,
+
+  output logic                     record_valid,
+  input  logic                     record_ready,
+  output logic [1:0]               record_sequence,
+  output logic [7:0]               record_bits,
+  output logic                     record_full,
+  output logic [5:0]               record_boundary,
+  output logic                     record_frame,
+  output logic [7:0]               record_tag,
+  output logic [REGIONS-1:0][7:0]  record_end,
+  output logic [REGIONS-1:0]       record_last,
+  output logic [REGIONS-1:0]       record_ok,
+  output logic [REGIONS-1:0]       record_cut,
+  output logic [SLICE_BITS-1:0]    record_zero,
+  output logic [SLICE_BITS-1:0]    record_column_ok,
+  output logic [SLICE_BITS-1:0]    record_column_cut,
+  output logic [0:WINDOW_BITS-1]   record_window
+);
+
+  // Positions evaluated at each tree level
+  localparam int PAIRS = SLICE_BITS + 44;
+  localparam int QUADS = SLICE_BITS + 40;
+  localparam int ROWS  = SLICE_BITS + 32;
+  localparam int MAPS  = SLICE_BITS + 16;
+
+  logic [0:WINDOW_BITS-1] bits;
+
+  assign bits = issue_window;
+
+  // Pair level, one or two bits
+  logic [1:0] pair_length [PAIRS];
+  logic [1:0] pair_hits   [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    assign pair_length[p] = bits[p] ? 2'd2 : 2'd1;
+    assign pair_hits[p]   = (bits[p] & bits[p+1]) ? 2'd2 : 2'd1;
+  end
+
+  // Quad level, two pairs
+  logic [2:0] quad_length [QUADS];
+  logic [2:0] quad_hits   [QUADS];
+
+  for (genvar p = 0; p < QUADS; p++) begin : g_quad
+    logic [1:0] left_length;
+    logic [1:0] left_hits;
+    logic [1:0] right_length;
+    logic [1:0] right_hits;
+
+    assign left_length  = pair_length[p+2];
+    assign left_hits    = pair_hits[p+2];
+    assign right_length = left_length[1] ? pair_length[p+4] : pair_length[p+3];
+    assign right_hits   = left_length[1] ? pair_hits[p+4] : pair_hits[p+3];
+
+    always_comb begin
+      if (!bits[p]) begin
+        quad_length[p] = 3'd1 + 3'(pair_length[p+1]);
+        quad_hits[p]   = 3'(pair_hits[p+1]);
+      end else if (!bits[p+1]) begin
+        quad_length[p] = 3'd2 + 3'(left_length);
+        quad_hits[p]   = 3'(left_hits);
+      end else begin
+        quad_length[p] = 3'd2 + 3'(left_length) + 3'(right_length);
+        quad_hits[p]   = 3'(left_hits) + 3'(right_hits);
+      end
+    end
+  end
+
+  // Row level, two quads
+  logic [3:0] row_length [ROWS];
+  logic [3:0] row_hits   [ROWS];
+
+  for (genvar p = 0; p < ROWS; p++) begin : g_row
+    logic [2:0] right_length;
+    logic [2:0] right_hits;
+
+    always_comb begin
+      right_length = '0;
+      right_hits   = '0;
+      for (int k = 2; k <= 6; k++) begin
+        if (quad_length[p+2] == 3'(k)) begin
+          right_length = quad_length[p+2+k];
+          right_hits   = quad_hits[p+2+k];
+        end
+      end
+      if (!bits[p]) begin
+        row_length[p] = 4'd1 + 4'(quad_length[p+1]);
+        row_hits[p]   = 4'(quad_hits[p+1]);
+      end else if (!bits[p+1]) begin
+        row_length[p] = 4'd2 + 4'(quad_length[p+2]);
+        row_hits[p]   = 4'(quad_hits[p+2]);
+      end else begin
+        row_length[p] = 4'd2 + 4'(quad_length[p+2]) + 4'(right_length);
+        row_hits[p]   = 4'(quad_hits[p+2]) + 4'(right_hits);
+      end
+    end
+  end
+
+  // Map level, two rows
+  logic [4:0] map_length [MAPS];
+  logic [4:0] map_hits   [MAPS];
+
+  for (genvar p = 0; p < MAPS; p++) begin : g_map
+    logic [3:0] right_length;
+    logic [3:0] right_hits;
+
+    always_comb begin
+      right_length = '0;
+      right_hits   = '0;
+      for (int k = 3; k <= 14; k++) begin
+        if (row_length[p+2] == 4'(k)) begin
+          right_length = row_length[p+2+k];
+          right_hits   = row_hits[p+2+k];
+        end
+      end
+      if (!bits[p]) begin
+        map_length[p] = 5'd1 + 5'(row_length[p+1]);
+        map_hits[p]   = 5'(row_hits[p+1]);
+      end else if (!bits[p+1]) begin
+        map_length[p] = 5'd2 + 5'(row_length[p+2]);
+        map_hits[p]   = 5'(row_hits[p+2]);
+      end else begin
+        map_length[p] = 5'd2 + 5'(row_length[p+2]) + 5'(right_length);
+        map_hits[p]   = 5'(row_hits[p+2]) + 5'(right_hits);
+      end
+    end
+  end
+
+  // First stage register on its own clock gate
+  logic                   stage_valid;
+  logic                   stage_load;
+  logic                   stage_clk;
+  logic [0:WINDOW_BITS-1] stage_window;
+  logic [7:0]             stage_bits;
+  logic [5:0]             stage_boundary;
+  logic [2:0]             stage_frames;
+  logic [7:0]             stage_tag;
+  logic [1:0]             stage_sequence;
+  logic [4:0]             stage_map_length [MAPS];
+  logic [4:0]             stage_map_hits   [MAPS];
+
+  assign issue_ready = ~stage_valid | record_ready;
+  assign stage_load = issue_valid & issue_ready & ~flush;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_window   <= issue_window;
+    stage_bits     <= issue_bits;
+    stage_boundary <= issue_boundary;
+    stage_frames   <= issue_frames;
+    stage_tag      <= issue_tag;
+    stage_sequence <= issue_sequence;
+    for (int p = 0; p < MAPS; p++) begin
+      stage_map_length[p] <= map_length[p];
+      stage_map_hits[p]   <= map_hits[p];
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n || flush) begin
+      stage_valid <= 1'b0;
+    end else if (issue_ready) begin
+      stage_valid <= issue_valid;
+    end
+  end
+
+  // Next frame boundary for region starts before and after the first word boundary
+  logic [7:0] boundary;
+  logic [7:0] next_frame_early;
+  logic [7:0] next_frame_late;
+
+  assign boundary = 8'(stage_boundary);
+
+  always_comb begin
+    next_frame_late = 8'hff;
+    if (stage_frames[2]) next_frame_late = boundary + 8'd128;
+    if (stage_frames[1]) next_frame_late = boundary + 8'd64;
+    next_frame_early = stage_frames[0] ? boundary : next_frame_late;
+  end
+
+  // Region end, completeness and frame cut at every start
+  for (genvar j = 0; j < REGIONS; j++) begin : g_region
+    logic       neighbour;
+    logic [4:0] length;
+    logic [4:0] hits;
+    logic [6:0] size;
+    logic [7:0] limit;
+    logic [7:0] next_frame;
+
+    assign neighbour = stage_window[j+1];
+    assign length = neighbour ? stage_map_length[j+2] : stage_map_length[j+10];
+    assign hits = neighbour ? stage_map_hits[j+2] : stage_map_hits[j+10];
+    assign size = (neighbour ? 7'd2 : 7'd10) + 7'(length) + {hits, 2'b00};
+    assign record_end[j] = 8'(j) + 8'(size);
+    assign record_last[j] = stage_window[j];
+    assign next_frame = (8'(j) < boundary) ? next_frame_early : next_frame_late;
+    assign limit = (stage_bits < next_frame) ? stage_bits : next_frame;
+    assign record_ok[j] = (record_end[j] <= limit);
+    assign record_cut[j] = (record_end[j] > next_frame);
+  end
+
+  // Column fields at every offset of the slice
+  for (genvar o = 0; o < SLICE_BITS; o++) begin : g_column
+    assign record_zero[o] = (stage_window[o +: 6] == 6'd0);
+    assign record_column_ok[o] = (stage_bits >= 8'(o + 6));
+    assign record_column_cut[o] = stage_frames[0] && (boundary > 8'(o))
+                                  && ((boundary < 8'(o + 6)) || (boundary == 8'(o + 6) && !record_zero[o]));
+  end
+
+  assign record_valid = stage_valid;
+  assign record_sequence = stage_sequence;
+  assign record_bits = stage_bits;
+  assign record_full = (stage_bits >= 8'(SLICE_BITS));
+  assign record_boundary = stage_boundary;
+  assign record_frame = stage_frames[0] && (boundary < 8'(SLICE_BITS));
+  assign record_tag = stage_tag;
+  assign record_window = stage_window;
+
+endmodule

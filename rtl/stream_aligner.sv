@@ -1,0 +1,204 @@
+// Stream aligner
+
+module stream_aligner #(
+  parameter int SLICE_BITS = 32,
+  localparam int WINDOW_BITS = SLICE_BITS + 117
+) (
+  input  logic                   clk,
+  input  logic                   stream_clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic [63:0]            stream_data,
+  input  logic                   stream_frame,
+  input  logic                   stream_valid,
+  output logic                   stream_ready,
+
+  input  logic                   active,
+  input  logic                   activate,
+  input  logic                   flush,
+  output logic                   word_valid,
+  output logic                   word_frame,
+
+  output logic                   issue_valid,
+  input  logic                   issue_ready,
+  output logic [0:WINDOW_BITS-1] issue_window,
+  output logic [7:0]             issue_bits,
+  output logic [5:0]             issue_boundary,
+  output logic [2:0]             issue_frames,
+  output logic [7:0]             issue_tag,
+  output logic [1:0]             issue_sequence,
+  output logic [8:0]             fill_position,
+  input  logic [8:0]             loop_base,
+  input  logic [1:0]             loop_sequence
+);
+
+  // Slice starts share this many low zero bits in the ring
+  localparam int STEP_LOG = (SLICE_BITS % 64 == 0) ? 6 :
+                            (SLICE_BITS % 32 == 0) ? 5 :
+                            (SLICE_BITS % 16 == 0) ? 4 :
+                            (SLICE_BITS % 8 == 0)  ? 3 :
+                            (SLICE_BITS % 4 == 0)  ? 2 :
+                            (SLICE_BITS % 2 == 0)  ? 1 : 0;
+
+  // Input register and skid buffer
+  logic [63:0] main_data;
+  logic        main_frame;
+  logic        main_valid;
+  logic [63:0] skid_data;
+  logic        skid_frame;
+  logic        skid_valid;
+  logic        accept;
+  logic        take;
+  logic        ring_room;
+  logic        store;
+
+  assign accept = stream_valid & stream_ready;
+  assign word_valid = main_valid;
+  assign word_frame = main_frame;
+
+  // Store the word while decoding, drop it while disabled
+  assign store = main_valid & (active | activate) & ring_room & ~flush;
+  assign take = store | (main_valid & ~active & ~activate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid   <= 1'b0;
+      skid_valid   <= 1'b0;
+      stream_ready <= 1'b0;
+    end else begin
+      if (take || !main_valid) begin
+        main_valid <= skid_valid | accept;
+      end
+      if (skid_valid && (take || !main_valid)) begin
+        skid_valid <= 1'b0;
+      end else if (accept && main_valid && !take) begin
+        skid_valid <= 1'b1;
+      end
+      stream_ready <= ~(skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take || !main_valid) begin
+      if (skid_valid) begin
+        main_data  <= skid_data;
+        main_frame <= skid_frame;
+      end else begin
+        main_data  <= stream_data;
+        main_frame <= stream_frame;
+      end
+    end
+    if (accept && main_valid && !take && !skid_valid) begin
+      skid_data  <= stream_data;
+      skid_frame <= stream_frame;
+    end
+  end
+
+  // Ring of four words, each slot on its own clock gate
+  logic [3:0]  word_count;
+  logic [8:0]  issue_position;
+  logic [1:0]  slice_number;
+  logic [63:0] slot_data [4];
+  logic [3:0]  slot_frame;
+  logic [3:0]  slot_enable;
+  logic [3:0]  slot_clk;
+  logic [63:0] load_data;
+
+  // Zero the slots in reset so that nothing unknown reaches the speculator
+  assign load_data = rst_n ? main_data : 64'd0;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign slot_enable[slot] = ~rst_n | (store & (word_count[1:0] == slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    logic [63:0] kept_data;
+    logic        kept_frame;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      kept_data  <= load_data;
+      kept_frame <= rst_n & main_frame;
+    end
+
+    assign slot_data[slot] = kept_data;
+    assign slot_frame[slot] = kept_frame;
+  end
+
+  // Occupancy from the word count and the issue position
+  logic [2:0] words_used;
+  logic [8:0] present;
+
+  assign words_used = 3'(word_count[2:0] - issue_position[8:6]);
+  assign ring_room = (words_used < 3'd4);
+  assign fill_position = {word_count[2:0], 6'd0};
+  assign present = 9'({word_count[2:0], 6'd0} - issue_position);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      word_count <= '0;
+    end else if (store) begin
+      word_count <= word_count + 4'd1;
+    end
+  end
+
+  // Window at the issue position
+  logic [0:255]                 ring;
+  logic [0:255+WINDOW_BITS]     doubled;
+  logic [7:0]                   ring_start;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_ring
+    assign ring[slot*64 +: 64] = slot_data[slot];
+  end
+
+  assign doubled = {ring, ring[0:WINDOW_BITS-1]};
+  assign ring_start = issue_position[7:0] & ~8'((1 << STEP_LOG) - 1);
+  assign issue_window = doubled[ring_start +: WINDOW_BITS];
+
+  // Word boundaries inside the window
+  logic [5:0] boundary;
+  logic [2:0] first_word;
+
+  assign boundary = 6'(7'd64 - {1'b0, issue_position[5:0]});
+  assign first_word = 3'(issue_position[8:6] + (issue_position[5:0] != 0));
+
+  for (genvar index = 0; index < 3; index++) begin : g_boundary
+    logic [8:0] position;
+    logic [1:0] slot;
+    assign position = 9'(boundary) + 9'(64 * index);
+    assign slot = 2'(first_word + 3'(index));
+    assign issue_frames[index] = (position < 9'(WINDOW_BITS)) && (position < present)
+                                 && slot_frame[slot];
+  end
+
+  assign issue_boundary = boundary;
+  assign issue_tag = slot_data[2'(first_word)][63:56];
+  assign issue_bits = (present > 9'(WINDOW_BITS)) ? 8'(WINDOW_BITS) : present[7:0];
+  assign issue_sequence = slice_number;
+  assign issue_valid = (present != 0) & ~flush;
+
+  // Advance once a slice went out with its whole window present, and skip
+  // to the loop's head slice when the loop has already passed a partial one
+  logic [8:0] loop_lead;
+
+  assign loop_lead = 9'(loop_base - issue_position);
+
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n || flush) begin
+      issue_position <= '0;
+      slice_number       <= '0;
+    end else if (loop_lead != 0 && !loop_lead[8]) begin
+      issue_position <= loop_base;
+      slice_number       <= loop_sequence;
+    end else if (issue_valid && issue_ready && present >= 9'(WINDOW_BITS)) begin
+      issue_position <= issue_position + 9'(SLICE_BITS);
+      slice_number       <= slice_number + 2'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,489 @@
+// Stream decoder
+
+module stream_decoder #(
+  parameter int SLICE_BITS = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [63:0] stream_data,
+  input  logic        stream_frame,
+  input  logic        stream_valid,
+  output logic        stream_ready,
+
+  input  logic        enable,
+  input  logic [9:0]  chip_id,
+  input  logic [11:0] timeout,
+
+  input  logic [7:0]  current_tag,
+  input  logic [4:0]  window,
+
+  output logic [1:0]  hit_write,
+  output logic [31:0] hit_word0,
+  output logic [31:0] hit_word1,
+  input  logic [10:0] buffer_free,
+
+  output logic        head_valid,
+  output logic [1:0]  head_kind,
+  output logic [7:0]  head_tag,
+  output logic        head_complete,
+  output logic        head_error,
+  output logic [15:0] head_hits,
+  input  logic        head_pop,
+  output logic        pending_event,
+  output logic        frame_open,
+  output logic        idle_timeout,
+  output logic [9:0]  discard_count,
+  output logic [9:0]  error_count
+);
+
+  localparam int WINDOW_BITS = SLICE_BITS + 117;
+  localparam int REGIONS = SLICE_BITS + 6;
+  localparam int UNION_BITS = WINDOW_BITS + SLICE_BITS;
+  localparam logic [1:0] KIND_ENABLE = 2'd1;
+  localparam logic [1:0] KIND_DISABLE = 2'd2;
+
+  // Hits that the loop may still commit before the count catches up: two
+  // regions in the commit register, two in this cycle, and two cycles of writes
+  localparam int HIT_RESERVE = 68;
+
+  logic stream_clk;
+  logic stream_enable;
+  logic active;
+  logic activate;
+  logic flush;
+  logic word_valid;
+  logic word_frame;
+  logic drain;
+
+  // Enable changes
+  logic disable_marker_pending;
+  logic marker_insert;
+  logic [1:0] marker_kind;
+  logic table_room;
+  logic table_free;
+  logic [3:0] table_tail;
+
+  assign flush = active && !enable;
+  assign marker_insert = ((flush || disable_marker_pending) && table_free) || activate;
+  assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
+  assign activate = !active && enable && word_valid && word_frame && table_free
+                    && !disable_marker_pending;
+  assign table_room = table_free && !marker_insert;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active                 <= 1'b1;
+      disable_marker_pending <= 1'b0;
+    end else begin
+      if (flush) begin
+        active <= 1'b0;
+      end else if (activate) begin
+        active <= 1'b1;
+      end
+      disable_marker_pending <= (flush || disable_marker_pending) && !table_free;
+    end
+  end
+
+  // Stream clock, held open while decoded hits drain after a disable
+  assign stream_enable = !rst_n || active || activate || drain;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  // Aligner
+  logic                   issue_valid;
+  logic                   issue_ready;
+  logic [0:WINDOW_BITS-1] issue_window;
+  logic [7:0]             issue_bits;
+  logic [5:0]             issue_boundary;
+  logic [2:0]             issue_frames;
+  logic [7:0]             issue_tag;
+  logic [1:0]             issue_sequence;
+  logic [8:0]             fill_position;
+  logic [8:0]             loop_position;
+  logic [8:0]             loop_base;
+  logic [1:0]             loop_sequence;
+
+  stream_aligner #(.SLICE_BITS(SLICE_BITS)) u_aligner (
+    .clk            (clk),
+    .stream_clk     (stream_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .stream_data    (stream_data),
+    .stream_frame   (stream_frame),
+    .stream_valid   (stream_valid),
+    .stream_ready   (stream_ready),
+    .active         (active),
+    .activate       (activate),
+    .flush          (flush),
+    .word_valid     (word_valid),
+    .word_frame     (word_frame),
+    .issue_valid    (issue_valid),
+    .issue_ready    (issue_ready),
+    .issue_window   (issue_window),
+    .issue_bits     (issue_bits),
+    .issue_boundary (issue_boundary),
+    .issue_frames   (issue_frames),
+    .issue_tag      (issue_tag),
+    .issue_sequence (issue_sequence),
+    .fill_position  (fill_position),
+    .loop_base      (loop_base),
+    .loop_sequence  (loop_sequence)
+  );
+
+  // Speculator
+  logic                    record_valid;
+  logic                    record_ready;
+  logic [1:0]              record_sequence;
+  logic [7:0]              record_bits;
+  logic                    record_full;
+  logic [5:0]              record_boundary;
+  logic                    record_frame;
+  logic [7:0]              record_tag;
+  logic [REGIONS-1:0][7:0] record_end;
+  logic [REGIONS-1:0]      record_last;
+  logic [REGIONS-1:0]      record_ok;
+  logic [REGIONS-1:0]      record_cut;
+  logic [SLICE_BITS-1:0]   record_zero;
+  logic [SLICE_BITS-1:0]   record_column_ok;
+  logic [SLICE_BITS-1:0]   record_column_cut;
+  logic [0:WINDOW_BITS-1]  record_window;
+
+  length_speculator #(.SLICE_BITS(SLICE_BITS)) u_speculator (
+    .clk               (clk),
+    .stream_clk        (stream_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .flush             (flush),
+    .issue_valid       (issue_valid),
+    .issue_ready       (issue_ready),
+    .issue_window      (issue_window),
+    .issue_bits        (issue_bits),
+    .issue_boundary    (issue_boundary),
+    .issue_frames      (issue_frames),
+    .issue_tag         (issue_tag),
+    .issue_sequence    (issue_sequence),
+    .record_valid      (record_valid),
+    .record_ready      (record_ready),
+    .record_sequence   (record_sequence),
+    .record_bits       (record_bits),
+    .record_full       (record_full),
+    .record_boundary   (record_boundary),
+    .record_frame      (record_frame),
+    .record_tag        (record_tag),
+    .record_end        (record_end),
+    .record_last       (record_last),
+    .record_ok         (record_ok),
+    .record_cut        (record_cut),
+    .record_zero       (record_zero),
+    .record_column_ok  (record_column_ok),
+    .record_column_cut (record_column_cut),
+    .record_window     (record_window)
+  );
+
+  // Boundary loop
+  logic                   force_close;
+  logic                   flow_ok;
+  logic [2:0]             region_credit;
+  logic                   event_enter;
+  logic [7:0]             event_tag;
+  logic                   discard_pulse;
+  logic                   error_pulse;
+  logic [1:0]             item_valid;
+  logic [1:0]             item_region;
+  logic [1:0]             item_close;
+  logic [1:0]             item_error;
+  logic [1:0]             item_fresh;
+  logic [1:0]             item_column;
+  logic [1:0][7:0]        item_start;
+  logic [1:0][7:0]        item_finish;
+  logic [1:0][3:0]        item_event;
+  logic [0:UNION_BITS-1]  item_window;
+  logic                   frame_active;
+  logic                   starved;
+
+  boundary_decoder #(.SLICE_BITS(SLICE_BITS)) u_boundary (
+    .clk               (clk),
+    .stream_clk        (stream_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .flush             (flush),
+    .force_close       (force_close),
+    .record_valid      (record_valid),
+    .record_ready      (record_ready),
+    .record_sequence   (record_sequence),
+    .record_bits       (record_bits),
+    .record_full       (record_full),
+    .record_boundary   (record_boundary),
+    .record_frame      (record_frame),
+    .record_tag        (record_tag),
+    .record_end        (record_end),
+    .record_last       (record_last),
+    .record_ok         (record_ok),
+    .record_cut        (record_cut),
+    .record_zero       (record_zero),
+    .record_column_ok  (record_column_ok),
+    .record_column_cut (record_column_cut),
+    .record_window     (record_window),
+    .current_tag       (current_tag),
+    .window            (window),
+    .table_room        (table_room),
+    .table_tail        (table_tail),
+    .flow_ok           (flow_ok),
+    .region_credit     (region_credit),
+    .event_enter       (event_enter),
+    .event_tag         (event_tag),
+    .discard_pulse     (discard_pulse),
+    .error_pulse       (error_pulse),
+    .item_valid        (item_valid),
+    .item_region       (item_region),
+    .item_close        (item_close),
+    .item_error        (item_error),
+    .item_fresh        (item_fresh),
+    .item_column       (item_column),
+    .item_start        (item_start),
+    .item_finish       (item_finish),
+    .item_event        (item_event),
+    .item_window       (item_window),
+    .frame_active      (frame_active),
+    .starved           (starved),
+    .loop_position     (loop_position),
+    .loop_base         (loop_base),
+    .loop_sequence     (loop_sequence)
+  );
+
+  // Extractor
+  logic [1:0]       region_valid;
+  logic [1:0]       region_hit;
+  logic [1:0]       region_close;
+  logic [1:0]       region_error;
+  logic [1:0][3:0]  region_event;
+  logic [1:0][5:0]  region_column;
+  logic [1:0][7:0]  region_row;
+  logic [1:0][15:0] region_mask;
+  logic [1:0][63:0] region_time;
+  logic [1:0][4:0]  region_hits;
+
+  region_extractor #(.SLICE_BITS(SLICE_BITS)) u_extractor (
+    .clk           (stream_clk),
+    .rst_n         (rst_n),
+    .item_valid    (item_valid),
+    .item_region   (item_region),
+    .item_close    (item_close),
+    .item_error    (item_error),
+    .item_fresh    (item_fresh),
+    .item_column   (item_column),
+    .item_start    (item_start),
+    .item_finish   (item_finish),
+    .item_event    (item_event),
+    .item_window   (item_window),
+    .region_valid  (region_valid),
+    .region_hit    (region_hit),
+    .region_close  (region_close),
+    .region_error  (region_error),
+    .region_event  (region_event),
+    .region_column (region_column),
+    .region_row    (region_row),
+    .region_mask   (region_mask),
+    .region_time   (region_time),
+    .region_hits   (region_hits)
+  );
+
+  // Expander
+  logic [2:0] queue_count;
+  logic [1:0] queue_pops;
+  logic [3:0] hit_event;
+  logic       done_valid;
+  logic       done_error;
+  logic [3:0] done_event;
+  logic       expander_busy;
+
+  hit_expander u_expander (
+    .clk           (stream_clk),
+    .rst_n         (rst_n),
+    .chip_id       (chip_id),
+    .region_valid  (region_valid),
+    .region_hit    (region_hit),
+    .region_close  (region_close),
+    .region_error  (region_error),
+    .region_event  (region_event),
+    .region_column (region_column),
+    .region_row    (region_row),
+    .region_mask   (region_mask),
+    .region_time   (region_time),
+    .region_hits   (region_hits),
+    .queue_count   (queue_count),
+    .queue_pops    (queue_pops),
+    .hit_write     (hit_write),
+    .hit_word0     (hit_word0),
+    .hit_word1     (hit_word1),
+    .hit_event     (hit_event),
+    .done_valid    (done_valid),
+    .done_error    (done_error),
+    .done_event    (done_event),
+    .busy          (expander_busy)
+  );
+
+  assign region_credit = 3'(3'd4 - queue_count + 3'(queue_pops)
+                            - 3'(item_valid[0]) - 3'(item_valid[1]));
+  assign drain = frame_active || (|item_valid) || expander_busy;
+
+  // Buffer writes, one cycle after the write request
+  logic [1:0] written_count;
+  logic [3:0] written_event;
+  logic       written_done;
+  logic       written_error;
+  logic [3:0] written_done_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_count <= '0;
+      written_done  <= 1'b0;
+    end else begin
+      written_count <= 2'(hit_write[0]) + 2'(hit_write[1]);
+      written_done  <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_event      <= hit_event;
+    written_error      <= done_error;
+    written_done_event <= done_event;
+  end
+
+  // Hits in flight between the extractor and the buffer
+  logic [10:0] in_flight;
+  logic [5:0]  extracted;
+
+  assign extracted = ((region_valid[0] && region_hit[0]) ? 6'(region_hits[0]) : 6'd0)
+                   + ((region_valid[1] && region_hit[1]) ? 6'(region_hits[1]) : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      flow_ok   <= 1'b0;
+    end else begin
+      in_flight <= 11'(in_flight + 11'(extracted) - 11'(written_count));
+      flow_ok   <= (12'(buffer_free) >= 12'(in_flight) + 12'(extracted) + 12'(HIT_RESERVE));
+    end
+  end
+
+  // Event table
+  event_tracker u_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .marker_insert  (marker_insert),
+    .marker_kind    (marker_kind),
+    .event_insert   (event_enter),
+    .event_tag      (event_tag),
+    .room           (table_free),
+    .tail           (table_tail),
+    .written_count  (written_count),
+    .written_event  (written_event),
+    .done_valid     (written_done),
+    .done_error     (written_error),
+    .done_event     (written_done_event),
+    .discard_pulse  (discard_pulse),
+    .error_pulse    (error_pulse),
+    .head_valid     (head_valid),
+    .head_kind      (head_kind),
+    .head_tag       (head_tag),
+    .head_complete  (head_complete),
+    .head_error     (head_error),
+    .head_hits      (head_hits),
+    .head_pop       (head_pop),
+    .pending_event  (pending_event),
+    .discard_count  (discard_count),
+    .error_count    (error_count)
+  );
+
+  // Idle input and timeout
+  logic [15:0] idle_cycles;
+  logic        timed_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stream_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 16'hffff) begin
+      idle_cycles <= idle_cycles + 16'd1;
+    end
+  end
+
+  assign timed_out = (timeout != 0) && (idle_cycles >= {timeout, 4'd0});
+  assign force_close = timed_out && frame_active && starved && !word_valid;
+  assign frame_open = frame_active || word_valid || (fill_position != loop_position) || drain;
+  assign idle_timeout = timed_out && !frame_open;
+
+  // Latency bound on a region whose pipeline was otherwise empty
+  logic [2:0] quiet;
+  logic [1:0] watch_state;
+  logic [4:0] watch_age;
+  logic [4:0] watch_left;
+  logic       watch_check;
+  logic       accepted;
+  logic       empty;
+
+  localparam logic [1:0] WATCH_IDLE = 2'd0;
+  localparam logic [1:0] WATCH_ARMED = 2'd1;
+  localparam logic [1:0] WATCH_HITS = 2'd2;
+
+  assign accepted = stream_valid && stream_ready;
+  assign empty = starved && !word_valid && !(|item_valid) && !expander_busy
+                 && written_count == 0 && !written_done && quiet == 0 && flow_ok && active;
+  assign watch_check = (watch_state == WATCH_HITS) && (written_count != 0)
+                       && (5'(written_count) >= watch_left);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet       <= '0;
+      watch_state <= WATCH_IDLE;
+      watch_age   <= '0;
+      watch_left  <= '0;
+    end else begin
+      quiet <= accepted ? 3'd4 : (quiet != 0) ? quiet - 3'd1 : 3'd0;
+      if (watch_age != 5'h1f) begin
+        watch_age <= watch_age + 5'd1;
+      end
+      case (watch_state)
+        WATCH_IDLE: begin
+          if (accepted && empty) begin
+            watch_state <= WATCH_ARMED;
+            watch_age   <= 5'd1;
+          end
+        end
+        WATCH_ARMED: begin
+          if (accepted) begin
+            watch_age <= 5'd1;
+          end
+          if (region_valid[0] && region_hit[0]) begin
+            watch_state <= WATCH_HITS;
+            watch_left  <= region_hits[0];
+          end else if (region_valid[1] && region_hit[1]) begin
+            watch_state <= WATCH_HITS;
+            watch_left  <= region_hits[1];
+          end else if (watch_age > 5'd8 || flush) begin
+            watch_state <= WATCH_IDLE;
+          end
+        end
+        default: begin
+          if (written_count != 0) begin
+            watch_left <= 5'(watch_left - 5'(written_count));
+          end
+          if (watch_check || flush) begin
+            watch_state <= WATCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  latency_bound : assert property (@(posedge clk) disable iff (!rst_n)
+                                   watch_check |-> watch_age <= 5'd15);
+
+endmodule

@@ -1,0 +1,824 @@
+// Stream decoder unit testbench
+
+`timescale 1ns/1ps
+
+// Behavioural clock gate cell for this bench
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic latched;
+  always_latch begin
+    if (!CLK) latched = GATE | SCE;
+  end
+  assign GCLK = CLK & latched;
+endmodule
+
+module stream_decoder_tb;
+
+`ifdef SLICE
+  localparam int SLICE_BITS = `SLICE;
+`else
+  localparam int SLICE_BITS = 32;
+`endif
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] stream_data = '0;
+  logic        stream_frame = 1'b0;
+  logic        stream_valid = 1'b0;
+  logic        stream_ready;
+  logic        enable = 1'b1;
+  logic [9:0]  chip_id = 10'h2c5;
+  logic [11:0] timeout = 12'd0;
+  logic [7:0]  current_tag = 8'd0;
+  logic [4:0]  window = 5'd16;
+  logic [1:0]  hit_write;
+  logic [31:0] hit_word0;
+  logic [31:0] hit_word1;
+  logic [10:0] buffer_free = 11'd1024;
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic [7:0]  head_tag;
+  logic        head_complete;
+  logic        head_error;
+  logic [15:0] head_hits;
+  logic        head_pop = 1'b0;
+  logic        pending_event;
+  logic        frame_open;
+  logic        idle_timeout;
+  logic [9:0]  discard_count;
+  logic [9:0]  error_count;
+
+  always #5 clk = ~clk;
+
+  stream_decoder #(.SLICE_BITS(SLICE_BITS)) dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .stream_data   (stream_data),
+    .stream_frame  (stream_frame),
+    .stream_valid  (stream_valid),
+    .stream_ready  (stream_ready),
+    .enable        (enable),
+    .chip_id       (chip_id),
+    .timeout       (timeout),
+    .current_tag   (current_tag),
+    .window        (window),
+    .hit_write     (hit_write),
+    .hit_word0     (hit_word0),
+    .hit_word1     (hit_word1),
+    .buffer_free   (buffer_free),
+    .head_valid    (head_valid),
+    .head_kind     (head_kind),
+    .head_tag      (head_tag),
+    .head_complete (head_complete),
+    .head_error    (head_error),
+    .head_hits     (head_hits),
+    .head_pop      (head_pop),
+    .pending_event (pending_event),
+    .frame_open    (frame_open),
+    .idle_timeout  (idle_timeout),
+    .discard_count (discard_count),
+    .error_count   (error_count)
+  );
+
+  // ------------------------------------------------------------------
+  // Encoder state
+  int unsigned seed = 1;
+  longint cycle = 0;
+  int failures = 0;
+  int checks = 0;
+
+  bit          frame_bits[$];
+  int          frame_first_word;
+  int          word_total = 0;
+  logic [64:0] words[$];
+  int          previous_row;
+  int          run_column;
+
+  // Expected hits in delivery order, with the word of their region's last bit
+  logic [31:0] expected_hits[$];
+  int          expected_word[$];
+  bit          expected_last[$];
+  bit          expected_timed[$];
+  int          pending_hits[$];
+  int          pending_region_end[$];
+  bit          pending_region_last[$];
+
+  // Expected table entries
+  int          entry_kind[$];
+  int          entry_tag[$];
+  int          entry_hits[$];
+  bit          entry_error[$];
+  bit          entry_prefix[$];
+  int          event_hits;
+
+  longint      accept_cycle[int];
+  bit          time_regions = 1'b0;
+  int          worst_latency = 0;
+  int          timed_regions = 0;
+
+  function automatic int next_random(int limit);
+    seed = seed * 1103515245 + 12345;
+    return int'((seed >> 8) % limit);
+  endfunction
+
+  function automatic void put(int value, int width);
+    for (int i = width - 1; i >= 0; i--) begin
+      frame_bits.push_back(value[i]);
+    end
+  endfunction
+
+  function automatic void put_map(logic [15:0] mask, int low, int size);
+    logic left;
+    logic right;
+    left = 1'b0;
+    right = 1'b0;
+    for (int p = low; p < low + size / 2; p++) left |= mask[p];
+    for (int p = low + size / 2; p < low + size; p++) right |= mask[p];
+    if (left && right) put(3, 2);
+    else if (left) put(2, 2);
+    else put(0, 1);
+    if (size > 2) begin
+      if (left) put_map(mask, low, size / 2);
+      if (right) put_map(mask, low + size / 2, size / 2);
+    end
+  endfunction
+
+  function automatic void begin_frame(int tag);
+    frame_bits = {};
+    put(tag, 8);
+    previous_row = 0;
+    pending_hits = {};
+    pending_region_end = {};
+    pending_region_last = {};
+  endfunction
+
+  function automatic void add_column(int column);
+    put(column, 6);
+    run_column = column;
+  endfunction
+
+  function automatic void add_region(bit last, bit neighbour, int row, logic [15:0] mask);
+    int region_row;
+    int count;
+    put(last, 1);
+    put(neighbour, 1);
+    if (!neighbour) put(row, 8);
+    region_row = neighbour ? (previous_row + 1) % 256 : row;
+    previous_row = region_row;
+    put_map(mask, 0, 16);
+    count = 0;
+    for (int p = 0; p < 16; p++) if (mask[p]) count++;
+    for (int p = 0; p < 16; p++) begin
+      if (mask[p]) begin
+        int time_over;
+        time_over = next_random(16);
+        put(time_over, 4);
+        count--;
+        pending_hits.push_back({chip_id, 6'(run_column), 3'(p % 8), 8'(region_row), 1'(p / 8), 4'(time_over)});
+        pending_region_last.push_back(count == 0);
+        pending_region_end.push_back(-1);
+      end
+    end
+    pending_region_end[pending_region_end.size() - 1] = frame_bits.size();
+  endfunction
+
+  // Close the frame with column 0; keep only the first cut words when cut is set
+  function automatic void end_frame(int tag, bit deliver, int cut_words, bit add_end);
+    int kept_bits;
+    int first;
+    int delivered;
+    int last_end;
+    if (add_end) put(0, 6);
+    while (frame_bits.size() % 64 != 0) frame_bits.push_back(1'b0);
+    kept_bits = (cut_words > 0) ? cut_words * 64 : frame_bits.size();
+    first = word_total;
+    for (int w = 0; w * 64 < kept_bits; w++) begin
+      logic [63:0] data;
+      for (int b = 0; b < 64; b++) data[63 - b] = frame_bits[w * 64 + b];
+      words.push_back({(w == 0), data});
+      word_total++;
+    end
+    delivered = 0;
+    if (deliver) begin
+      last_end = 0;
+      for (int k = 0; k < pending_hits.size(); k++) begin
+        int end_bit;
+        end_bit = -1;
+        for (int m = k; m < pending_hits.size(); m++) begin
+          if (pending_region_end[m] >= 0) begin
+            end_bit = pending_region_end[m];
+            break;
+          end
+        end
+        if (end_bit <= kept_bits) begin
+          expected_hits.push_back(pending_hits[k]);
+          expected_word.push_back(first + (end_bit - 1) / 64);
+          expected_last.push_back(pending_region_last[k]);
+          expected_timed.push_back(time_regions);
+          delivered++;
+        end
+      end
+      entry_kind.push_back(0);
+      entry_tag.push_back(tag);
+      entry_hits.push_back(delivered);
+      entry_error.push_back(cut_words > 0 || !add_end);
+      entry_prefix.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void add_marker(int kind);
+    entry_kind.push_back(kind);
+    entry_tag.push_back(0);
+    entry_hits.push_back(0);
+    entry_error.push_back(1'b0);
+    entry_prefix.push_back(1'b0);
+  endfunction
+
+  function automatic logic [15:0] random_mask(int hits);
+    logic [15:0] mask;
+    mask = '0;
+    while ($countones(mask) < hits) mask[next_random(16)] = 1'b1;
+    return mask;
+  endfunction
+
+  bit sparse_regions = 1'b0;
+
+  function automatic int region_size(int max_hits);
+    int draw;
+    if (!sparse_regions) return 1 + next_random(max_hits);
+    draw = next_random(100);
+    if (draw < 60) return 1;
+    if (draw < 85) return 2;
+    if (draw < 95) return 3;
+    return 4;
+  endfunction
+
+  // Random event of the given hit count in regions of one to max_hits hits
+  function automatic void random_event(int tag, int hits, int max_hits, int neighbour_percent);
+    int left;
+    int run_left;
+    begin_frame(tag);
+    left = hits;
+    while (left > 0) begin
+      add_column(1 + next_random(63));
+      run_left = 1 + next_random(4);
+      while (run_left > 0 && left > 0) begin
+        int n;
+        bit last;
+        n = region_size(max_hits);
+        if (n > left) n = left;
+        left -= n;
+        run_left--;
+        last = (run_left == 0) || (left == 0);
+        add_region(last, next_random(100) < neighbour_percent, next_random(256), random_mask(n));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stream driver
+  int  gap_percent = 0;
+  bit  drive_enable = 1'b1;
+  int  words_accepted = 0;
+  longint first_accept = -1;
+  longint last_accept = -1;
+  int     rate_skip = 40;
+  longint rate_start = -1;
+
+  bit taken = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    taken = stream_valid && stream_ready;
+    if (stream_valid && stream_ready) begin
+      accept_cycle[words_accepted] = cycle;
+      words_accepted++;
+      if (first_accept < 0) first_accept = cycle;
+      if (words_accepted == rate_skip) rate_start = cycle;
+      last_accept = cycle;
+      void'(words.pop_front());
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (drive_enable && words.size() != 0
+        && ((stream_valid && !taken) || next_random(100) >= gap_percent)) begin
+      stream_valid <= 1'b1;
+      stream_frame <= words[0][64];
+      stream_data  <= words[0][63:0];
+    end else begin
+      stream_valid <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Buffer and builder model
+  int     occupancy = 0;
+  int     free_limit = 1024;
+  int     written_total = 0;
+  int     consumed_total = 0;
+  bit     free_on_write = 1'b1;
+  bit     hold_pops = 1'b0;
+  int     pending_free[$];
+
+  task automatic fail(string text);
+    failures++;
+    $display("  FAIL at cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic void check_hit(logic [31:0] word);
+    checks++;
+    if (expected_hits.size() == 0) begin
+      failures++;
+      $display("  FAIL at cycle %0d: unexpected hit %08h", cycle, word);
+      return;
+    end
+    if (word !== expected_hits[0]) begin
+      failures++;
+      $display("  FAIL at cycle %0d: hit %08h, expected %08h", cycle, word, expected_hits[0]);
+    end
+    if (expected_last[0] && expected_timed[0]) begin
+      int latency;
+      latency = int'(cycle + 1 - accept_cycle[expected_word[0]]);
+      timed_regions++;
+      if (latency > worst_latency) worst_latency = latency;
+    end
+    void'(expected_hits.pop_front());
+    void'(expected_word.pop_front());
+    void'(expected_last.pop_front());
+    void'(expected_timed.pop_front());
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (hit_write[0]) check_hit(hit_word0);
+      if (hit_write[1]) check_hit(hit_word1);
+      if (hit_write == 2'b10) fail("hit_write 2'b10");
+      occupancy += int'(hit_write[0]) + int'(hit_write[1]);
+      written_total += int'(hit_write[0]) + int'(hit_write[1]);
+      if (occupancy > free_limit) fail($sformatf("buffer overflow, %0d hits held", occupancy));
+      if (free_on_write) begin
+        pending_free.push_back(int'(hit_write[0]) + int'(hit_write[1]));
+        if (pending_free.size() > 3) occupancy -= pending_free.pop_front();
+      end
+      buffer_free <= 11'(free_limit - occupancy);
+    end
+  end
+
+  // Take head entries in order and compare them with the expected table
+  always @(posedge clk) begin
+    #2;
+    head_pop <= 1'b0;
+    if (rst_n && head_valid && !head_pop && !hold_pops) begin
+      if (entry_kind.size() == 0) begin
+        fail($sformatf("unexpected table entry kind %0d tag %0d", head_kind, head_tag));
+        head_pop <= 1'b1;
+      end else if (head_kind != 2'(entry_kind[0])) begin
+        fail($sformatf("entry kind %0d, expected %0d", head_kind, entry_kind[0]));
+        head_pop <= 1'b1;
+        void'(entry_kind.pop_front());
+        void'(entry_tag.pop_front());
+        void'(entry_hits.pop_front());
+        void'(entry_error.pop_front());
+        void'(entry_prefix.pop_front());
+      end else if (head_kind != 0 || head_complete) begin
+        checks++;
+        if (head_kind == 0 && head_tag != 8'(entry_tag[0])) begin
+          fail($sformatf("event tag %0d, expected %0d", head_tag, entry_tag[0]));
+        end
+        if (head_kind == 0 && entry_prefix[0]) begin
+          if (head_hits > 16'(entry_hits[0])) begin
+            fail($sformatf("event %0d hits %0d, expected at most %0d", head_tag, head_hits, entry_hits[0]));
+          end
+          $display("  event %0d cut by the disable after %0d of %0d hits", head_tag, head_hits, entry_hits[0]);
+          for (int k = int'(head_hits); k < entry_hits[0]; k++) begin
+            void'(expected_hits.pop_front());
+            void'(expected_word.pop_front());
+            void'(expected_last.pop_front());
+            void'(expected_timed.pop_front());
+          end
+        end else if (head_kind == 0 && head_hits != 16'(entry_hits[0])) begin
+          fail($sformatf("event %0d hits %0d, expected %0d", head_tag, head_hits, entry_hits[0]));
+        end
+        if (head_kind == 0 && head_error != entry_error[0]) begin
+          fail($sformatf("event %0d error %0d, expected %0d", head_tag, head_error, entry_error[0]));
+        end
+        if (!free_on_write) occupancy -= head_hits;
+        if (head_kind == 0) current_tag <= head_tag + 8'd1;
+        head_pop <= 1'b1;
+        void'(entry_kind.pop_front());
+        void'(entry_tag.pop_front());
+        void'(entry_hits.pop_front());
+        void'(entry_error.pop_front());
+        void'(entry_prefix.pop_front());
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Test sequencing
+  task automatic reset_all();
+    failures_before = failures;
+    drive_enable = 1'b0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #3;
+    words = {};
+    expected_hits = {};
+    expected_word = {};
+    expected_last = {};
+    expected_timed = {};
+    entry_kind = {};
+    entry_tag = {};
+    entry_hits = {};
+    entry_error = {};
+    entry_prefix = {};
+    accept_cycle.delete();
+    words_accepted = 0;
+    word_total = 0;
+    first_accept = -1;
+    occupancy = 0;
+    pending_free = {};
+    hold_pops = 1'b0;
+    free_on_write = 1'b1;
+    free_limit = 1024;
+    gap_percent = 0;
+    enable = 1'b1;
+    timeout = 12'd0;
+    current_tag = 8'd0;
+    window = 5'd16;
+    time_regions = 1'b0;
+    repeat (3) @(posedge clk);
+    #3;
+    rst_n = 1'b1;
+    @(posedge clk);
+    #3;
+    drive_enable = 1'b1;
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while ((words.size() != 0 || expected_hits.size() != 0 || entry_kind.size() != 0)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  int failures_before = 0;
+
+  task automatic finish_test(string name, int limit);
+    wait_drained(limit);
+    if (words.size() != 0) fail($sformatf("%0d words never accepted", words.size()));
+    if (expected_hits.size() != 0) fail($sformatf("%0d hits never written", expected_hits.size()));
+    if (entry_kind.size() != 0) fail($sformatf("%0d table entries never seen", entry_kind.size()));
+    if (failures == failures_before) begin
+      $display("PASS %s", name);
+      passed_tests++;
+    end else begin
+      $display("FAIL %s", name);
+      failed_tests++;
+    end
+  endtask
+
+  int passed_tests = 0;
+  int failed_tests = 0;
+
+  // Frame of the specification's example
+  task automatic test_example();
+    logic [31:0] hits[3];
+    $display("test: specification example");
+    reset_all();
+    frame_bits = {};
+    put(8'h2a, 8);
+    put(5, 6);
+    put(0, 2);
+    put(8'h12, 8);
+    put('b1010010, 7);
+    put(9, 4);
+    put(3, 2);
+    put('b00011, 5);
+    put(3, 4);
+    put(12, 4);
+    put(0, 6);
+    if (frame_bits.size() != 56) fail("example is not 56 bits");
+    while (frame_bits.size() % 64 != 0) frame_bits.push_back(1'b0);
+    for (int w = 0; w < 1; w++) begin
+      logic [63:0] data;
+      for (int b = 0; b < 64; b++) data[63 - b] = frame_bits[w * 64 + b];
+      words.push_back({(w == 0), data});
+    end
+    hits[0] = {chip_id, 9'd42, 9'd36, 4'h9};
+    hits[1] = {chip_id, 9'd46, 9'd39, 4'h3};
+    hits[2] = {chip_id, 9'd47, 9'd39, 4'hc};
+    for (int k = 0; k < 3; k++) begin
+      expected_hits.push_back(hits[k]);
+      expected_word.push_back(0);
+      expected_last.push_back(1'b0);
+      expected_timed.push_back(1'b0);
+    end
+    entry_kind.push_back(0);
+    entry_tag.push_back(8'h2a);
+    entry_hits.push_back(3);
+    entry_error.push_back(1'b0);
+    entry_prefix.push_back(1'b0);
+    current_tag = 8'h2a;
+    finish_test("example", 2000);
+  endtask
+
+  // Random events with random gaps and random region shapes
+  task automatic test_random(int events, int gaps);
+    $display("test: %0d random events, %0d%% idle", events, gaps);
+    reset_all();
+    gap_percent = gaps;
+    for (int e = 0; e < events; e++) begin
+      random_event(e % 256, 1 + next_random(60), 1 + next_random(16), 50);
+      end_frame(e % 256, 1'b1, 0, 1'b1);
+    end
+    finish_test($sformatf("random %0d gaps %0d", events, gaps), 200000);
+  endtask
+
+  // Empty events, single-hit events and full regions
+  task automatic test_shapes();
+    $display("test: empty events, full regions, long runs");
+    reset_all();
+    for (int e = 0; e < 40; e++) begin
+      int shape;
+      shape = e % 4;
+      begin_frame(e);
+      if (shape == 1) begin
+        add_column(7);
+        add_region(1'b1, 1'b0, 200, 16'hffff);
+      end else if (shape == 2) begin
+        add_column(63);
+        for (int r = 0; r < 12; r++) add_region(r == 11, r % 2, r * 17, random_mask(1 + r % 3));
+      end else if (shape == 3) begin
+        add_column(1);
+        add_region(1'b1, 1'b1, 0, 16'h8000);
+        add_column(2);
+        add_region(1'b1, 1'b1, 0, 16'h0001);
+      end
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    finish_test("shapes", 100000);
+  endtask
+
+  // Sustained stream at exactly 16 bits a hit
+  task automatic test_rate_single();
+    longint start;
+    real rate;
+    $display("test: sustained rate at 16 bits a hit");
+    reset_all();
+    for (int e = 0; e < 6; e++) begin
+      begin_frame(e);
+      for (int g = 0; g < 60; g++) begin
+        add_column(1 + (g % 63));
+        add_region(1'b0, 1'b0, g, 16'h0001);
+        add_region(1'b0, 1'b1, 0, 16'h0008);
+        add_region(1'b0, 1'b1, 0, 16'h0008);
+        add_region(1'b1, 1'b1, 0, 16'h0008);
+      end
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    start = cycle;
+    wait (words.size() == 0);
+    rate = 100.0 * 64.0 * real'(words_accepted - 2 * rate_skip)
+           / real'(accept_cycle[words_accepted - rate_skip] - accept_cycle[rate_skip]) / real'(SLICE_BITS);
+    $display("FIGURE rate_16_bits_per_hit_pct %0.1f", rate);
+    if (rate < 97.0) fail($sformatf("rate %0.1f%% below 97%%", rate));
+    finish_test("rate single", 20000);
+  endtask
+
+  // Sustained workload of random events at 18 to 20 bits a hit
+  int neighbour_share = 10;
+
+  task automatic test_rate_workload();
+    real rate;
+    int bits;
+    int hits;
+    $display("test: sustained workload, events of 16 to 48 hits");
+    reset_all();
+    bits = 0;
+    hits = 0;
+    sparse_regions = 1'b1;
+    for (int e = 0; e < 150; e++) begin
+      int n;
+      n = 16 + next_random(33);
+      random_event(e % 256, n, 4, neighbour_share);
+      end_frame(e % 256, 1'b1, 0, 1'b1);
+      hits += n;
+    end
+    sparse_regions = 1'b0;
+    bits = words.size() * 64;
+    wait (words.size() == 0);
+    rate = 100.0 * 64.0 * real'(words_accepted - 2 * rate_skip)
+           / real'(accept_cycle[words_accepted - rate_skip] - accept_cycle[rate_skip]) / real'(SLICE_BITS);
+    $display("FIGURE workload_bits_per_hit %0.2f", real'(bits) / real'(hits));
+    $display("FIGURE workload_rate_pct %0.1f", rate);
+    if (rate < 97.0) fail($sformatf("rate %0.1f%% below 97%%", rate));
+    finish_test("rate workload", 50000);
+  endtask
+
+  // Isolated 16-hit regions, each word sent into an empty pipeline
+  task automatic test_latency();
+    $display("test: latency of isolated regions");
+    reset_all();
+    worst_latency = 0;
+    timed_regions = 0;
+    time_regions = 1'b1;
+    for (int e = 0; e < 12; e++) begin
+      begin_frame(e);
+      add_column(3 + e);
+      add_region(1'b0, 1'b0, 10 * e, 16'hffff);
+      add_region(1'b1, 1'b1, 0, random_mask(1 + e));
+      end_frame(e, 1'b1, 0, 1'b1);
+      while (words.size() != 0) begin
+        drive_enable = 1'b1;
+        @(posedge clk);
+        #3;
+        drive_enable = 1'b0;
+        wait (!stream_valid);
+        repeat (30) @(posedge clk);
+        #3;
+      end
+    end
+    drive_enable = 1'b1;
+    finish_test("latency", 20000);
+    $display("FIGURE latency_cycles %0d over %0d regions", worst_latency, timed_regions);
+    if (worst_latency > 15) begin
+      fail($sformatf("latency %0d above 15", worst_latency));
+      failed_tests++;
+    end
+  endtask
+
+  // Malformed input: cut frames, stray words and an idle timeout
+  task automatic test_malformed();
+    $display("test: cut frames, stray words, idle timeout");
+    reset_all();
+    for (int e = 0; e < 20; e++) begin
+      random_event(e, 20 + next_random(30), 6, 40);
+      if (e % 3 == 0) begin
+        end_frame(e, 1'b1, 1 + next_random(2), 1'b1);
+      end else begin
+        end_frame(e, 1'b1, 0, 1'b1);
+      end
+      if (e % 4 == 1 && e % 3 != 0) begin
+        words.push_back({1'b0, 64'hdeadbeef_12345678});
+        words.push_back({1'b0, 64'h0});
+      end
+    end
+    finish_test("cut frames and stray words", 100000);
+    reset_all();
+    timeout = 12'd2;
+    random_event(0, 30, 4, 50);
+    end_frame(0, 1'b1, 1, 1'b1);
+    wait (words.size() == 0);
+    repeat (60) @(posedge clk);
+    if (frame_open) fail("frame still open after the timeout");
+    if (!idle_timeout) fail("idle_timeout not set");
+    if (error_count != 10'd1) fail($sformatf("error count %0d", error_count));
+    random_event(1, 10, 4, 50);
+    end_frame(1, 1'b1, 0, 1'b1);
+    finish_test("idle timeout", 20000);
+  endtask
+
+  // Tag window: ahead of the window stalls, passed tags are discarded
+  task automatic test_window();
+    $display("test: tag window");
+    reset_all();
+    window = 5'd2;
+    random_event(0, 5, 4, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    random_event(1, 5, 4, 50);
+    end_frame(1, 1'b1, 0, 1'b1);
+    random_event(5, 5, 4, 50);
+    end_frame(5, 1'b1, 0, 1'b1);
+    random_event(200, 5, 4, 50);
+    end_frame(200, 1'b0, 0, 1'b1);
+    for (int e = 6; e < 16; e++) begin
+      random_event(e, 5, 4, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    hold_pops = 1'b1;
+    repeat (300) @(posedge clk);
+    if (pending_event !== 1'b1) fail("no pending event");
+    if (dut.u_tracker.count != 5'd2) fail($sformatf("%0d entries in the table, expected 2", dut.u_tracker.count));
+    if (words.size() == 0) fail("stream was not stalled by a tag ahead of the window");
+    hold_pops = 1'b0;
+    repeat (200) @(posedge clk);
+    #3;
+    current_tag = 8'd5;
+    wait_drained(20000);
+    if (discard_count != 10'd1) fail($sformatf("discard count %0d", discard_count));
+    finish_test("window", 100);
+  endtask
+
+  // Table full: 16 entries stall the stream until the builder pops
+  task automatic test_table_full();
+    $display("test: full table");
+    reset_all();
+    hold_pops = 1'b1;
+    for (int e = 0; e < 30; e++) begin
+      random_event(e, 3, 3, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    repeat (400) @(posedge clk);
+    if (words.size() == 0) fail("stream was not stalled by a full table");
+    if (dut.u_tracker.count != 5'd16) fail($sformatf("%0d entries, expected 16", dut.u_tracker.count));
+    hold_pops = 1'b0;
+    finish_test("table full", 20000);
+  endtask
+
+  // Flow control against a small buffer
+  task automatic test_flow();
+    $display("test: small buffer");
+    reset_all();
+    free_on_write = 1'b0;
+    free_limit = 120;
+    for (int e = 0; e < 30; e++) begin
+      random_event(e, 30 + next_random(20), 8, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    finish_test("flow control", 100000);
+  endtask
+
+  // Disable in mid-event, words while disabled, enable at the next frame
+  task automatic test_enable();
+    int written_before;
+    $display("test: disable and enable");
+    reset_all();
+    random_event(0, 20, 4, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    random_event(1, 300, 4, 50);
+    end_frame(1, 1'b1, 0, 1'b1);
+    entry_error[1] = 1'b1;
+    entry_prefix[1] = 1'b1;
+    add_marker(2);
+    written_before = written_total;
+    wait (written_total > written_before + 60);
+    #3;
+    enable = 1'b0;
+    $display("  disable at cycle %0d", cycle);
+    repeat (20) @(posedge clk);
+    if (stream_ready !== 1'b1) fail("stream not ready while disabled");
+    wait (words.size() == 0);
+    repeat (20) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    words.push_back({1'b0, 64'h0123_4567_89ab_cdef});
+    random_event(2, 20, 4, 50);
+    end_frame(2, 1'b1, 0, 1'b1);
+    wait_drained(20000);
+    if (error_count != 10'd1) fail($sformatf("error count %0d after disable", error_count));
+    finish_test("enable", 100);
+  endtask
+
+  bit trace = 1'b0;
+  int trace_from = 0;
+  always @(posedge clk) begin
+    if (trace && cycle >= trace_from) begin
+      $display("   loop: s1=%0d s2=%0d taken=%0d/%0d end1=%0d end2=%0d hv=%0d nv=%0d hseq=%0d bits=%0d wait=%0d pops=%0d base=%0d fill=%0d issue=%0d/%0d/%0d",
+        dut.u_boundary.first_step, dut.u_boundary.second_step, dut.u_boundary.first_taken, dut.u_boundary.second_taken,
+        dut.u_boundary.first_end, dut.u_boundary.second_end, dut.u_boundary.head_valid, dut.u_boundary.next_valid,
+        dut.u_boundary.slot_sequence[dut.u_boundary.head_slot], dut.u_boundary.head_bits, dut.u_boundary.first_wait,
+        dut.u_boundary.pops, dut.u_boundary.base, dut.fill_position, dut.u_aligner.issue_position, dut.issue_bits, dut.issue_valid);
+      $display("%0d acc=%0d ready=%0d st=%0d age=%0d left=%0d | off=%0d st=%0d cnt=%0d exp=%0d starved=%0d items=%b wc=%0d hw=%b q=%0d",
+        cycle, stream_valid && stream_ready, stream_ready, dut.watch_state, dut.watch_age, dut.watch_left,
+        dut.u_boundary.offset, dut.u_boundary.parse_state, dut.u_boundary.count, dut.u_boundary.expected,
+        dut.starved, dut.item_valid, dut.written_count, hit_write, dut.queue_count);
+      $display("   table: head=%0d count=%0d hv=%0d kind=%0d tag=%0d complete=%0d hits=%0d done=%0d/%0d ev=%0d en=%0d act=%0d pop=%0d",
+        dut.u_tracker.head, dut.u_tracker.count, head_valid, head_kind, head_tag, head_complete, head_hits,
+        dut.done_valid, dut.written_done, dut.written_done_event, enable, dut.active, head_pop);
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("trace=%d", trace_from)) trace = 1'b1;
+    if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
+    test_example();
+    test_shapes();
+    test_random(300, 0);
+    test_random(200, 40);
+    test_rate_single();
+    test_rate_workload();
+    test_latency();
+    test_malformed();
+    test_window();
+    test_table_full();
+    test_flow();
+    test_enable();
+    $display("%0d passed, %0d failed", passed_tests, failed_tests);
+    if (failed_tests != 0) $error("stream decoder bench failed");
+    $finish;
+  end
+
+endmodule
