@@ -55,7 +55,6 @@ module ascella_hmd #(
   logic [3:0][10:0] buffer_free;
   logic [3:0][3:0]  credit_return;
   logic [3:0][1:0]  read_count;
-  logic [3:0]       read_swap;
   logic [3:0][31:0] read_even;
   logic [3:0][31:0] read_odd;
 
@@ -142,7 +141,6 @@ module ascella_hmd #(
     .buffer_free   (buffer_free[0]),
     .credit_return (credit_return[0]),
     .read_count    (read_count[0]),
-    .read_swap     (read_swap[0]),
     .read_even     (read_even[0]),
     .read_odd      (read_odd[0])
   );
@@ -192,7 +190,6 @@ module ascella_hmd #(
     .buffer_free   (buffer_free[1]),
     .credit_return (credit_return[1]),
     .read_count    (read_count[1]),
-    .read_swap     (read_swap[1]),
     .read_even     (read_even[1]),
     .read_odd      (read_odd[1])
   );
@@ -242,7 +239,6 @@ module ascella_hmd #(
     .buffer_free   (buffer_free[2]),
     .credit_return (credit_return[2]),
     .read_count    (read_count[2]),
-    .read_swap     (read_swap[2]),
     .read_even     (read_even[2]),
     .read_odd      (read_odd[2])
   );
@@ -292,7 +288,6 @@ module ascella_hmd #(
     .buffer_free   (buffer_free[3]),
     .credit_return (credit_return[3]),
     .read_count    (read_count[3]),
-    .read_swap     (read_swap[3]),
     .read_even     (read_even[3]),
     .read_odd      (read_odd[3])
   );
@@ -305,7 +300,6 @@ module ascella_hmd #(
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .read_count     (read_count),
-    .read_swap      (read_swap),
     .read_even      (read_even),
     .read_odd       (read_odd),
     .credit_return  (credit_return),

@@ -9,7 +9,6 @@ module event_builder #(
 
   // hits read from the four buffers
   input  logic [3:0][1:0]  read_count,
-  input  logic [3:0]       read_swap,
   input  logic [3:0][31:0] read_even,
   input  logic [3:0][31:0] read_odd,
   output logic [3:0][3:0]  credit_return,
@@ -50,6 +49,21 @@ module event_builder #(
   localparam logic [1:0] KIND_EVENT   = 2'd0;
   localparam logic [1:0] KIND_ENABLE  = 2'd1;
   localparam logic [1:0] KIND_DISABLE = 2'd2;
+  localparam logic [1:0] CLASS_CURRENT = 2'd0;
+  localparam logic [1:0] CLASS_LATER   = 2'd1;
+  localparam logic [1:0] CLASS_PASSED  = 2'd2;
+
+  // Place a tag against a reference tag
+  function automatic logic [1:0] classify(input logic [7:0] tag, input logic [7:0] reference);
+    logic [7:0] distance;
+    distance = tag - reference;
+    if (distance == 8'd0) begin
+      return CLASS_CURRENT;
+    end else if (distance[7]) begin
+      return CLASS_PASSED;
+    end
+    return CLASS_LATER;
+  endfunction
 
   // Staging FIFOs
   logic [3:0][POINTER_BITS:0]   occupancy;
@@ -66,7 +80,6 @@ module event_builder #(
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .write_count  (read_count[s]),
-      .write_swap   (read_swap[s]),
       .write_even   (read_even[s]),
       .write_odd    (read_odd[s]),
       .pop_count    (popped[s]),
@@ -84,6 +97,7 @@ module event_builder #(
   logic [3:0][1:0][15:0] entry_hits;
   logic [3:0][1:0]       entry_complete;
   logic [3:0][1:0]       entry_linked;
+  logic [3:0][1:0][1:0]  entry_class;
 
   logic [3:0][1:0]       entry_count_next;
   logic [3:0][1:0][1:0]  entry_kind_next;
@@ -91,10 +105,12 @@ module event_builder #(
   logic [3:0][1:0][15:0] entry_hits_next;
   logic [3:0][1:0]       entry_complete_next;
   logic [3:0][1:0]       entry_linked_next;
+  logic [3:0][1:0][1:0]  entry_class_next;
   logic [3:0]            head_pop_next;
 
   // Per-stream state
-  logic [3:0][15:0] sent;
+  logic [3:0][15:0] remaining;
+  logic [3:0][15:0] remaining_next;
   logic [3:0]       view;
   logic [3:0]       missing;
   logic [3:0]       delivered;
@@ -128,8 +144,6 @@ module event_builder #(
   logic [3:0]       is_current;
   logic [3:0]       is_later;
   logic [3:0]       is_passed;
-  logic [3:0][7:0]  distance;
-  logic [3:0][15:0] remaining;
   logic [3:0][3:0]  available;
   logic [3:0]       all_here;
   logic [3:0]       table_empty;
@@ -146,7 +160,6 @@ module event_builder #(
   logic             status_go;
   logic             advance;
   logic [3:0]       lane_cap;
-  logic [3:0]       lanes_left;
   logic [3:0]       lanes_used;
   logic [3:0][3:0]  lanes_taken;
   logic [3:0][3:0]  lane_base;
@@ -162,13 +175,11 @@ module event_builder #(
       entry_valid[s] = entry_count[s] != 2'd0;
       is_event[s]    = entry_valid[s] && entry_kind[s][0] == KIND_EVENT;
       is_marker[s]   = entry_valid[s] && entry_kind[s][0] != KIND_EVENT;
-      distance[s]    = entry_tag[s][0] - current_tag;
-      is_current[s]  = is_event[s] && distance[s] == 8'd0;
-      is_later[s]    = is_event[s] && !distance[s][7] && distance[s] != 8'd0;
-      is_passed[s]   = is_event[s] && distance[s][7];
+      is_current[s]  = is_event[s] && entry_class[s][0] == CLASS_CURRENT;
+      is_later[s]    = is_event[s] && entry_class[s][0] == CLASS_LATER;
+      is_passed[s]   = is_event[s] && entry_class[s][0] == CLASS_PASSED;
 
       // Count the head event's hits that wait in staging, eight at most
-      remaining[s] = entry_hits[s][0] - sent[s];
       available[s] = 4'd8;
       if (occupancy[s] < (POINTER_BITS+1)'(8)) begin
         available[s] = 4'(occupancy[s]);
@@ -222,18 +233,25 @@ module event_builder #(
     end
 
     // Give lanes first to the streams whose event still has hits in the
-    // buffer, so that their staging drains and their reads go on
-    lanes_left = lane_cap;
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (reading[s] == (pass == 0)) begin
-          lane_base[s]   = lane_cap - lanes_left;
-          lanes_taken[s] = sendable[s] < lanes_left ? sendable[s] : lanes_left;
-          lanes_left     = lanes_left - lanes_taken[s];
+    // buffer, so that their staging drains and their reads go on. Each
+    // stream's lanes start after those of the streams ahead of it.
+    for (int s = 0; s < 4; s++) begin
+      logic [5:0] ahead;
+      ahead = '0;
+      for (int o = 0; o < 4; o++) begin
+        if (o != s && ((reading[o] && !reading[s]) || (reading[o] == reading[s] && o < s))) begin
+          ahead = ahead + 6'(sendable[o]);
         end
       end
+      if (ahead >= 6'(lane_cap)) begin
+        lane_base[s]   = lane_cap;
+        lanes_taken[s] = 4'd0;
+      end else begin
+        lane_base[s]   = 4'(ahead);
+        lanes_taken[s] = 4'(ahead) + sendable[s] > lane_cap ? lane_cap - 4'(ahead) : sendable[s];
+      end
     end
-    lanes_used = lane_cap - lanes_left;
+    lanes_used = total < 6'(lane_cap) ? 4'(total) : lane_cap;
     beat_go    = (advance && has_event_now) || lanes_used != 4'd0;
 
     for (int i = 0; i < 8; i++) begin
@@ -261,12 +279,34 @@ module event_builder #(
     entry_complete_next = entry_complete;
     entry_linked_next   = entry_linked;
     head_pop_next       = '0;
+    remaining_next      = remaining;
 
     for (int s = 0; s < 4; s++) begin
       logic       tail;
       logic       linked;
       logic       fetch;
       logic [1:0] count;
+      logic [1:0] head_class;
+
+      // Place every entry against the tag of the next cycle. The three
+      // references are compared ahead, so that the late choice between
+      // them is a select.
+      for (int j = 0; j < 2; j++) begin
+        if (tag_write) begin
+          entry_class_next[s][j] = classify(entry_tag[s][j], tag_value);
+        end else if (advance) begin
+          entry_class_next[s][j] = classify(entry_tag[s][j], current_tag + 8'd1);
+        end else begin
+          entry_class_next[s][j] = classify(entry_tag[s][j], current_tag);
+        end
+      end
+      if (tag_write) begin
+        head_class = classify(head_tag[s], tag_value);
+      end else if (advance) begin
+        head_class = classify(head_tag[s], current_tag + 8'd1);
+      end else begin
+        head_class = classify(head_tag[s], current_tag);
+      end
 
       // Follow the hit count of an entry still open in the decoder
       tail   = entry_count[s] == 2'd2;
@@ -285,6 +325,7 @@ module event_builder #(
         entry_hits_next[s][0]     = entry_hits_next[s][1];
         entry_complete_next[s][0] = entry_complete_next[s][1];
         entry_linked_next[s][0]   = entry_linked_next[s][1];
+        entry_class_next[s][0]    = entry_class_next[s][1];
         count                     = count - 2'd1;
       end
 
@@ -296,10 +337,29 @@ module event_builder #(
         entry_hits_next[s][count[0]]     = head_hits[s];
         entry_complete_next[s][count[0]] = head_complete[s] || head_kind[s] != KIND_EVENT;
         entry_linked_next[s][count[0]]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
+        entry_class_next[s][count[0]]    = head_class;
         head_pop_next[s]                 = head_complete[s] || head_kind[s] != KIND_EVENT;
         count                            = count + 2'd1;
       end
       entry_count_next[s] = count;
+
+      // Track the hits of the oldest entry that are still to be taken. The
+      // late count of taken hits only meets the low four bits; the upper
+      // bits choose between two values formed ahead.
+      if (entry_pop[s] || entry_count[s] == 2'd0) begin
+        remaining_next[s] = entry_hits_next[s][0];
+      end else begin
+        logic [15:0] grown;
+        logic [11:0] upper_less;
+        logic [4:0]  lower;
+        grown      = remaining[s];
+        if (linked && !tail && !head_pop[s]) begin
+          grown = remaining[s] + (head_hits[s] - entry_hits[s][0]);
+        end
+        upper_less = grown[15:4] - 12'd1;
+        lower      = {1'b0, grown[3:0]} - 5'(popped[s]);
+        remaining_next[s] = {lower[4] ? upper_less : grown[15:4], lower[3:0]};
+      end
     end
   end
 
@@ -311,6 +371,7 @@ module event_builder #(
       entry_hits     <= '0;
       entry_complete <= '0;
       entry_linked   <= '0;
+      entry_class    <= '0;
       head_pop       <= '0;
     end else begin
       entry_count    <= entry_count_next;
@@ -319,6 +380,7 @@ module event_builder #(
       entry_hits     <= entry_hits_next;
       entry_complete <= entry_complete_next;
       entry_linked   <= entry_linked_next;
+      entry_class    <= entry_class_next;
       head_pop       <= head_pop_next;
     end
   end
@@ -343,7 +405,7 @@ module event_builder #(
   // Per-stream counts, views and missing marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent          <= '0;
+      remaining     <= '0;
       view          <= 4'hf;
       missing       <= '0;
       delivered     <= '0;
@@ -354,7 +416,7 @@ module event_builder #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         reading[s]       <= remaining[s] > 16'(occupancy[s]);
-        sent[s]          <= entry_pop[s] ? 16'd0 : sent[s] + 16'(popped[s]);
+        remaining[s]     <= remaining_next[s];
         credit_return[s] <= popped[s];
         if (is_marker[s] && entry_kind[s][0] == KIND_ENABLE) begin
           view[s] <= 1'b1;

@@ -15,7 +15,6 @@ module hit_buffer #(
   // builder reads
   input  logic [3:0]  credit_return,
   output logic [1:0]  read_count,
-  output logic        read_swap,
   output logic [31:0] read_even,
   output logic [31:0] read_odd
 );
@@ -49,9 +48,7 @@ module hit_buffer #(
   logic [1:0]  read_address_odd_high;
 
   logic [1:0]  issued_count;
-  logic        issued_swap;
   logic [1:0]  macro_count;
-  logic        macro_swap;
   logic [31:0] data_even;
   logic [31:0] data_odd;
 
@@ -118,11 +115,8 @@ module hit_buffer #(
       read_address_even_high <= '0;
       read_address_odd_high  <= '0;
       issued_count           <= '0;
-      issued_swap            <= 1'b0;
       macro_count            <= '0;
-      macro_swap             <= 1'b0;
       read_count             <= '0;
-      read_swap              <= 1'b0;
     end else begin
       read_enable_even       <= issue_even;
       read_enable_odd        <= issue_odd;
@@ -131,11 +125,8 @@ module hit_buffer #(
       read_address_even_high <= 2'((read_pointer + 11'd1) >> 8);
       read_address_odd_high  <= read_pointer[9:8];
       issued_count           <= issue;
-      issued_swap            <= read_pointer[0];
       macro_count            <= issued_count;
-      macro_swap             <= issued_swap;
       read_count             <= macro_count;
-      read_swap              <= macro_swap;
     end
   end
 

@@ -7,9 +7,8 @@ module staging_fifo #(
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  // hits returned by the buffer, in index order once swapped
+  // hits returned by the buffer from its even and odd SRAMs
   input  logic [1:0]               write_count,
-  input  logic                     write_swap,
   input  logic [31:0]              write_even,
   input  logic [31:0]              write_odd,
 
@@ -29,8 +28,6 @@ module staging_fifo #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
-  logic [31:0]             first_word;
-  logic [31:0]             second_word;
   logic [31:0]             entries [DEPTH];
 
   // Add to a pointer modulo the depth
@@ -44,8 +41,6 @@ module staging_fifo #(
     return sum[POINTER_BITS-1:0];
   endfunction
 
-  assign first_word     = write_swap ? write_odd : write_even;
-  assign second_word    = write_swap ? write_even : write_odd;
   assign second_pointer = advance(write_pointer, 4'd1);
 
   // Keep the pointers and the count
@@ -61,7 +56,9 @@ module staging_fifo #(
     end
   end
 
-  // Load each entry through a clock gate of its own
+  // Load each entry through a clock gate of its own. The depth is even and
+  // entries fill in hit order, so even entries only ever take hits of the
+  // even SRAM and odd entries those of the odd one.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic        load_first;
     logic        load_second;
@@ -79,7 +76,7 @@ module staging_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= load_first ? first_word : second_word;
+      word <= (e % 2 == 0) ? write_even : write_odd;
     end
 
     assign entries[e] = word;
@@ -98,7 +95,14 @@ module staging_fifo #(
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_words[b] = entries[8 * ((3'(b) < view_bank) ? next_row : view_row) + b];
+      logic [ROW_BITS-1:0] row;
+      row           = (3'(b) < view_bank) ? next_row : view_row;
+      bank_words[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (row == ROW_BITS'(r)) begin
+          bank_words[b] = entries[8 * r + b];
+        end
+      end
     end
     for (int i = 0; i < 8; i++) begin
       view_words[i] = bank_words[3'(view_bank + 3'(i))];

@@ -273,10 +273,10 @@ module tb_datapath;
 
   task automatic dump_builder();
     for (int s = 0; s < 4; s++) begin
-      $display("stream %0d: entries %0d kind %0d tag %0d hits %0d complete %0d linked %0d sent %0d occupancy %0d view %0d missing %0d head_valid %0d head_tag %0d",
+      $display("stream %0d: entries %0d kind %0d tag %0d hits %0d complete %0d linked %0d remaining %0d occupancy %0d view %0d missing %0d head_valid %0d head_tag %0d",
                s, u_dut.u_builder.entry_count[s], u_dut.u_builder.entry_kind[s][0], u_dut.u_builder.entry_tag[s][0],
                u_dut.u_builder.entry_hits[s][0], u_dut.u_builder.entry_complete[s][0], u_dut.u_builder.entry_linked[s][0],
-               u_dut.u_builder.sent[s], u_dut.u_builder.occupancy[s], u_dut.u_builder.view[s], u_dut.u_builder.missing[s],
+               u_dut.u_builder.remaining[s], u_dut.u_builder.occupancy[s], u_dut.u_builder.view[s], u_dut.u_builder.missing[s],
                u_dut.head_valid[s], u_dut.head_tag[s]);
     end
     $display("current tag %0d has_event %0d started %0d", u_dut.u_builder.current_tag, u_dut.u_builder.has_event,
@@ -358,6 +358,7 @@ module tb_datapath;
     case (test)
       "basic":    run_basic();
       "workload": run_workload(179, 400);
+      "fast":     run_workload(200, 400);
       "heavy":    run_workload(224, 300);
       "backpressure": begin
         ready_random  = 1'b1;
