@@ -26,7 +26,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=dense", "+test=events", "+test=silent", "+test=tags",
+                 "+test=window", "+test=enable", "+test=reset", "+test=backpressure",
+                 "+test=malformed", "+test=latency"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hmd_model_pkg.sv",

@@ -1,0 +1,1201 @@
+// Ascella-HMD testbench
+package hmd_bench_pkg;
+  import hmd_model_pkg::*;
+
+  // Must match the block's SLICE_BITS
+  localparam int SLICE_BITS = 32;
+
+  // Builder cycles from buffer write to bus, assumed for the latency check
+  localparam int BUILDER_LATENCY = 6;
+  localparam int REGION_LATENCY = 15;
+  localparam int DEFAULT_TIMEOUT = 64;
+
+  typedef struct packed {
+    bit [63:0] data;
+    bit        frame;
+    bit        discard;
+    bit [31:0] gap;
+  } stream_item_t;
+
+  typedef struct packed {
+    bit [15:0] data;
+    bit [31:0] gap;
+  } config_item_t;
+
+  // Stimulus, expectations and directed cases
+  class bench_env;
+    scoreboard board;
+    event_generator generator;
+    frame_encoder encoder;
+    string test_name;
+    real period_ns;
+    longint cycle;
+    longint release_edges;
+    longint watchdog_limit;
+    bit armed;
+    bit rst_n_value;
+    event tick_event;
+    event fall_event;
+    event reset_change;
+
+    stream_item_t send_queue [4][$];
+    bit [3:0] presenting;
+    bit [3:0] accepted;
+    bit [3:0] hold;
+    int gap_left [4];
+    longint idle_cycles [4];
+    longint frame_accept_cycle [4];
+    longint ready_low_cycles [4];
+
+    config_item_t config_queue [$];
+    bit config_presenting;
+    bit config_accepted;
+    int config_gap_left;
+    longint config_accept_cycle;
+    longint config_words;
+
+    int hit_ready_pct;
+    bit bus_hold;
+    bit stall_previous;
+    bit [275:0] beat_previous;
+    longint last_beat_cycle;
+
+    // Shadow of the configuration registers
+    bit [3:0] enable_register;
+    bit [4:0] window_register;
+    bit [11:0] timeout_register;
+    int missing_expected [4];
+
+    function new();
+      cycle = 0;
+      release_edges = 0;
+      armed = 0;
+      rst_n_value = 1;
+      hit_ready_pct = 100;
+      bus_hold = 0;
+      presenting = 0;
+      accepted = 0;
+      hold = 0;
+      config_presenting = 0;
+      config_gap_left = -1;
+      config_words = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        gap_left[s] = -1;
+        ready_low_cycles[s] = 0;
+      end
+      watchdog_limit = 64'd200000;
+      board = new();
+      generator = new();
+      encoder = new();
+      reset_shadow();
+    endfunction
+
+    function automatic bit in_reset();
+      return !rst_n_value || release_edges < 2;
+    endfunction
+
+    function automatic int window_effective(bit [4:0] value);
+      if (value == 0) return 1;
+      if (value > 16) return 16;
+      return value;
+    endfunction
+
+    // Apply a configuration word at the edge that takes it
+    function automatic void apply_identifier(bit [15:0] word);
+      if (word[15:12] >= 1 && word[15:12] <= 4) board.streams[word[15:12] - 1].chip_id = word[9:0];
+    endfunction
+
+    function automatic void apply_config(bit [15:0] word, longint edge_cycle);
+      case (word[15:12])
+        4'd0: begin
+          for (int s = 0; s < STREAMS; s++) begin
+            if (enable_register[s] && !word[s]) begin
+              event_record open_record = board.streams[s].frame_open ? board.streams[s].current : null;
+              board.streams[s].disable_stream();
+              // Words taken in the last 40 cycles may still sit in the aligner, which a disable drops
+              if (open_record != null) open_record.min_hits = open_record.hits_before(edge_cycle - 40);
+            end
+            if (!enable_register[s] && word[s]) board.streams[s].enable_stream();
+          end
+          enable_register = word[3:0];
+        end
+        4'd5: window_register = word[4:0];
+        4'd6: timeout_register = word[11:0];
+        4'd7: board.status_requests++;
+        default: ;
+      endcase
+    endfunction
+
+    // Close the model's open frame when a pause outlasts the timeout
+    function automatic void model_timeout(int s);
+      longint limit = longint'(timeout_register) * 16;
+      longint planned;
+      if (!board.streams[s].frame_open || timeout_register == 0 || presenting[s] || !rst_n_value) return;
+      if (send_queue[s].size() == 0 || hold[s]) planned = 64'd1 << 40;
+      else planned = idle_cycles[s] + (gap_left[s] < 0 ? send_queue[s][0].gap : gap_left[s]);
+      if (idle_cycles[s] == limit - 4) begin
+        if (planned >= limit + 8) board.streams[s].timeout();
+        else if (planned > limit - 8)
+          fail($sformatf("stimulus: stream %0d pause of %0d cycles too close to the timeout", s, planned));
+      end
+    endfunction
+
+    // Waiting
+    task automatic tick(int count = 1);
+      repeat (count) @(tick_event);
+    endtask
+
+    function automatic void report_outstanding_once();
+      board.report_outstanding();
+    endfunction
+
+    // End the run at the watchdog, without waiting
+    function automatic void abort_run();
+      $display("BENCH FAIL %s: watchdog at cycle %0d, %0d failed checks", test_name, cycle, failures);
+      $finish;
+    endfunction
+
+    task automatic finish_run();
+      tick(50);
+      board.report_outstanding();
+      if (failures == 0) $display("BENCH PASS %s (%0d cycles)", test_name, cycle);
+      else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+      $finish;
+    endtask
+
+    // Reset the block, asserting rst_n between clock edges
+    task automatic apply_reset(int cycles = 4);
+      tick();
+      #1;
+      rst_n_value = 1'b0;
+      -> reset_change;
+      armed = 1;
+      for (int s = 0; s < STREAMS; s++) send_queue[s].delete();
+      config_queue.delete();
+      board.reset();
+      reset_shadow();
+      tick(cycles);
+      @(fall_event);
+      rst_n_value = 1'b1;
+      -> reset_change;
+      board.reset();
+      reset_shadow();
+    endtask
+
+    function automatic void reset_shadow();
+      enable_register = 4'hF;
+      window_register = 5'd16;
+      timeout_register = 12'(DEFAULT_TIMEOUT);
+      for (int s = 0; s < STREAMS; s++) begin
+        missing_expected[s] = 0;
+        idle_cycles[s] = 0;
+        accepted[s] = 0;
+        hold[s] = 0;
+      end
+      stall_previous = 0;
+      config_accepted = 0;
+    endfunction
+
+    // Reset, then wait until the block leaves reset
+    task automatic start_case(string label);
+      $display("[%0d] %s: %s", cycle, test_name, label);
+      apply_reset();
+      while (release_edges < 2) tick();
+    endtask
+
+    // Stimulus
+    task automatic queue_words(int s, stream_word_t words[$], bit discard = 0, int first_gap = 0, int word_gap = 0);
+      foreach (words[i]) begin
+        stream_item_t item;
+        item.data = words[i].data;
+        item.frame = words[i].frame;
+        item.discard = discard;
+        item.gap = (i == 0) ? first_gap : word_gap;
+        send_queue[s].push_back(item);
+      end
+    endtask
+
+    function automatic void encode_checked(bit [7:0] tag, region_t regions[$], ref stream_word_t words[$],
+                                           input bit [63:0] padding = 64'd0);
+      stream_word_t frame_words[$];
+      encoder.encode(tag, regions, frame_words, padding);
+      if (!self_check(10'd0, tag, regions, frame_words)) fail($sformatf("model self-check failed on tag %0d", tag));
+      foreach (frame_words[i]) words.push_back(frame_words[i]);
+    endfunction
+
+    task automatic send_event(int s, bit [7:0] tag, int hits, bit discard = 0, int first_gap = 0, int word_gap = 0);
+      region_t regions[$];
+      stream_word_t words[$];
+      generator.make_regions(hits, regions);
+      encode_checked(tag, regions, words);
+      queue_words(s, words, discard, first_gap, word_gap);
+    endtask
+
+    task automatic config_write(bit [3:0] address, bit [11:0] value, int gap = 0);
+      config_item_t item;
+      longint target;
+      item.data = {address, value};
+      item.gap = gap;
+      config_queue.push_back(item);
+      target = config_words + config_queue.size() - (config_accepted ? 1 : 0);
+      while (config_words < target) tick();
+    endtask
+
+    // Change the enables while the affected streams hold still
+    task automatic write_enable(bit [3:0] value);
+      bit [3:0] changed = value ^ enable_register;
+      int waited = 0;
+      hold = hold | changed;
+      while (((presenting | accepted) & changed) != 0 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      config_write(4'd0, {8'd0, value});
+      tick(4);
+      hold = hold & ~changed;
+    endtask
+
+    task automatic wait_drained(int limit, string label);
+      longint start = cycle;
+      while (cycle - start < limit) begin
+        bit busy = (config_queue.size() != 0) || board.outstanding() != 0;
+        for (int s = 0; s < STREAMS; s++) if (send_queue[s].size() != 0) busy = 1;
+        if (!busy && !board.in_tag) break;
+        tick();
+      end
+      if (cycle - start >= limit) begin
+        fail($sformatf("%s: traffic not drained after %0d cycles", label, limit));
+        board.report_outstanding();
+      end
+    endtask
+
+    task automatic request_status(output bit [255:0] data, input int limit = 3000);
+      int count_before = board.status_data.size();
+      longint start;
+      config_write(4'd7, 12'd0);
+      start = cycle;
+      while (board.status_data.size() == count_before && cycle - start < limit) tick();
+      if (board.status_data.size() == count_before) begin
+        fail("status beat never arrived");
+        data = '0;
+      end else data = board.status_data[count_before];
+    endtask
+
+    // Compare status fields; a negative expectation is not checked
+    function automatic void check_status(string label, bit [255:0] data, int tag, int view);
+      if (tag >= 0 && data[31:24] != tag[7:0])
+        fail($sformatf("%s: status current tag %0d, expected %0d", label, data[31:24], tag));
+      if (data[23:20] != enable_register)
+        fail($sformatf("%s: status ENABLE %04b, expected %04b", label, data[23:20], enable_register));
+      if (view >= 0 && data[19:16] != view[3:0])
+        fail($sformatf("%s: status enable view %04b, expected %04b", label, data[19:16], view[3:0]));
+      if (data[15:11] != window_effective(window_register))
+        fail($sformatf("%s: status window %0d, expected %0d", label, data[15:11], window_effective(window_register)));
+      if (data[171:160] != timeout_register)
+        fail($sformatf("%s: status timeout %0d, expected %0d", label, data[171:160], timeout_register));
+    endfunction
+
+    function automatic void check_counters(string label, bit [255:0] data, bit [3:0] check_errors = 4'hF,
+                                           bit [3:0] check_missing = 4'hF);
+      for (int s = 0; s < STREAMS; s++) begin
+        bit [31:0] lane = data[32 * (s + 1) +: 32];
+        if (lane[29:20] != board.streams[s].discards)
+          fail($sformatf("%s: stream %0d discarded %0d, expected %0d", label, s, lane[29:20], board.streams[s].discards));
+        if (check_errors[s] && lane[19:10] != board.streams[s].errors)
+          fail($sformatf("%s: stream %0d errors %0d, expected %0d", label, s, lane[19:10], board.streams[s].errors));
+        if (check_missing[s] && lane[9:0] != missing_expected[s])
+          fail($sformatf("%s: stream %0d missing %0d, expected %0d", label, s, lane[9:0], missing_expected[s]));
+      end
+    endfunction
+
+    function automatic void note(string text);
+      $display("[%0d] %s", cycle, text);
+    endfunction
+
+    // Tags that every enabled stream sends, one random event each
+    task automatic send_tags(bit [3:0] streams, int first_tag, int count, int low, int high, int word_gap = 0);
+      for (int t = 0; t < count; t++)
+        for (int s = 0; s < STREAMS; s++)
+          if (streams[s]) send_event(s, 8'(first_tag + t), $urandom_range(high, low), 0, 0, word_gap);
+    endtask
+
+    // Worked example of the stream code
+    task automatic check_example();
+      region_t regions[$];
+      region_t region;
+      stream_word_t words[$];
+      bit [31:0] expected[$] = '{32'h0005_4249, 32'h0005_c273, 32'h0005_e27c};
+      stream_model model = new(0);
+      region = '0;
+      region.column = 6'd5;
+      region.row = 8'h12;
+      region.pixels = 16'h0004;
+      region.times[3:0] = 4'h9;
+      regions.push_back(region);
+      region = '0;
+      region.column = 6'd5;
+      region.last = 1;
+      region.neighbour = 1;
+      region.pixels = 16'hC000;
+      region.times[7:0] = 8'hC3;
+      regions.push_back(region);
+      encoder.encode(8'h2A, regions, words);
+      if (encoder.bits.size() != 64 || words.size() != 1 || words[0].data != 64'h2a14_12a5_38cf_0000)
+        fail($sformatf("stream code example: encoder gave %0d words, first %016h", words.size(), words[0].data));
+      foreach (words[i]) model.accept(words[i], 0, i);
+      if (model.records.size() != 1 || model.records[0].hits.size() != 3)
+        fail("stream code example: decoded hit count differs from the example's table");
+      else
+        foreach (expected[i])
+          if (model.records[0].hits[i] != expected[i])
+            fail($sformatf("stream code example: hit %0d decoded as %08h, table gives %08h", i,
+                           model.records[0].hits[i], expected[i]));
+    endtask
+
+    task automatic progress(longint start, int total_tags);
+      if ((cycle - start) % 4000 == 0)
+        note($sformatf("%0d of %0d tags delivered, %0d hits", board.tags_seen, total_tags, board.hits_seen));
+    endtask
+
+    task automatic wait_workload(int limit, int total_tags);
+      longint start = cycle;
+      while (cycle - start < limit) begin
+        bit busy = board.outstanding() != 0 || board.in_tag;
+        for (int s = 0; s < STREAMS; s++) if (send_queue[s].size() != 0) busy = 1;
+        if (!busy) break;
+        progress(start, total_tags);
+        tick();
+      end
+      if (cycle - start >= limit) begin
+        fail($sformatf("workload not drained after %0d cycles", limit));
+        board.report_outstanding();
+      end
+    endtask
+
+    // Stream's accepted payload bits per cycle, as a percentage of the slice
+    function automatic real stream_rate(int s);
+      longint span = board.streams[s].last_accept - board.streams[s].first_accept + 1;
+      if (board.streams[s].first_accept < 0 || span <= 0) return 0.0;
+      return 100.0 * real'(board.streams[s].words_accepted * WORD_BITS) / real'(span * SLICE_BITS);
+    endfunction
+
+    task automatic run_workload();
+      int events = 400;
+      int sizes [STREAMS][$];
+      longint start;
+      longint bits = 0;
+      longint hits = 0;
+      real lowest = 1000.0;
+      void'($value$plusargs("events=%d", events));
+      watchdog_limit = 64'(events) * 120 + 20000;
+      start_case("sustained workload on four streams");
+      start = cycle;
+
+      // Draw sizes in blocks of 16, each chip taking the block's sizes in its own order
+      for (int block = 0; block < events; block += 16) begin
+        int draw[$];
+        for (int i = 0; i < 16; i++) draw.push_back($urandom_range(48, 16));
+        for (int s = 0; s < STREAMS; s++) begin
+          draw.shuffle();
+          foreach (draw[i]) if (block + i < events) sizes[s].push_back(draw[i]);
+        end
+      end
+      for (int e = 0; e < events; e++)
+        for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), sizes[s][e]);
+      note($sformatf("%0d events queued on each stream", events));
+
+      wait_workload(events * 100 + 10000, events);
+      for (int s = 0; s < STREAMS; s++) begin
+        real rate = stream_rate(s);
+        note($sformatf("stream %0d: %0d words, %0d hits, %0.2f%% of a slice", s,
+                       board.streams[s].words_accepted, board.streams[s].hits_decoded, rate));
+        if (rate < lowest) lowest = rate;
+        bits += board.streams[s].words_accepted * WORD_BITS;
+        hits += board.streams[s].hits_decoded;
+      end
+      if (board.hits_seen != hits) fail($sformatf("bus carried %0d hits, streams decoded %0d", board.hits_seen, hits));
+      if (board.tags_seen != events) fail($sformatf("bus ended %0d tags, expected %0d", board.tags_seen, events));
+      $display("FIGURE decode_rate_pct %0.2f", lowest);
+      $display("FIGURE bits_per_hit %0.2f", real'(bits) / real'(hits));
+      $display("FIGURE cycles %0d", last_beat_cycle - start);
+    endtask
+
+    task automatic run_dense();
+      region_t regions[$];
+      stream_word_t words[$];
+      real rate;
+      real bits_per_hit;
+      watchdog_limit = 30000;
+      start_case("one stream at 16 bits a hit, single-hit regions");
+      write_enable(4'b0001);
+      for (int e = 0; e < 8; e++) begin
+        generator.make_dense_regions(120, regions);
+        words.delete();
+        encode_checked(8'(e), regions, words);
+        queue_words(0, words);
+      end
+      wait_drained(20000, "dense stream");
+      rate = stream_rate(0);
+      bits_per_hit = real'(board.streams[0].words_accepted * WORD_BITS) / real'(board.streams[0].hits_decoded);
+      note($sformatf("stream 0: %0d words, %0d hits, %0.2f bits a hit", board.streams[0].words_accepted,
+                     board.streams[0].hits_decoded, bits_per_hit));
+      $display("FIGURE dense_decode_rate_pct %0.2f", rate);
+      if (rate < 97.0) fail($sformatf("dense stream decoded %0.2f%% of a slice a cycle, below 97%%", rate));
+    endtask
+
+    task automatic run_events();
+      bit [255:0] status;
+      event_record big_event;
+      watchdog_limit = 120000;
+
+      // Unequal sizes
+      start_case("unequal event sizes (8, 120, 0 to 12, 60 to 120 hits)");
+      for (int t = 0; t < 30; t++) begin
+        send_event(0, 8'(t), 8);
+        send_event(1, 8'(t), 120);
+        send_event(2, 8'(t), $urandom_range(12, 0));
+        send_event(3, 8'(t), $urandom_range(120, 60));
+      end
+      wait_drained(40000, "unequal sizes");
+      request_status(status);
+      check_status("unequal sizes", status, 30, 4'hF);
+      check_counters("unequal sizes", status);
+
+      // Larger than the buffer
+      start_case("event of 1,100 hits, larger than the hit buffer");
+      send_tags(4'hF, 0, 2, 16, 48);
+      send_event(0, 8'd2, 30);
+      send_event(1, 8'd2, 20);
+      send_event(2, 8'd2, 1100);
+      send_event(3, 8'd2, 40);
+      send_tags(4'hF, 3, 5, 16, 48);
+      big_event = null;
+      for (int i = 0; i < 20000 && big_event == null; i++) begin
+        if (board.streams[2].frame_open && board.streams[2].current.tag == 8'd2) big_event = board.streams[2].current;
+        tick();
+      end
+      wait_drained(30000, "large event");
+      if (big_event == null) fail("large event never opened");
+      else begin
+        note($sformatf("1,100-hit event: last word accepted at %0d, first hit on the bus at %0d, last at %0d",
+                       big_event.last_word_cycle, big_event.hit_cycles.size() ? big_event.hit_cycles[0] : -1,
+                       big_event.hit_cycles.size() ? big_event.hit_cycles[$] : -1));
+        if (big_event.consumed != 1100) fail($sformatf("large event delivered %0d of 1100 hits", big_event.consumed));
+        else if (big_event.hit_cycles[0] >= big_event.last_word_cycle)
+          fail("large event: no hit reached the bus before its last word was accepted");
+      end
+      request_status(status);
+      check_status("large event", status, 8, 4'hF);
+      check_counters("large event", status);
+
+      // Slow chip
+      start_case("slow chip, words 150 cycles apart in an open frame");
+      config_write(4'd6, 12'd16);
+      send_event(1, 8'd0, 80, 0, 0, 150);
+      send_tags(4'b1101, 0, 6, 16, 48);
+      send_tags(4'b0010, 1, 5, 16, 48);
+      wait_drained(20000, "slow chip");
+      request_status(status);
+      check_status("slow chip", status, 6, 4'hF);
+      check_counters("slow chip", status);
+    endtask
+
+    task automatic run_silent();
+      bit [255:0] status;
+      stream_word_t words[$];
+      region_t regions[$];
+      watchdog_limit = 40000;
+
+      start_case("silent chip: stream 3 never sends");
+      config_write(4'd6, 12'd4);
+      send_tags(4'b0111, 0, 20, 16, 48);
+      wait_drained(15000, "silent chip");
+      missing_expected[3] = 20;
+      request_status(status);
+      check_status("silent chip", status, 20, 4'hF);
+      check_counters("silent chip", status);
+
+      note("stream 3 returns at tag 20");
+      send_tags(4'b1000, 20, 4, 16, 48);
+      tick(20);
+      send_tags(4'b0111, 20, 4, 16, 48);
+      wait_drained(10000, "returning chip");
+
+      note("link drop on stream 2 in the frame of tag 24");
+      generator.make_regions(40, regions);
+      encode_checked(8'd24, regions, words);
+      words = words[0:words.size() / 2];
+      queue_words(2, words);
+      send_tags(4'b1011, 24, 4, 16, 48);
+      wait_drained(10000, "link drop");
+      missing_expected[2] = 3;
+      request_status(status);
+      check_status("link drop", status, 28, 4'hF);
+      check_counters("link drop", status);
+    endtask
+
+    task automatic run_tags();
+      bit [255:0] status;
+      int jumps[$] = '{8, 11, 12};
+      watchdog_limit = 60000;
+
+      start_case("tags that wrap from 255 to 0 and jump; tag 11 has no hits");
+      config_write(4'd8, 12'd250);
+      send_tags(4'hF, 250, 12, 16, 48);
+      send_tags(4'hF, jumps[0], 1, 16, 48);
+      send_tags(4'hF, jumps[1], 1, 0, 0);
+      send_tags(4'hF, jumps[2], 1, 16, 48);
+      wait_drained(15000, "wrap and jump");
+      request_status(status);
+      check_status("wrap and jump", status, 13, 4'hF);
+      check_counters("wrap and jump", status);
+
+      note("stream 0 sends tags 13, 15, 14, 16: tag 14 is passed");
+      send_event(0, 8'd13, 20);
+      send_event(0, 8'd15, 20);
+      send_event(0, 8'd14, 20, 1);
+      send_event(0, 8'd16, 20);
+      send_tags(4'b1110, 13, 4, 16, 48);
+      wait_drained(10000, "out of order");
+      request_status(status);
+      check_status("out of order", status, 17, 4'hF);
+      check_counters("out of order", status);
+
+      note("stream 1 sends tag 5 while the current tag is 17");
+      send_event(1, 8'd5, 20, 1);
+      tick(200);
+      send_tags(4'hF, 17, 2, 16, 48);
+      wait_drained(10000, "passed tag");
+      request_status(status);
+      check_status("passed tag", status, 19, 4'hF);
+      check_counters("passed tag", status);
+
+      start_case("pause longer than the timeout keeps the current tag");
+      config_write(4'd6, 12'd4);
+      send_tags(4'hF, 0, 10, 16, 48);
+      wait_drained(10000, "tags 0 to 9");
+      tick(600);
+      request_status(status);
+      check_status("after the pause", status, 10, 4'hF);
+      check_counters("after the pause", status);
+      send_tags(4'hF, 10, 1, 16, 48);
+      wait_drained(5000, "tag 10 after the pause");
+      request_status(status);
+      check_status("tag 10", status, 11, 4'hF);
+      check_counters("tag 10", status);
+    endtask
+
+    task automatic run_window();
+      bit [255:0] status;
+      watchdog_limit = 30000;
+      start_case("window 8: stream 1 runs ahead of a long event on stream 0");
+      config_write(4'd5, 12'd8);
+      config_write(4'd8, 12'd20);
+      write_enable(4'b0011);
+      send_event(0, 8'd20, 600, 0, 0, 2);
+      for (int t = 21; t <= 28; t++) send_event(0, 8'(t), 16);
+      for (int t = 20; t <= 28; t++) send_event(1, 8'(t), 16);
+      wait_drained(20000, "window stall");
+      note($sformatf("stream 1 waited %0d cycles with ready low", ready_low_cycles[1]));
+      request_status(status);
+      check_status("window stall", status, 29, 4'b0011);
+      check_counters("window stall", status);
+    endtask
+
+    // Let one stream's frame open before the others send the same tag
+    task automatic wait_frame(int s, bit [7:0] tag);
+      longint start = cycle;
+      while (!(board.streams[s].frame_open && board.streams[s].current.tag == tag) && cycle - start < 5000) tick();
+      tick(20);
+    endtask
+
+    task automatic run_enable();
+      bit [255:0] status;
+      region_t regions[$];
+      stream_word_t words[$];
+      stream_word_t first_part[$];
+      stream_word_t second_part[$];
+      watchdog_limit = 60000;
+
+      // The timeout is off so that no stream is marked missing while another is disabled
+      start_case("disable after a link drop, re-enable in mid-frame");
+      config_write(4'd6, 12'd0);
+      send_tags(4'hF, 0, 2, 16, 48);
+      generator.make_regions(40, regions);
+      encode_checked(8'd2, regions, words);
+      words = words[0:words.size() / 2];
+      queue_words(2, words);
+      send_tags(4'b1011, 2, 4, 16, 48);
+      while (send_queue[2].size() != 0) tick();
+      tick(300);
+      write_enable(4'b1011);
+      note("stream 2 disabled; it sends tags 3 and 4, which must be dropped");
+      send_event(2, 8'd3, 20);
+      send_event(2, 8'd4, 20);
+      words.delete();
+      generator.make_regions(40, regions);
+      encode_checked(8'd5, regions, words);
+      first_part = words[0:1];
+      second_part = words[2:$];
+      queue_words(2, first_part);
+      while (send_queue[2].size() != 0 || presenting[2]) tick();
+      wait_drained(10000, "tags 0 to 5 without stream 2");
+      write_enable(4'b1111);
+      note("stream 2 enabled in mid-frame; its next frame is tag 6");
+      queue_words(2, second_part);
+      send_event(2, 8'd6, 20);
+      send_event(2, 8'd7, 20);
+      wait_frame(2, 8'd6);
+      send_tags(4'b1011, 6, 2, 16, 48);
+      wait_drained(20000, "re-enable");
+      request_status(status);
+      check_status("re-enable", status, 8, 4'hF);
+      check_counters("re-enable", status);
+
+      start_case("disable in mid-event with words flowing");
+      config_write(4'd6, 12'd0);
+      send_event(1, 8'd0, 400);
+      send_tags(4'b1101, 0, 3, 16, 48);
+      while (!(board.streams[1].frame_open && board.streams[1].current.word_cycles.size() >= 50)) tick();
+      write_enable(4'b1101);
+      note("stream 1 disabled after 50 words; it sends tags 1 and 2, which must be dropped");
+      send_event(1, 8'd1, 30);
+      send_event(1, 8'd2, 30);
+      wait_drained(20000, "mid-event disable");
+      write_enable(4'b1111);
+      send_tags(4'b0010, 3, 2, 16, 48);
+      wait_frame(1, 8'd3);
+      send_tags(4'b1101, 3, 2, 16, 48);
+      wait_drained(10000, "after re-enable");
+      request_status(status);
+      check_status("mid-event disable", status, 5, 4'hF);
+      check_counters("mid-event disable", status);
+
+      start_case("disable just after a complete event still in the pipeline");
+      config_write(4'd6, 12'd0);
+      send_tags(4'hF, 0, 2, 16, 48);
+      send_event(3, 8'd2, 48);
+      send_tags(4'b0111, 2, 3, 16, 48);
+      while (send_queue[3].size() != 0 || presenting[3]) tick();
+      write_enable(4'b0111);
+      wait_drained(10000, "disable after a complete event");
+      request_status(status);
+      check_status("disable after a complete event", status, 5, 4'b0111);
+      check_counters("disable after a complete event", status, 4'b0111);
+
+      note("ENABLE of stream 0 written twice before its markers are reached");
+      write_enable(4'b0110);
+      write_enable(4'b0111);
+      send_tags(4'b0001, 5, 2, 16, 48);
+      wait_frame(0, 8'd5);
+      send_tags(4'b0110, 5, 2, 16, 48);
+      wait_drained(10000, "double write");
+      request_status(status);
+      check_status("double write", status, 7, 4'b0111);
+      check_counters("double write", status, 4'b0111);
+    endtask
+
+    task automatic run_reset();
+      bit [255:0] status;
+      longint first_edge;
+      watchdog_limit = 40000;
+
+      start_case("reset in mid-traffic");
+      for (int s = 0; s < STREAMS; s++) config_write(4'(s + 1), 12'h200 + 12'(s));
+      hit_ready_pct = 70;
+      send_tags(4'hF, 0, 30, 16, 48);
+      tick(700);
+      note($sformatf("reset asserted with %0d tags delivered", board.tags_seen));
+      apply_reset(5);
+      tick();
+      note("words offered while the block is still in reset on streams 0 and 1");
+      send_event(0, 8'd0, 24);
+      send_event(1, 8'd0, 24);
+      tick();
+      first_edge = cycle + 2;
+      note("words and a configuration word offered in the first cycle after reset on every port");
+      send_event(2, 8'd0, 24);
+      send_event(3, 8'd0, 24);
+      begin
+        config_item_t item;
+        item.data = {4'd1, 12'h155};
+        item.gap = 0;
+        config_queue.push_back(item);
+      end
+      hit_ready_pct = 100;
+      tick(2);
+      for (int s = 0; s < STREAMS; s++)
+        if (frame_accept_cycle[s] != first_edge)
+          fail($sformatf("stream %0d: first word accepted at edge %0d, expected %0d (third edge after reset)",
+                         s, frame_accept_cycle[s], first_edge));
+      if (config_accept_cycle != first_edge)
+        fail($sformatf("configuration word accepted at edge %0d, expected %0d", config_accept_cycle, first_edge));
+      send_tags(4'hF, 1, 5, 16, 48);
+      wait_drained(10000, "after reset");
+      request_status(status);
+      check_status("after reset", status, 6, 4'hF);
+      check_counters("after reset", status);
+
+      note("registers changed, then reset while the bus is stalled");
+      config_write(4'd5, 12'd4);
+      config_write(4'd6, 12'd9);
+      write_enable(4'b0101);
+      bus_hold = 1;
+      send_tags(4'b0101, 6, 4, 16, 48);
+      tick(300);
+      apply_reset(3);
+      bus_hold = 0;
+      while (in_reset()) tick();
+      tick(200);
+      if (board.beats_seen != 0) fail("beats sent after reset for events from before it");
+      request_status(status);
+      check_status("reset values", status, 0, 4'hF);
+      check_counters("reset values", status);
+    endtask
+
+    task automatic run_backpressure();
+      bit [255:0] status;
+      int count_before;
+      watchdog_limit = 60000;
+      start_case("random hit_ready, configuration and status in mid-traffic");
+      hit_ready_pct = 55;
+      send_tags(4'hF, 0, 60, 16, 48);
+
+      for (int i = 0; i < 6; i++) begin
+        tick(150);
+        case (i)
+          1: config_write(4'd5, 12'd12);
+          2: config_write(4'd6, 12'd80);
+          3: config_write(4'd5, 12'd16);
+          4: config_write(4'd9, 12'hFFF);
+          default: ;
+        endcase
+        request_status(status);
+        check_status($sformatf("mid-traffic status %0d", i), status, board.status_tags[$], 4'hF);
+        check_counters($sformatf("mid-traffic status %0d", i), status);
+      end
+      wait_drained(40000, "back-pressure");
+
+      note("two status requests while a tag of 800 hits is stalled on the bus");
+      hit_ready_pct = 100;
+      bus_hold = 1;
+      send_tags(4'hF, 60, 1, 200, 200);
+      tick(300);
+      count_before = board.status_data.size();
+      config_write(4'd7, 12'd0);
+      tick(5);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      bus_hold = 0;
+      wait_drained(5000, "stalled tag");
+      tick(50);
+      if (board.status_data.size() != count_before + 1)
+        fail($sformatf("%0d status beats for two merged requests", board.status_data.size() - count_before));
+      else check_status("merged requests", board.status_data[count_before], 61, 4'hF);
+
+      config_write(4'd5, 12'd0);
+      request_status(status);
+      check_status("window 0", status, 61, 4'hF);
+      config_write(4'd5, 12'd20);
+      config_write(4'd15, 12'd3);
+      request_status(status);
+      check_status("window 20", status, 61, 4'hF);
+      check_counters("end", status);
+    endtask
+
+    task automatic run_malformed();
+      bit [255:0] status;
+      region_t regions[$];
+      stream_word_t words[$];
+      watchdog_limit = 40000;
+      start_case("truncated, corrupt and stray words");
+      send_tags(4'hF, 0, 1, 16, 48);
+
+      // Frame of tag 1 cut by the frame of tag 2
+      generator.make_regions(40, regions);
+      encode_checked(8'd1, regions, words);
+      words = words[0:words.size() / 2];
+      queue_words(0, words);
+
+      // Frame of tag 1 with three corrupt words
+      words.delete();
+      generator.make_regions(40, regions);
+      encode_checked(8'd1, regions, words);
+      for (int i = 1; i <= 3 && i < words.size(); i++) words[i].data = {$urandom, $urandom};
+      queue_words(1, words);
+
+      // Frame of tag 1 with random padding
+      words.delete();
+      generator.make_regions(30, regions);
+      encode_checked(8'd1, regions, words, {$urandom, $urandom});
+      queue_words(2, words);
+
+      // Stray words before the frame of tag 1
+      words.delete();
+      for (int i = 0; i < 3; i++) begin
+        stream_word_t word;
+        word.data = {$urandom, $urandom};
+        word.frame = 0;
+        words.push_back(word);
+      end
+      queue_words(3, words);
+      send_event(3, 8'd1, 30);
+      send_tags(4'hF, 2, 4, 16, 48);
+      wait_drained(15000, "malformed frames");
+      note($sformatf("frame errors in the model: %0d %0d %0d %0d", board.streams[0].errors,
+                     board.streams[1].errors, board.streams[2].errors, board.streams[3].errors));
+      request_status(status);
+      check_status("malformed frames", status, 6, 4'hF);
+      check_counters("malformed frames", status);
+
+      note("stream 3 idles 1,500 cycles in the frame of tag 6");
+      words.delete();
+      generator.make_regions(40, regions);
+      encode_checked(8'd6, regions, words);
+      queue_words(3, words[0:1]);
+      queue_words(3, words[2:$], 0, 1500);
+      send_event(3, 8'd7, 20, 1);
+      send_tags(4'b0111, 6, 2, 16, 48);
+      wait_drained(15000, "open-frame timeout");
+      missing_expected[3] = 1;
+      send_tags(4'hF, 8, 1, 16, 48);
+      wait_drained(5000, "tag 8");
+      request_status(status);
+      check_status("open-frame timeout", status, 9, 4'hF);
+      check_counters("open-frame timeout", status);
+    endtask
+
+    // Frame whose 16-hit region ends on the second word's last bit
+    function automatic void boundary_frame(bit [7:0] tag, ref stream_word_t words[$]);
+      region_t regions[$];
+      region_t region = '0;
+      region.column = 6'($urandom_range(63, 1));
+      region.neighbour = 1;
+      region.pixels = 16'h8000;
+      region.times[3:0] = 4'($urandom);
+      regions.push_back(region);
+      region.last = 1;
+      region.neighbour = 0;
+      region.row = 8'($urandom);
+      region.pixels = 16'hFFFF;
+      region.times = {$urandom, $urandom};
+      regions.push_back(region);
+      words.delete();
+      encode_checked(tag, regions, words);
+      if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
+    endfunction
+
+    function automatic void check_latency(string label, event_record record);
+      longint accepted_at;
+      longint worst = 0;
+      if (record == null || record.hit_cycles.size() != 17 || record.word_cycles.size() < 2) begin
+        fail($sformatf("%s: region hits not delivered", label));
+        return;
+      end
+      accepted_at = record.word_cycles[1];
+      for (int i = 1; i < 17; i++) if (record.hit_cycles[i] - accepted_at > worst) worst = record.hit_cycles[i] - accepted_at;
+      note($sformatf("%s: last hit on the bus %0d cycles after the word, bound %0d", label, worst,
+                     REGION_LATENCY + BUILDER_LATENCY));
+      if (worst > REGION_LATENCY + BUILDER_LATENCY)
+        fail($sformatf("%s: region hits took %0d cycles, bound %0d", label, worst, REGION_LATENCY + BUILDER_LATENCY));
+    endfunction
+
+    task automatic run_latency();
+      bit [255:0] status;
+      stream_word_t words[$];
+      event_record record;
+      watchdog_limit = 20000;
+
+      start_case("16-hit region ending on a word boundary, then a 100-cycle pause");
+      write_enable(4'b0001);
+      boundary_frame(8'd0, words);
+      queue_words(0, words[0:1]);
+      queue_words(0, words[2:2], 0, 100);
+      while (!(board.streams[0].frame_open || board.streams[0].records.size() > 0)) tick();
+      record = board.streams[0].current;
+      wait_drained(3000, "boundary region");
+      check_latency("boundary region", record);
+
+      note("the same with a timeout of 32 cycles, shorter than the pause");
+      config_write(4'd6, 12'd2);
+      boundary_frame(8'd1, words);
+      queue_words(0, words[0:1]);
+      queue_words(0, words[2:2], 0, 100);
+      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd1)) tick();
+      record = board.streams[0].current;
+      wait_drained(3000, "boundary region with timeout");
+      check_latency("boundary region with timeout", record);
+
+      note("the worked example of the stream code, tag 0x2A");
+      config_write(4'd8, 12'h02A);
+      words.delete();
+      begin
+        stream_word_t word;
+        word.data = 64'h2a14_12a5_38cf_0000;
+        word.frame = 1'b1;
+        words.push_back(word);
+      end
+      queue_words(0, words);
+      wait_drained(3000, "worked example");
+      request_status(status);
+      check_status("latency", status, 8'h2B, 4'b0001);
+      check_counters("latency", status);
+    endtask
+
+    task automatic run();
+      int seed;
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      $display("[0] %s: clock period %0.3f ns", test_name, period_ns);
+      check_example();
+      case (test_name)
+        "workload": run_workload();
+        "dense": run_dense();
+        "events": run_events();
+        "silent": run_silent();
+        "tags": run_tags();
+        "window": run_window();
+        "enable": run_enable();
+        "reset": run_reset();
+        "backpressure": run_backpressure();
+        "malformed": run_malformed();
+        "latency": run_latency();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
+
+module tb_ascella_hmd;
+  import hmd_model_pkg::*;
+  import hmd_bench_pkg::*;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [63:0] stream_data [4];
+  logic [3:0]  stream_frame;
+  logic [3:0]  stream_valid;
+  logic [3:0]  stream_ready;
+  logic [15:0] cfg_data;
+  logic        cfg_valid;
+  logic        cfg_ready;
+  logic [255:0] hit_data;
+  logic [7:0]  hit_lanes;
+  logic [7:0]  hit_tag;
+  logic        hit_last;
+  logic        hit_status;
+  logic        hit_valid;
+  logic        hit_ready;
+  logic [15:0] scan_out;
+
+  ascella_hmd dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stream0_data (stream_data[0]),
+    .stream1_data (stream_data[1]),
+    .stream2_data (stream_data[2]),
+    .stream3_data (stream_data[3]),
+    .stream0_frame(stream_frame[0]),
+    .stream1_frame(stream_frame[1]),
+    .stream2_frame(stream_frame[2]),
+    .stream3_frame(stream_frame[3]),
+    .stream0_valid(stream_valid[0]),
+    .stream1_valid(stream_valid[1]),
+    .stream2_valid(stream_valid[2]),
+    .stream3_valid(stream_valid[3]),
+    .stream0_ready(stream_ready[0]),
+    .stream1_ready(stream_ready[1]),
+    .stream2_ready(stream_ready[2]),
+    .stream3_ready(stream_ready[3]),
+    .cfg_data     (cfg_data),
+    .cfg_valid    (cfg_valid),
+    .cfg_ready    (cfg_ready),
+    .hit_data     (hit_data),
+    .hit_lanes    (hit_lanes),
+    .hit_tag      (hit_tag),
+    .hit_last     (hit_last),
+    .hit_status   (hit_status),
+    .hit_valid    (hit_valid),
+    .hit_ready    (hit_ready),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  bench_env env = new();
+  logic bench_armed = 1'b0;
+  logic bench_in_reset = 1'b0;
+
+  // Clock
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 13.333;
+    forever #(period / 2.0) clk = ~clk;
+  end
+
+  // Reset as the bench asks for it
+  always @(env.reset_change) rst_n = env.rst_n_value;
+
+  always @(posedge clk) begin
+    if (!rst_n) env.release_edges = 0;
+    else if (env.release_edges < 64'd1000000) env.release_edges++;
+    #1;
+    -> env.tick_event;
+  end
+
+  always @(negedge clk) begin
+    #1;
+    -> env.fall_event;
+  end
+
+  // Drive and sample every port at the falling edge
+  always @(negedge clk) begin
+    longint edge_next;
+    bit reset_now;
+    bit ready_now;
+    env.cycle++;
+    edge_next = env.cycle + 1;
+    reset_now = env.in_reset();
+    bench_in_reset = reset_now;
+    bench_armed = env.armed;
+
+    if (env.cycle > env.watchdog_limit) begin
+      failures++;
+      env.report_outstanding_once();
+      env.abort_run();
+    end
+
+    // Reset checks
+    if (env.armed && reset_now) begin
+      if (stream_ready !== 4'b0000) fail($sformatf("stream ready %04b in reset", stream_ready));
+      if (cfg_ready !== 1'b0) fail("cfg_ready high in reset");
+      if (hit_valid !== 1'b0) fail("hit_valid high in reset");
+    end
+    if (env.armed && !reset_now) begin
+      if ($isunknown(stream_ready) || $isunknown(cfg_ready) || $isunknown(hit_valid))
+        fail("ready or hit_valid unknown after reset");
+    end
+
+    // Configuration port
+    if (env.config_accepted) begin
+      void'(env.config_queue.pop_front());
+      env.config_presenting = 0;
+      env.config_accepted = 0;
+    end
+    if (!rst_n) begin
+      env.config_presenting = 0;
+      env.config_gap_left = -1;
+    end else if (!env.config_presenting && env.config_queue.size() > 0) begin
+      if (env.config_gap_left < 0) env.config_gap_left = env.config_queue[0].gap;
+      if (env.config_gap_left == 0) begin
+        env.config_presenting = 1;
+        env.config_gap_left = -1;
+      end else env.config_gap_left--;
+    end
+    cfg_valid = env.config_presenting;
+    cfg_data = env.config_presenting ? env.config_queue[0].data : 16'hxxxx;
+    if (env.config_presenting && cfg_ready === 1'b1) begin
+      env.config_accepted = 1;
+      env.config_accept_cycle = edge_next;
+      env.config_words++;
+      env.apply_identifier(env.config_queue[0].data);
+    end
+
+    // Stream ports
+    for (int s = 0; s < STREAMS; s++) begin
+      if (env.accepted[s]) begin
+        void'(env.send_queue[s].pop_front());
+        env.presenting[s] = 0;
+        env.accepted[s] = 0;
+      end
+      if (!rst_n) begin
+        env.presenting[s] = 0;
+        env.gap_left[s] = -1;
+      end else if (!env.presenting[s] && !env.hold[s] && env.send_queue[s].size() > 0) begin
+        if (env.gap_left[s] < 0) env.gap_left[s] = env.send_queue[s][0].gap;
+        if (env.gap_left[s] == 0) begin
+          env.presenting[s] = 1;
+          env.gap_left[s] = -1;
+        end else env.gap_left[s]--;
+      end
+      stream_valid[s] = env.presenting[s];
+      stream_frame[s] = env.presenting[s] ? env.send_queue[s][0].frame : 1'bx;
+      stream_data[s] = env.presenting[s] ? env.send_queue[s][0].data : 64'hxxxx_xxxx_xxxx_xxxx;
+      if (env.presenting[s]) env.idle_cycles[s] = 0;
+      else env.idle_cycles[s]++;
+      if (env.presenting[s] && stream_ready[s] !== 1'b1 && !reset_now) env.ready_low_cycles[s]++;
+      if (env.presenting[s] && stream_ready[s] === 1'b1) begin
+        stream_word_t word;
+        env.accepted[s] = 1;
+        word.data = env.send_queue[s][0].data;
+        word.frame = env.send_queue[s][0].frame;
+        if (word.frame) env.frame_accept_cycle[s] = edge_next;
+        env.board.streams[s].accept(word, env.send_queue[s][0].discard, edge_next);
+      end
+      env.model_timeout(s);
+    end
+
+    if (env.config_accepted) env.apply_config(env.config_queue[0].data, edge_next);
+
+    // Hit bus
+    if (env.armed && !reset_now && env.stall_previous) begin
+      if (hit_valid !== 1'b1 || {hit_data, hit_lanes, hit_tag, hit_last, hit_status} !== env.beat_previous)
+        fail("beat changed while hit_valid was high and hit_ready low");
+    end
+    if (env.bus_hold) ready_now = 0;
+    else if (env.hit_ready_pct >= 100) ready_now = 1;
+    else ready_now = ($urandom_range(99) < env.hit_ready_pct);
+    hit_ready = ready_now;
+    env.stall_previous = 0;
+    if (env.armed && !reset_now && hit_valid === 1'b1) begin
+      if ($isunknown({hit_data, hit_lanes, hit_tag, hit_last, hit_status}))
+        fail("unknown bits in a beat");
+      if (ready_now) begin
+        env.board.take_beat(hit_data, hit_lanes, hit_tag, hit_last, hit_status, edge_next);
+        env.last_beat_cycle = edge_next;
+      end else begin
+        env.stall_previous = 1;
+        env.beat_previous = {hit_data, hit_lanes, hit_tag, hit_last, hit_status};
+      end
+    end
+  end
+
+  // Assertions on the hit bus
+  property stable_while_stalled;
+    @(posedge clk) disable iff (!bench_armed || bench_in_reset)
+      (hit_valid && !hit_ready) |=> $stable({hit_data, hit_lanes, hit_tag, hit_last, hit_status, hit_valid});
+  endproperty
+  assert property (stable_while_stalled) else fail("assertion: beat not stable while stalled");
+
+  property lanes_contiguous;
+    @(posedge clk) disable iff (!bench_armed || bench_in_reset)
+      hit_valid |-> ((hit_lanes & (hit_lanes + 8'd1)) == 8'd0);
+  endproperty
+  assert property (lanes_contiguous) else fail("assertion: hit_lanes not contiguous");
+
+  property status_beat_form;
+    @(posedge clk) disable iff (!bench_armed || bench_in_reset)
+      (hit_valid && hit_status) |-> (hit_last && hit_lanes == 8'd0);
+  endproperty
+  assert property (status_beat_form) else fail("assertion: status beat without hit_last or with lanes");
+
+  property quiet_in_reset;
+    @(posedge clk) (bench_armed && bench_in_reset) |-> (!hit_valid && stream_ready == 4'b0000 && !cfg_ready);
+  endproperty
+  assert property (quiet_in_reset) else fail("assertion: transfer possible in reset");
+
+  initial begin
+    hit_ready = 1'b0;
+    cfg_valid = 1'b0;
+    cfg_data = 16'd0;
+    stream_valid = 4'b0000;
+    stream_frame = 4'b0000;
+    for (int s = 0; s < STREAMS; s++) stream_data[s] = 64'd0;
+    env.run();
+  end
+
+endmodule
