@@ -192,7 +192,21 @@ module boundary_decoder #(
   assign head_column_cut = slot_column_cut[head_slot];
   assign next_column_cut = slot_column_cut[next_slot];
 
-  // Tag window outcome of each slice's frame word
+  // Tag window outcome of each slice's frame word, against a local copy of the
+  // builder's tag so that the comparison starts at a register
+  logic [7:0] tag_now;
+  logic [4:0] window_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_now    <= '0;
+      window_now <= 5'd1;
+    end else begin
+      tag_now    <= current_tag;
+      window_now <= window;
+    end
+  end
+
   logic [1:0] head_tag_enter;
   logic [1:0] head_tag_passed;
   logic [1:0] slot_tag_enter;
@@ -200,8 +214,8 @@ module boundary_decoder #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_tag
     logic [7:0] distance;
-    assign distance = 8'(slot_tag[slot] - current_tag);
-    assign slot_tag_enter[slot] = (distance < 8'(window));
+    assign distance = 8'(slot_tag[slot] - tag_now);
+    assign slot_tag_enter[slot] = (distance < 8'(window_now));
     assign slot_tag_passed[slot] = distance[7];
   end
 

@@ -9,7 +9,8 @@ module event_tracker (
   input  logic        event_insert,
   input  logic [7:0]  event_tag,
   output logic        room,
-  output logic [3:0]  tail,
+  output logic        event_room,
+  output logic [3:0]  event_index,
 
   input  logic [1:0]  written_count,
   input  logic [3:0]  written_event,
@@ -41,14 +42,36 @@ module event_tracker (
   logic [15:0] entry_complete;
   logic [15:0] entry_error;
   logic [3:0]  head;
+  logic [3:0]  tail;
   logic [4:0]  count;
   logic [4:0]  events;
   logic        insert;
   logic        insert_event;
 
-  assign insert = marker_insert || event_insert;
-  assign insert_event = !marker_insert && event_insert;
-  assign room = (count != 5'd16);
+  // Enter a decoded event one cycle late, so that the loop's decision does not
+  // reach the table in the same cycle; markers wait while one is pending
+  logic       pending;
+  logic [7:0] pending_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= event_insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_insert) begin
+      pending_tag <= event_tag;
+    end
+  end
+
+  assign insert = marker_insert || pending;
+  assign insert_event = pending;
+  assign room = (count != 5'd16) && !pending;
+  assign event_room = (5'(count + 5'(pending)) < 5'd16);
+  assign event_index = 4'(tail + 4'(pending));
 
   // Hits of the event being written
   logic [15:0] collected;
@@ -61,8 +84,8 @@ module event_tracker (
 
   always_ff @(posedge clk) begin
     if (insert) begin
-      entry_kind[tail] <= marker_insert ? marker_kind : KIND_EVENT;
-      entry_tag[tail]  <= event_tag;
+      entry_kind[tail] <= pending ? KIND_EVENT : marker_kind;
+      entry_tag[tail]  <= pending_tag;
       entry_hits[tail] <= '0;
     end
     if (done_valid) begin
@@ -83,7 +106,7 @@ module event_tracker (
     end else begin
       if (insert) begin
         tail                 <= tail + 4'd1;
-        entry_complete[tail] <= marker_insert;
+        entry_complete[tail] <= !pending;
         entry_error[tail]    <= 1'b0;
       end
       if (done_valid) begin

@@ -44,9 +44,10 @@ module stream_decoder #(
   localparam logic [1:0] KIND_ENABLE = 2'd1;
   localparam logic [1:0] KIND_DISABLE = 2'd2;
 
-  // Hits that the loop may still commit before the count catches up: two
-  // regions in the commit register, two in this cycle, and two cycles of writes
-  localparam int HIT_RESERVE = 68;
+  // Hits that the loop may commit before the count catches up: two regions in
+  // this cycle, in the commit register and in the extracted count, and two
+  // cycles of buffer writes
+  localparam int HIT_RESERVE = 100;
 
   logic stream_clk;
   logic stream_enable;
@@ -63,6 +64,7 @@ module stream_decoder #(
   logic [1:0] marker_kind;
   logic table_room;
   logic table_free;
+  logic table_event_room;
   logic [3:0] table_tail;
 
   assign flush = active && !enable;
@@ -70,7 +72,7 @@ module stream_decoder #(
   assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
   assign activate = !active && enable && word_valid && word_frame && table_free
                     && !disable_marker_pending;
-  assign table_room = table_free && !marker_insert;
+  assign table_room = table_event_room && !marker_insert;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,17 +362,20 @@ module stream_decoder #(
   // Hits in flight between the extractor and the buffer
   logic [10:0] in_flight;
   logic [5:0]  extracted;
+  logic [5:0]  extracted_count;
 
   assign extracted = ((region_valid[0] && region_hit[0]) ? 6'(region_hits[0]) : 6'd0)
                    + ((region_valid[1] && region_hit[1]) ? 6'(region_hits[1]) : 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
-      flow_ok   <= 1'b0;
+      in_flight       <= '0;
+      extracted_count <= '0;
+      flow_ok         <= 1'b0;
     end else begin
-      in_flight <= 11'(in_flight + 11'(extracted) - 11'(written_count));
-      flow_ok   <= (12'(buffer_free) >= 12'(in_flight) + 12'(extracted) + 12'(HIT_RESERVE));
+      extracted_count <= extracted;
+      in_flight       <= 11'(in_flight + 11'(extracted_count) - 11'(written_count));
+      flow_ok         <= (12'(buffer_free) >= 12'(in_flight) + 12'(HIT_RESERVE));
     end
   end
 
@@ -383,7 +388,8 @@ module stream_decoder #(
     .event_insert   (event_enter),
     .event_tag      (event_tag),
     .room           (table_free),
-    .tail           (table_tail),
+    .event_room     (table_event_room),
+    .event_index    (table_tail),
     .written_count  (written_count),
     .written_event  (written_event),
     .done_valid     (written_done),

@@ -325,6 +325,7 @@ module stream_decoder_tb;
   int     consumed_total = 0;
   bit     free_on_write = 1'b1;
   bit     hold_pops = 1'b0;
+  int     drain_percent = 0;
   int     pending_free[$];
 
   task automatic fail(string text);
@@ -366,6 +367,9 @@ module stream_decoder_tb;
       if (free_on_write) begin
         pending_free.push_back(int'(hit_write[0]) + int'(hit_write[1]));
         if (pending_free.size() > 3) occupancy -= pending_free.pop_front();
+      end
+      if (drain_percent != 0 && occupancy > 0 && next_random(100) < drain_percent) begin
+        occupancy -= 1;
       end
       buffer_free <= 11'(free_limit - occupancy);
     end
@@ -409,7 +413,7 @@ module stream_decoder_tb;
         if (head_kind == 0 && head_error != entry_error[0]) begin
           fail($sformatf("event %0d error %0d, expected %0d", head_tag, head_error, entry_error[0]));
         end
-        if (!free_on_write) occupancy -= head_hits;
+        if (!free_on_write && drain_percent == 0) occupancy -= head_hits;
         if (head_kind == 0) current_tag <= head_tag + 8'd1;
         head_pop <= 1'b1;
         void'(entry_kind.pop_front());
@@ -448,6 +452,7 @@ module stream_decoder_tb;
     hold_pops = 1'b0;
     free_on_write = 1'b1;
     free_limit = 1024;
+    drain_percent = 0;
     gap_percent = 0;
     enable = 1'b1;
     timeout = 12'd0;
@@ -742,11 +747,13 @@ module stream_decoder_tb;
     $display("test: small buffer");
     reset_all();
     free_on_write = 1'b0;
-    free_limit = 120;
-    for (int e = 0; e < 30; e++) begin
+    drain_percent = 30;
+    for (int e = 0; e < 60; e++) begin
       random_event(e, 30 + next_random(20), 8, 50);
       end_frame(e, 1'b1, 0, 1'b1);
     end
+    repeat (2000) @(posedge clk);
+    if (buffer_free > 11'd200) fail($sformatf("buffer never filled, %0d free", buffer_free));
     finish_test("flow control", 100000);
   endtask
 
@@ -801,6 +808,30 @@ module stream_decoder_tb;
     end
   end
 
+  // Reset in mid-traffic, then a word in the first cycle after reset
+  task automatic test_reset();
+    $display("test: reset in mid-traffic");
+    reset_all();
+    for (int e = 0; e < 20; e++) begin
+      random_event(e, 20 + next_random(30), 6, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    repeat (150) @(posedge clk);
+    #3;
+    rst_n = 1'b0;
+    drive_enable = 1'b0;
+    @(posedge clk);
+    #1;
+    if (stream_ready !== 1'b0) fail("stream_ready high in reset");
+    if (hit_write !== 2'b00) fail("hit_write in reset");
+    if (head_valid !== 1'b0) fail("head_valid in reset");
+    if (frame_open !== 1'b0) fail("frame_open in reset");
+    reset_all();
+    random_event(0, 30, 6, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    finish_test("reset", 20000);
+  endtask
+
   initial begin
     if ($value$plusargs("trace=%d", trace_from)) trace = 1'b1;
     if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
@@ -816,6 +847,7 @@ module stream_decoder_tb;
     test_table_full();
     test_flow();
     test_enable();
+    test_reset();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0) $error("stream decoder bench failed");
     $finish;
