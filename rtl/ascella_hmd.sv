@@ -40,6 +40,7 @@ module ascella_hmd #(
   localparam int STAGE_DEPTH = 48;
 
   logic             reset_n;
+  logic             release_n;
   logic [3:0]       enable;
   logic [3:0][9:0]  chip_id;
   logic [4:0]       window;
@@ -78,12 +79,14 @@ module ascella_hmd #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .reset_n   (reset_n)
+    .reset_n   (reset_n),
+    .release_n (release_n)
   );
 
   config_unit u_config (
     .clk            (clk),
     .rst_n          (reset_n),
+    .release_n      (release_n),
     .cfg_data       (cfg_data),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),

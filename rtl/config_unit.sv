@@ -3,6 +3,7 @@
 module config_unit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             release_n,
 
   // configuration channel
   input  logic [15:0]      cfg_data,
@@ -45,9 +46,9 @@ module config_unit (
     end
   end
 
-  // Ready rises in the first cycle out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Ready rises at the edge where the registers leave reset
+  always_ff @(posedge clk or negedge release_n) begin
+    if (!release_n) begin
       cfg_ready <= 1'b0;
     end else begin
       cfg_ready <= 1'b1;

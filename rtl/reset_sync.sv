@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic release_n
 );
 
   logic stage1;
@@ -23,5 +24,9 @@ module reset_sync (
 
   // Scan controls the reset directly in test mode
   assign reset_n = test_mode ? rst_n : stage2;
+
+  // Ready flags leave reset one edge ahead of the logic, so that a port
+  // takes its first transfer at the edge where the logic leaves reset
+  assign release_n = test_mode ? rst_n : stage1;
 
 endmodule

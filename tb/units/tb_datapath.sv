@@ -371,6 +371,8 @@ module tb_datapath;
       "status":   run_status();
       "disable":  run_disable();
       "passed":   run_passed();
+      "reset":    run_reset();
+      "tag":      run_tag();
       default:    fail({"unknown test ", test});
     endcase
 
@@ -567,6 +569,76 @@ module tb_datapath;
     drain(200);
     if (status_seen[32*2 + 10 +: 10] != 10'd1) fail("stream 1 error count");
     $display("disable: %0d tags, stream 1 cut at %0d hits", tag_count, expected[1].size());
+  endtask
+
+  // Reset in mid-traffic, then use every port in the first cycle after reset
+  task automatic run_reset();
+    logic ready_seen;
+    for (int t = 0; t < 20; t++) begin
+      for (int s = 0; s < 4; s++) send_event(s, 8'(t), 30, 179, 0);
+    end
+    repeat (150) @(posedge clk);
+    if (tag_count == 0) fail("no tag finished before the reset");
+    #1;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    for (int s = 0; s < 4; s++) begin
+      words[s].delete();
+      expected[s].delete();
+    end
+    in_tag = 1'b0;
+    any_tag = 1'b0;
+    rst_n = 1'b1;
+
+    // Two edges in reset: no ready and no beat
+    ready_seen = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      @(negedge clk);
+      #1;
+      if (cfg_ready || hit_valid) ready_seen = 1'b1;
+      for (int s = 0; s < 4; s++) if (stream_ready[s]) ready_seen = 1'b1;
+    end
+    if (ready_seen) fail("a port was ready within two edges of the reset's release");
+
+    // First cycle out of reset, which ends at the third edge: a status
+    // request and an event on every stream. The stand-in decoders take their
+    // first word one edge later.
+    @(posedge clk);
+    #1;
+    if (!cfg_ready) fail("cfg_ready low in the first cycle after reset");
+    cfg_data  = {4'd7, 12'd0};
+    cfg_valid = 1'b1;
+    for (int s = 0; s < 4; s++) send_event(s, 8'd0, 12);
+    @(posedge clk);
+    if (!cfg_ready) fail("status request not taken in the first cycle");
+    #1;
+    cfg_valid = 1'b0;
+    drain(3000);
+    finish(0);
+    if (status_beats != 1) fail($sformatf("%0d status beats after reset", status_beats));
+    if (status_seen[31:11] != {8'd0, 4'hf, 4'hf, 5'd16}) fail("status after reset");
+    if (status_seen[32*5 +: 12] != 12'd64) fail("timeout after reset");
+    for (int s = 0; s < 4; s++) begin
+      if (status_seen[32*(s+1) +: 32] != 32'd0) fail("counters after reset");
+    end
+    $display("reset: %0d tags after the reset", tag_count);
+  endtask
+
+  // The TAG register moves the current tag
+  task automatic run_tag();
+    configure(4'd8, 12'd250);
+    repeat (4) @(posedge clk);
+    for (int t = 250; t < 262; t++) begin
+      for (int s = 0; s < 4; s++) send_event(s, 8'(t), 10);
+    end
+    drain(5000);
+    configure(4'd7, 12'd0);
+    drain(200);
+    finish(0);
+    if (tag_count != 12) fail($sformatf("%0d tags, 12 expected", tag_count));
+    if (status_seen[31:24] != 8'd6) fail($sformatf("status tag %0d, 6 expected", status_seen[31:24]));
+    $display("tag: %0d tags from 250 across the wrap", tag_count);
   endtask
 
   // A chip sends a tag that the builder has already passed
