@@ -78,11 +78,11 @@ $(FLOW_DIR)/6_dplace.odb: flow/detail_place.tcl $(SETTINGS) $(FLOW_DIR)/5_stitch
 	CHECK_DB=$@ CHECK_STAGE=placed $(CHECK)
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(FLOW_DIR)/eqcheck/pass
+eqcheck: $(FLOW_DIR)/equivalence/pass
 
-$(FLOW_DIR)/eqcheck/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(SOURCES) tools/eqcheck/run.sh
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(SOURCES) tools/eqcheck/run.sh
 	rm -f $@
-	$(EQUIV_CHECK) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/5_stitch_functional.v $(SYNTH_DIR)/stages $(SOURCES)
+	$(EQUIV_CHECK) $(FLOW_DIR)/equivalence $(FLOW_DIR)/5_stitch_functional.v $(SYNTH_DIR)/stages $(SOURCES)
 	touch $@
 
 # Constraints and taps of the stitched placement, by the sign-off command

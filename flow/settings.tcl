@@ -44,7 +44,7 @@ set core_strap {met5 1.60 27.20 13.60}
 
 # Scan
 set scan_chains 16
-set sync_first_stage {*u_reset_sync.stage1*}
+set sync_first_stage {*u_reset.stage1*}
 set scan_twins {dfrtp sdfrtp dfxtp sdfxtp dfstp sdfstp}
 
 # Placement
