@@ -192,8 +192,8 @@ module boundary_decoder #(
   assign head_column_cut = slot_column_cut[head_slot];
   assign next_column_cut = slot_column_cut[next_slot];
 
-  // Tag window outcome of each slice's frame word, against a local copy of the
-  // builder's tag so that the comparison starts at a register
+  // Compare tags with a local copy of the builder's tag, so that the window
+  // check starts at a register.
   logic [7:0] tag_now;
   logic [4:0] window_now;
 
@@ -576,7 +576,7 @@ module boundary_decoder #(
     end
   end
 
-  // Offset, parse_state and event state
+  // Offset, parse state and flags
   logic [7:0] new_offset;
 
   assign new_offset = (pops == 2'd2) ? 8'(final_end - 8'(2 * S))
@@ -620,7 +620,7 @@ module boundary_decoder #(
     end
   end
 
-  // Keep the index through a flush, since the pending close still refers to it
+  // Keep the index through a flush, because the pending close still refers to it.
   always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       event_index <= '0;

@@ -49,7 +49,7 @@ module event_tracker (
   logic        insert_event;
 
   // Enter a decoded event one cycle late, so that the loop's decision does not
-  // reach the table in the same cycle; markers wait while one is pending
+  // reach the table in the same cycle. Markers wait while an event is pending.
   logic       pending;
   logic [7:0] pending_tag;
 

@@ -116,32 +116,30 @@ module length_speculator #(
     end
   end
 
-  // Map level, two rows
-  logic [4:0] map_length [MAPS];
-  logic [4:0] map_hits   [MAPS];
+  // Map level, two rows, as map bits plus four time bits a hit
+  logic [5:0] row_cost [ROWS];
+  logic [6:0] map_cost [MAPS];
+
+  for (genvar p = 0; p < ROWS; p++) begin : g_row_cost
+    assign row_cost[p] = 6'(row_length[p]) + {row_hits[p], 2'b00};
+  end
 
   for (genvar p = 0; p < MAPS; p++) begin : g_map
-    logic [3:0] right_length;
-    logic [3:0] right_hits;
+    logic [5:0] right_cost;
 
     always_comb begin
-      right_length = '0;
-      right_hits   = '0;
+      right_cost = '0;
       for (int k = 3; k <= 14; k++) begin
         if (row_length[p+2] == 4'(k)) begin
-          right_length = row_length[p+2+k];
-          right_hits   = row_hits[p+2+k];
+          right_cost = row_cost[p+2+k];
         end
       end
       if (!bits[p]) begin
-        map_length[p] = 5'd1 + 5'(row_length[p+1]);
-        map_hits[p]   = 5'(row_hits[p+1]);
+        map_cost[p] = 7'd1 + 7'(row_cost[p+1]);
       end else if (!bits[p+1]) begin
-        map_length[p] = 5'd2 + 5'(row_length[p+2]);
-        map_hits[p]   = 5'(row_hits[p+2]);
+        map_cost[p] = 7'd2 + 7'(row_cost[p+2]);
       end else begin
-        map_length[p] = 5'd2 + 5'(row_length[p+2]) + 5'(right_length);
-        map_hits[p]   = 5'(row_hits[p+2]) + 5'(right_hits);
+        map_cost[p] = 7'd2 + 7'(row_cost[p+2]) + 7'(right_cost);
       end
     end
   end
@@ -156,8 +154,7 @@ module length_speculator #(
   logic [2:0]             stage_frames;
   logic [7:0]             stage_tag;
   logic [1:0]             stage_sequence;
-  logic [4:0]             stage_map_length [MAPS];
-  logic [4:0]             stage_map_hits   [MAPS];
+  logic [6:0]             stage_map_cost [MAPS];
 
   assign issue_ready = ~stage_valid | record_ready;
   assign stage_load = issue_valid & issue_ready & ~flush;
@@ -177,8 +174,7 @@ module length_speculator #(
     stage_tag      <= issue_tag;
     stage_sequence <= issue_sequence;
     for (int p = 0; p < MAPS; p++) begin
-      stage_map_length[p] <= map_length[p];
-      stage_map_hits[p]   <= map_hits[p];
+      stage_map_cost[p] <= map_cost[p];
     end
   end
 
@@ -207,16 +203,12 @@ module length_speculator #(
   // Region end, completeness and frame cut at every start
   for (genvar j = 0; j < REGIONS; j++) begin : g_region
     logic       neighbour;
-    logic [4:0] length;
-    logic [4:0] hits;
     logic [6:0] size;
     logic [7:0] limit;
     logic [7:0] next_frame;
 
     assign neighbour = stage_window[j+1];
-    assign length = neighbour ? stage_map_length[j+2] : stage_map_length[j+10];
-    assign hits = neighbour ? stage_map_hits[j+2] : stage_map_hits[j+10];
-    assign size = (neighbour ? 7'd2 : 7'd10) + 7'(length) + {hits, 2'b00};
+    assign size = neighbour ? 7'd2 + stage_map_cost[j+2] : 7'd10 + stage_map_cost[j+10];
     assign record_end[j] = 8'(j) + 8'(size);
     assign record_last[j] = stage_window[j];
     assign next_frame = (8'(j) < boundary) ? next_frame_early : next_frame_late;

@@ -31,7 +31,9 @@ module region_extractor #(
   output logic [1:0][4:0]       region_hits
 );
 
-  // Tree nodes of the hit map, pixels of each subtree in increasing order
+  // Tree nodes of the hit map, pixels of each subtree in increasing order.
+  // The right subtree follows the code when the left half is empty, and the
+  // left subtree otherwise, so that each node decodes only two children.
   function automatic logic [3:0] pair_node(input logic [0:1] code);
     if (!code[0]) begin
       pair_node = {2'd1, 2'b10};
@@ -47,10 +49,9 @@ module region_extractor #(
     logic [3:0] right;
     logic [0:5] rest;
     left = pair_node(code[2:3]);
-    rest = code << (3'd2 + 3'(left[3:2]));
+    rest = code << (code[0] ? 3'd2 + 3'(left[3:2]) : 3'd1);
     right = pair_node(rest[0:1]);
     if (!code[0]) begin
-      right = pair_node(code[1:2]);
       quad_node = {3'd1 + 3'(right[3:2]), right[1:0], 2'b00};
     end else if (!code[1]) begin
       quad_node = {3'd2 + 3'(left[3:2]), 2'b00, left[1:0]};
@@ -64,10 +65,9 @@ module region_extractor #(
     logic [6:0]  right;
     logic [0:13] rest;
     left = quad_node(code[2:7]);
-    rest = code << (4'd2 + 4'(left[6:4]));
+    rest = code << (code[0] ? 4'd2 + 4'(left[6:4]) : 4'd1);
     right = quad_node(rest[0:5]);
     if (!code[0]) begin
-      right = quad_node(code[1:6]);
       row_node = {4'd1 + 4'(right[6:4]), right[3:0], 4'b0000};
     end else if (!code[1]) begin
       row_node = {4'd2 + 4'(left[6:4]), 4'b0000, left[3:0]};
@@ -81,10 +81,9 @@ module region_extractor #(
     logic [11:0] right;
     logic [0:29] rest;
     left = row_node(code[2:15]);
-    rest = code << (5'd2 + 5'(left[11:8]));
+    rest = code << (code[0] ? 5'd2 + 5'(left[11:8]) : 5'd1);
     right = row_node(rest[0:13]);
     if (!code[0]) begin
-      right = row_node(code[1:14]);
       map_node = {right[7:0], 8'h00};
     end else if (!code[1]) begin
       map_node = {8'h00, left[7:0]};

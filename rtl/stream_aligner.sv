@@ -105,7 +105,7 @@ module stream_aligner #(
   logic [3:0]  slot_clk;
   logic [63:0] load_data;
 
-  // Zero the slots in reset so that nothing unknown reaches the speculator
+  // Zero the slots in reset, so that nothing unknown reaches the speculator.
   assign load_data = rst_n ? main_data : 64'd0;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
@@ -182,8 +182,8 @@ module stream_aligner #(
   assign issue_sequence = slice_number;
   assign issue_valid = (present != 0) & ~flush;
 
-  // Advance once a slice went out with its whole window present, and skip
-  // to the loop's head slice when the loop has already passed a partial one
+  // Advance once a slice went out with its whole window present. Skip to the
+  // loop's head slice when the loop has already passed a partial one.
   logic [8:0] loop_lead;
 
   assign loop_lead = 9'(loop_base - issue_position);

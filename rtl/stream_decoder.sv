@@ -44,9 +44,9 @@ module stream_decoder #(
   localparam logic [1:0] KIND_ENABLE = 2'd1;
   localparam logic [1:0] KIND_DISABLE = 2'd2;
 
-  // Hits that the loop may commit before the count catches up: two regions in
-  // this cycle, in the commit register and in the extracted count, and two
-  // cycles of buffer writes
+  // Keep this many hits of buffer space in reserve, for two regions in this
+  // cycle, two in the commit register, two in the extracted count and two
+  // cycles of buffer writes.
   localparam int HIT_RESERVE = 100;
 
   logic stream_clk;

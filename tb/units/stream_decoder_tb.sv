@@ -603,7 +603,7 @@ module stream_decoder_tb;
   endtask
 
   // Sustained workload of random events at 18 to 20 bits a hit
-  int neighbour_share = 10;
+  int neighbour_share = 5;
 
   task automatic test_rate_workload();
     real rate;
