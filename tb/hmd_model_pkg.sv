@@ -5,6 +5,9 @@ package hmd_model_pkg;
   localparam int HIT_LANES = 8;
   localparam int STREAMS = 4;
 
+  // Words that fill the aligner at the start are left out of the rate
+  localparam int SETTLE_WORDS = 8;
+
   typedef struct packed {
     bit [5:0]  column;
     bit        last;
@@ -21,6 +24,7 @@ package hmd_model_pkg;
 
   int unsigned failures;
   int unsigned reported;
+  bit trace;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -173,6 +177,7 @@ package hmd_model_pkg;
     longint words_accepted;
     longint hits_decoded;
     longint first_accept;
+    longint settled_accept;
     longint last_accept;
 
     function new(int index);
@@ -193,6 +198,7 @@ package hmd_model_pkg;
       words_accepted = 0;
       hits_decoded = 0;
       first_accept = -1;
+      settled_accept = -1;
       last_accept = -1;
     endfunction
 
@@ -319,6 +325,7 @@ package hmd_model_pkg;
     function void accept(stream_word_t word, bit discard, longint cycle);
       words_accepted++;
       if (first_accept < 0) first_accept = cycle;
+      if (words_accepted == SETTLE_WORDS + 1) settled_accept = cycle;
       last_accept = cycle;
       if (!enabled) begin
         if (enable_pending && word.frame) begin
@@ -549,6 +556,15 @@ package hmd_model_pkg;
 
     // Retire every stream's events for a tag that has ended
     function void end_tag(bit [7:0] tag);
+      if (trace) begin
+        string line = $sformatf("tag %0d ended after %0d beats:", tag, tag_beats + 1);
+        for (int s = 0; s < STREAMS; s++)
+          foreach (streams[s].records[i])
+            if (streams[s].records[i].tag == tag)
+              line = {line, $sformatf(" stream %0d %0d/%0d%s", s, streams[s].records[i].consumed,
+                                      streams[s].records[i].hits.size(), streams[s].records[i].discard ? " (discard)" : "")};
+        $display("%s", line);
+      end
       for (int s = 0; s < STREAMS; s++) begin
         while (streams[s].records.size() > 0) begin
           event_record head = streams[s].records[0];
@@ -588,6 +604,7 @@ package hmd_model_pkg;
         fail($sformatf("status beat: unused bits set: %064h", data));
       for (int n = 0; n < STREAMS; n++)
         if (data[32 * (n + 1) + 30 +: 2] != 0) fail($sformatf("status beat: lane %0d bits 31:30 set", n + 1));
+      if (trace) $display("status beat at %0d: %064h", cycle, data);
       if (status_requests == 0) fail("status beat that no request asked for");
       status_requests = 0;
       status_data.push_back(data);

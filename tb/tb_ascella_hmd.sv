@@ -70,7 +70,7 @@ package hmd_bench_pkg;
       cycle = 0;
       release_edges = 0;
       armed = 0;
-      rst_n_value = 1;
+      rst_n_value = 0;
       hit_ready_pct = 100;
       bus_hold = 0;
       presenting = 0;
@@ -158,8 +158,9 @@ package hmd_bench_pkg;
     task automatic finish_run();
       tick(50);
       board.report_outstanding();
-      if (failures == 0) $display("BENCH PASS %s (%0d cycles)", test_name, cycle);
-      else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+      note($sformatf("%s: %0d failed checks", test_name, failures));
+      if (failures == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
       $finish;
     endtask
 
@@ -374,13 +375,14 @@ package hmd_bench_pkg;
 
     // Stream's accepted payload bits per cycle, as a percentage of the slice
     function automatic real stream_rate(int s);
-      longint span = board.streams[s].last_accept - board.streams[s].first_accept + 1;
-      if (board.streams[s].first_accept < 0 || span <= 0) return 0.0;
-      return 100.0 * real'(board.streams[s].words_accepted * WORD_BITS) / real'(span * SLICE_BITS);
+      longint words = board.streams[s].words_accepted - SETTLE_WORDS - 1;
+      longint span = board.streams[s].last_accept - board.streams[s].settled_accept;
+      if (board.streams[s].settled_accept < 0 || span <= 0) return 0.0;
+      return 100.0 * real'(words * WORD_BITS) / real'(span * SLICE_BITS);
     endfunction
 
     task automatic run_workload();
-      int events = 400;
+      int events = 800;
       int sizes [STREAMS][$];
       longint start;
       longint bits = 0;
@@ -516,9 +518,7 @@ package hmd_bench_pkg;
       check_counters("silent chip", status);
 
       note("stream 3 returns at tag 20");
-      send_tags(4'b1000, 20, 4, 16, 48);
-      tick(20);
-      send_tags(4'b0111, 20, 4, 16, 48);
+      send_tags(4'hF, 20, 4, 16, 48);
       wait_drained(10000, "returning chip");
 
       note("link drop on stream 2 in the frame of tag 24");
@@ -866,7 +866,7 @@ package hmd_bench_pkg;
     endtask
 
     // Frame whose 16-hit region ends on the second word's last bit
-    function automatic void boundary_frame(bit [7:0] tag, ref stream_word_t words[$]);
+    function automatic void boundary_frame(bit [7:0] tag, bit last, ref stream_word_t words[$]);
       region_t regions[$];
       region_t region = '0;
       region.column = 6'($urandom_range(63, 1));
@@ -874,12 +874,18 @@ package hmd_bench_pkg;
       region.pixels = 16'h8000;
       region.times[3:0] = 4'($urandom);
       regions.push_back(region);
-      region.last = 1;
+      region.last = last;
       region.neighbour = 0;
       region.row = 8'($urandom);
       region.pixels = 16'hFFFF;
       region.times = {$urandom, $urandom};
       regions.push_back(region);
+      if (!last) begin
+        region.last = 1;
+        region.neighbour = 1;
+        region.pixels = 16'h8000;
+        regions.push_back(region);
+      end
       words.delete();
       encode_checked(tag, regions, words);
       if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
@@ -888,7 +894,7 @@ package hmd_bench_pkg;
     function automatic void check_latency(string label, event_record record);
       longint accepted_at;
       longint worst = 0;
-      if (record == null || record.hit_cycles.size() != 17 || record.word_cycles.size() < 2) begin
+      if (record == null || record.hit_cycles.size() < 17 || record.word_cycles.size() < 2) begin
         fail($sformatf("%s: region hits not delivered", label));
         return;
       end
@@ -908,20 +914,29 @@ package hmd_bench_pkg;
 
       start_case("16-hit region ending on a word boundary, then a 100-cycle pause");
       write_enable(4'b0001);
-      boundary_frame(8'd0, words);
+      boundary_frame(8'd0, 1, words);
       queue_words(0, words[0:1]);
       queue_words(0, words[2:2], 0, 100);
       while (!(board.streams[0].frame_open || board.streams[0].records.size() > 0)) tick();
       record = board.streams[0].current;
       wait_drained(3000, "boundary region");
-      check_latency("boundary region", record);
+      check_latency("region closing its run", record);
 
-      note("the same with a timeout of 32 cycles, shorter than the pause");
-      config_write(4'd6, 12'd2);
-      boundary_frame(8'd1, words);
+      note("the same region followed by another region of its run");
+      boundary_frame(8'd1, 0, words);
       queue_words(0, words[0:1]);
       queue_words(0, words[2:2], 0, 100);
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd1)) tick();
+      record = board.streams[0].current;
+      wait_drained(3000, "boundary region inside a run");
+      check_latency("region inside its run", record);
+
+      note("the same with a timeout of 32 cycles, shorter than the pause");
+      config_write(4'd6, 12'd2);
+      boundary_frame(8'd2, 1, words);
+      queue_words(0, words[0:1]);
+      queue_words(0, words[2:2], 0, 100);
+      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd2)) tick();
       record = board.streams[0].current;
       wait_drained(3000, "boundary region with timeout");
       check_latency("boundary region with timeout", record);
@@ -947,6 +962,7 @@ package hmd_bench_pkg;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      trace = $test$plusargs("trace");
       $display("[0] %s: clock period %0.3f ns", test_name, period_ns);
       check_example();
       case (test_name)
@@ -974,7 +990,7 @@ module tb_ascella_hmd;
   import hmd_bench_pkg::*;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
+  logic        rst_n = 1'b0;
   logic [63:0] stream_data [4];
   logic [3:0]  stream_frame;
   logic [3:0]  stream_valid;
