@@ -212,11 +212,34 @@ module boundary_decoder #(
   logic [1:0] slot_tag_enter;
   logic [1:0] slot_tag_passed;
 
+  // Register each slot's outcome, from the tag that is pushed into it or the
+  // one that it holds, so that the subtraction stays out of the loop.
+  logic [7:0] pushed_distance;
+
+  assign pushed_distance = 8'(record_tag - tag_now);
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_tag
-    logic [7:0] distance;
-    assign distance = 8'(slot_tag[slot] - tag_now);
-    assign slot_tag_enter[slot] = (distance < 8'(window_now));
-    assign slot_tag_passed[slot] = distance[7];
+    logic [7:0] held_distance;
+    logic       enter;
+    logic       passed;
+
+    assign held_distance = 8'(slot_tag[slot] - tag_now);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enter  <= 1'b0;
+        passed <= 1'b0;
+      end else if (push && write_slot == slot) begin
+        enter  <= (pushed_distance < 8'(window_now));
+        passed <= pushed_distance[7];
+      end else begin
+        enter  <= (held_distance < 8'(window_now));
+        passed <= held_distance[7];
+      end
+    end
+
+    assign slot_tag_enter[slot] = enter;
+    assign slot_tag_passed[slot] = passed;
   end
 
   assign head_tag_enter = {slot_tag_enter[next_slot], slot_tag_enter[head_slot]};

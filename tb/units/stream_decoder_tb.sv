@@ -90,7 +90,10 @@ module stream_decoder_tb;
   int unsigned seed = 1;
   longint cycle = 0;
   int failures = 0;
+  int failures_before = 0;
   int checks = 0;
+  int passed_tests = 0;
+  int failed_tests = 0;
 
   bit          frame_bits[$];
   int          frame_first_word;
@@ -478,8 +481,6 @@ module stream_decoder_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  int failures_before = 0;
-
   task automatic finish_test(string name, int limit);
     wait_drained(limit);
     if (words.size() != 0) fail($sformatf("%0d words never accepted", words.size()));
@@ -493,9 +494,6 @@ module stream_decoder_tb;
       failed_tests++;
     end
   endtask
-
-  int passed_tests = 0;
-  int failed_tests = 0;
 
   // Frame of the specification's example
   task automatic test_example();
@@ -808,6 +806,50 @@ module stream_decoder_tb;
     end
   end
 
+  // Disable with a full table, and enable changes without frames between them
+  task automatic test_enable_edges();
+    $display("test: disable with a full table, repeated enable changes");
+    reset_all();
+    hold_pops = 1'b1;
+    for (int e = 0; e < 16; e++) begin
+      random_event(e, 2, 2, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    wait (dut.u_tracker.count == 5'd16);
+    repeat (10) @(posedge clk);
+    #3;
+    enable = 1'b0;
+    add_marker(2);
+    repeat (10) @(posedge clk);
+    if (dut.u_tracker.count != 5'd16) fail("table grew beyond 16 entries");
+    hold_pops = 1'b0;
+    repeat (100) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b0;
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    random_event(16, 10, 4, 50);
+    end_frame(16, 1'b1, 0, 1'b1);
+    wait_drained(20000);
+    #3;
+    enable = 1'b0;
+    add_marker(2);
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    random_event(17, 10, 4, 50);
+    end_frame(17, 1'b1, 0, 1'b1);
+    wait_drained(20000);
+    if (error_count != 10'd0) fail($sformatf("error count %0d", error_count));
+    finish_test("enable edges", 100);
+  endtask
+
   // Reset in mid-traffic, then a word in the first cycle after reset
   task automatic test_reset();
     $display("test: reset in mid-traffic");
@@ -847,6 +889,7 @@ module stream_decoder_tb;
     test_table_full();
     test_flow();
     test_enable();
+    test_enable_edges();
     test_reset();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0) $error("stream decoder bench failed");
