@@ -10,6 +10,9 @@ package hmd_bench_pkg;
   localparam int REGION_LATENCY = 15;
   localparam int DEFAULT_TIMEOUT = 64;
 
+  // Cycles from a status request to its beat when no tag is being sent
+  localparam int QUIET_STATUS_CYCLES = 20;
+
   typedef struct packed {
     bit [63:0] data;
     bit        frame;
@@ -46,6 +49,8 @@ package hmd_bench_pkg;
     longint idle_cycles [4];
     longint frame_accept_cycle [4];
     longint ready_low_cycles [4];
+    longint ready_low_streak [4];
+    longint ready_low_longest [4];
 
     config_item_t config_queue [$];
     bit config_presenting;
@@ -82,6 +87,8 @@ package hmd_bench_pkg;
       for (int s = 0; s < STREAMS; s++) begin
         gap_left[s] = -1;
         ready_low_cycles[s] = 0;
+        ready_low_streak[s] = 0;
+        ready_low_longest[s] = 0;
       end
       watchdog_limit = 64'd200000;
       board = new();
@@ -273,13 +280,20 @@ package hmd_bench_pkg;
     task automatic request_status(output bit [255:0] data, input int limit = 3000);
       int count_before = board.status_data.size();
       longint start;
+      bit quiet = !board.in_tag && board.outstanding() == 0;
+      for (int s = 0; s < STREAMS; s++) if (send_queue[s].size() != 0) quiet = 0;
       config_write(4'd7, 12'd0);
       start = cycle;
       while (board.status_data.size() == count_before && cycle - start < limit) tick();
       if (board.status_data.size() == count_before) begin
         fail("status beat never arrived");
         data = '0;
-      end else data = board.status_data[count_before];
+      end else begin
+        data = board.status_data[count_before];
+        if (quiet && board.status_cycles[count_before] - config_accept_cycle > QUIET_STATUS_CYCLES)
+          fail($sformatf("status beat %0d cycles after a request on an idle bus, bound %0d",
+                         board.status_cycles[count_before] - config_accept_cycle, QUIET_STATUS_CYCLES));
+      end
     endtask
 
     // Compare status fields; a negative expectation is not checked
@@ -490,6 +504,19 @@ package hmd_bench_pkg;
       check_status("large event", status, 8, 4'hF);
       check_counters("large event", status);
 
+      // A stream far ahead fills its buffer
+      start_case("stream 1 sends 16 events of 120 hits while stream 0 is slow on tag 0");
+      write_enable(4'b0011);
+      send_event(0, 8'd0, 60, 0, 0, 80);
+      for (int t = 1; t < 16; t++) send_event(0, 8'(t), 16);
+      for (int t = 0; t < 16; t++) send_event(1, 8'(t), 120);
+      wait_drained(20000, "full buffer");
+      note($sformatf("stream 1 ready low for up to %0d cycles in a row", ready_low_longest[1]));
+      if (ready_low_longest[1] < 100) fail("stream 1 ready never stayed low while its buffer was full");
+      request_status(status);
+      check_status("full buffer", status, 16, 4'b0011);
+      check_counters("full buffer", status);
+
       // Slow chip
       start_case("slow chip, words 150 cycles apart in an open frame");
       config_write(4'd6, 12'd16);
@@ -693,6 +720,37 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("double write", status, 7, 4'b0111);
       check_counters("double write", status, 4'b0111);
+
+      start_case("ENABLE changes in the cycle that takes a frame's first word");
+      config_write(4'd6, 12'd0);
+      send_tags(4'hF, 0, 1, 16, 48);
+      wait_drained(5000, "tag 0");
+      same_cycle_enable(0, 4'b1110, 8'd1);
+      send_tags(4'b1110, 1, 1, 16, 48);
+      wait_drained(5000, "disable with a frame start");
+      same_cycle_enable(0, 4'b1111, 8'd2);
+      send_tags(4'b1110, 2, 1, 16, 48);
+      wait_drained(5000, "enable with a frame start");
+      send_event(0, 8'd3, 30);
+      wait_frame(0, 8'd3);
+      send_tags(4'b1110, 3, 1, 16, 48);
+      wait_drained(5000, "first frame after the enable");
+      request_status(status);
+      check_status("same-cycle enable", status, 4, 4'hF);
+      check_counters("same-cycle enable", status);
+    endtask
+
+    // Offer stream s a frame and ENABLE in the same cycle
+    task automatic same_cycle_enable(int s, bit [3:0] value, bit [7:0] tag);
+      config_item_t item;
+      item.data = {4'd0, 8'd0, value};
+      item.gap = 0;
+      send_event(s, tag, 30);
+      config_queue.push_back(item);
+      while (config_queue.size() != 0 || send_queue[s].size() != 0) tick();
+      if (config_accept_cycle != frame_accept_cycle[s])
+        fail($sformatf("stimulus: ENABLE taken at %0d, frame at %0d", config_accept_cycle, frame_accept_cycle[s]));
+      tick(4);
     endtask
 
     task automatic run_reset();
@@ -1143,7 +1201,11 @@ module tb_ascella_hmd;
       stream_data[s] = env.presenting[s] ? env.send_queue[s][0].data : 64'hxxxx_xxxx_xxxx_xxxx;
       if (env.presenting[s]) env.idle_cycles[s] = 0;
       else env.idle_cycles[s]++;
-      if (env.presenting[s] && stream_ready[s] !== 1'b1 && !reset_now) env.ready_low_cycles[s]++;
+      if (env.presenting[s] && stream_ready[s] !== 1'b1 && !reset_now) begin
+        env.ready_low_cycles[s]++;
+        env.ready_low_streak[s]++;
+        if (env.ready_low_streak[s] > env.ready_low_longest[s]) env.ready_low_longest[s] = env.ready_low_streak[s];
+      end else env.ready_low_streak[s] = 0;
       if (env.presenting[s] && stream_ready[s] === 1'b1) begin
         stream_word_t word;
         env.accepted[s] = 1;
