@@ -98,6 +98,7 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete;
   logic [3:0][1:0]       entry_linked;
   logic [3:0][1:0][1:0]  entry_class;
+  logic [3:0][1:0][15:0] entry_age;
 
   logic [3:0][1:0]       entry_count_next;
   logic [3:0][1:0][1:0]  entry_kind_next;
@@ -106,6 +107,7 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete_next;
   logic [3:0][1:0]       entry_linked_next;
   logic [3:0][1:0][1:0]  entry_class_next;
+  logic [3:0][1:0][15:0] entry_age_next;
   logic [3:0]            head_pop_next;
 
   // Per-stream state
@@ -115,6 +117,7 @@ module event_builder #(
   logic [3:0]       missing;
   logic [3:0]       delivered;
   logic [3:0]       reading;
+  logic [3:0]       pending_long;
   logic [3:0][9:0]  missing_count;
   logic [3:0][9:0]  passed_count;
   logic [3:0]       head_valid_seen;
@@ -196,9 +199,13 @@ module event_builder #(
     end
 
     for (int s = 0; s < 4; s++) begin
+      pending_long[s] = is_event[s] && entry_age[s][0] >= {timeout, 4'd0};
+    end
+
+    for (int s = 0; s < 4; s++) begin
       other_pending[s] = 1'b0;
       for (int o = 0; o < 4; o++) begin
-        if (o != s && view[o] && (pending_seen[o] || holds_event[o])) begin
+        if (o != s && view[o] && pending_long[o]) begin
           other_pending[s] = 1'b1;
         end
       end
@@ -308,6 +315,14 @@ module event_builder #(
         head_class = classify(head_tag[s], current_tag);
       end
 
+      // Age every entry, so that an idle stream is marked missing only once
+      // another stream's oldest event has waited the timeout. Streams that
+      // resume together after a pause are then not marked missing by the
+      // first one to enter an event.
+      for (int j = 0; j < 2; j++) begin
+        entry_age_next[s][j] = entry_age[s][j] + 16'(entry_age[s][j] != 16'hffff);
+      end
+
       // Follow the hit count of an entry still open in the decoder
       tail   = entry_count[s] == 2'd2;
       linked = entry_count[s] != 2'd0 && entry_linked[s][tail];
@@ -326,6 +341,7 @@ module event_builder #(
         entry_complete_next[s][0] = entry_complete_next[s][1];
         entry_linked_next[s][0]   = entry_linked_next[s][1];
         entry_class_next[s][0]    = entry_class_next[s][1];
+        entry_age_next[s][0]      = entry_age_next[s][1];
         count                     = count - 2'd1;
       end
 
@@ -338,6 +354,7 @@ module event_builder #(
         entry_complete_next[s][count[0]] = head_complete[s] || head_kind[s] != KIND_EVENT;
         entry_linked_next[s][count[0]]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
         entry_class_next[s][count[0]]    = head_class;
+        entry_age_next[s][count[0]]      = '0;
         head_pop_next[s]                 = head_complete[s] || head_kind[s] != KIND_EVENT;
         count                            = count + 2'd1;
       end
@@ -372,6 +389,7 @@ module event_builder #(
       entry_complete <= '0;
       entry_linked   <= '0;
       entry_class    <= '0;
+      entry_age      <= '0;
       head_pop       <= '0;
     end else begin
       entry_count    <= entry_count_next;
@@ -381,6 +399,7 @@ module event_builder #(
       entry_complete <= entry_complete_next;
       entry_linked   <= entry_linked_next;
       entry_class    <= entry_class_next;
+      entry_age      <= entry_age_next;
       head_pop       <= head_pop_next;
     end
   end
@@ -416,6 +435,7 @@ module event_builder #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         reading[s]       <= remaining[s] > 16'(occupancy[s]);
+
         remaining[s]     <= remaining_next[s];
         credit_return[s] <= popped[s];
         if (is_marker[s] && entry_kind[s][0] == KIND_ENABLE) begin
