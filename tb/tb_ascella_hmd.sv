@@ -1152,6 +1152,7 @@ module tb_ascella_hmd;
     if (env.armed && !reset_now) begin
       if ($isunknown(stream_ready) || $isunknown(cfg_ready) || $isunknown(hit_valid))
         fail("ready or hit_valid unknown after reset");
+      else if (cfg_ready !== 1'b1) fail("cfg_ready low outside reset");
     end
 
     // Configuration port
