@@ -63,10 +63,8 @@ module ascella_hmd #(
   logic [3:0][1:0]  head_kind;
   logic [3:0][7:0]  head_tag;
   logic [3:0]       head_complete;
-  logic [3:0]       head_error;
   logic [3:0][15:0] head_hits;
   logic [3:0]       head_pop;
-  logic [3:0]       pending_event;
   logic [3:0]       frame_open;
   logic [3:0]       idle_timeout;
   logic [3:0][9:0]  discard_count;
@@ -123,10 +121,10 @@ module ascella_hmd #(
     .head_kind     (head_kind[0]),
     .head_tag      (head_tag[0]),
     .head_complete (head_complete[0]),
-    .head_error    (head_error[0]),
+    .head_error    (),
     .head_hits     (head_hits[0]),
     .head_pop      (head_pop[0]),
-    .pending_event (pending_event[0]),
+    .pending_event (),
     .frame_open    (frame_open[0]),
     .idle_timeout  (idle_timeout[0]),
     .discard_count (discard_count[0]),
@@ -172,10 +170,10 @@ module ascella_hmd #(
     .head_kind     (head_kind[1]),
     .head_tag      (head_tag[1]),
     .head_complete (head_complete[1]),
-    .head_error    (head_error[1]),
+    .head_error    (),
     .head_hits     (head_hits[1]),
     .head_pop      (head_pop[1]),
-    .pending_event (pending_event[1]),
+    .pending_event (),
     .frame_open    (frame_open[1]),
     .idle_timeout  (idle_timeout[1]),
     .discard_count (discard_count[1]),
@@ -221,10 +219,10 @@ module ascella_hmd #(
     .head_kind     (head_kind[2]),
     .head_tag      (head_tag[2]),
     .head_complete (head_complete[2]),
-    .head_error    (head_error[2]),
+    .head_error    (),
     .head_hits     (head_hits[2]),
     .head_pop      (head_pop[2]),
-    .pending_event (pending_event[2]),
+    .pending_event (),
     .frame_open    (frame_open[2]),
     .idle_timeout  (idle_timeout[2]),
     .discard_count (discard_count[2]),
@@ -270,10 +268,10 @@ module ascella_hmd #(
     .head_kind     (head_kind[3]),
     .head_tag      (head_tag[3]),
     .head_complete (head_complete[3]),
-    .head_error    (head_error[3]),
+    .head_error    (),
     .head_hits     (head_hits[3]),
     .head_pop      (head_pop[3]),
-    .pending_event (pending_event[3]),
+    .pending_event (),
     .frame_open    (frame_open[3]),
     .idle_timeout  (idle_timeout[3]),
     .discard_count (discard_count[3]),
@@ -312,7 +310,6 @@ module ascella_hmd #(
     .head_complete  (head_complete),
     .head_hits      (head_hits),
     .head_pop       (head_pop),
-    .pending_event  (pending_event),
     .frame_open     (frame_open),
     .idle_timeout   (idle_timeout),
     .discard_count  (discard_count),

@@ -20,7 +20,6 @@ module event_builder #(
   input  logic [3:0]       head_complete,
   input  logic [3:0][15:0] head_hits,
   output logic [3:0]       head_pop,
-  input  logic [3:0]       pending_event,
   input  logic [3:0]       frame_open,
   input  logic [3:0]       idle_timeout,
   input  logic [3:0][9:0]  discard_count,
@@ -124,7 +123,6 @@ module event_builder #(
   logic [3:0]       head_pop_seen;
   logic [3:0]       frame_open_seen;
   logic [3:0]       idle_seen;
-  logic [3:0]       pending_seen;
 
   // Tag state
   logic             has_event;
@@ -150,7 +148,6 @@ module event_builder #(
   logic [3:0][3:0]  available;
   logic [3:0]       all_here;
   logic [3:0]       table_empty;
-  logic [3:0]       holds_event;
   logic [3:0]       other_pending;
   logic [3:0]       missing_now;
   logic [3:0]       can_send;
@@ -194,8 +191,6 @@ module event_builder #(
 
       // The decoder's head as seen last cycle is stale while a pop was under way
       table_empty[s] = !entry_valid[s] && !head_valid_seen[s] && !head_pop_seen[s];
-      holds_event[s] = (entry_count[s] != 2'd0 && entry_kind[s][0] == KIND_EVENT)
-                    || (entry_count[s] == 2'd2 && entry_kind[s][1] == KIND_EVENT);
     end
 
     for (int s = 0; s < 4; s++) begin
@@ -292,8 +287,11 @@ module event_builder #(
       logic       tail;
       logic       linked;
       logic       fetch;
-      logic [1:0] count;
-      logic [1:0] head_class;
+      logic [1:0]  count;
+      logic [1:0]  head_class;
+      logic [15:0] grown;
+      logic [11:0] upper_less;
+      logic [4:0]  lower;
 
       // Place every entry against the tag of the next cycle. The three
       // references are compared ahead, so that the late choice between
@@ -363,18 +361,15 @@ module event_builder #(
       // Track the hits of the oldest entry that are still to be taken. The
       // late count of taken hits only meets the low four bits; the upper
       // bits choose between two values formed ahead.
+      grown = remaining[s];
+      if (linked && !tail && !head_pop[s]) begin
+        grown = remaining[s] + (head_hits[s] - entry_hits[s][0]);
+      end
+      upper_less = grown[15:4] - 12'd1;
+      lower      = {1'b0, grown[3:0]} - 5'(popped[s]);
       if (entry_pop[s] || entry_count[s] == 2'd0) begin
         remaining_next[s] = entry_hits_next[s][0];
       end else begin
-        logic [15:0] grown;
-        logic [11:0] upper_less;
-        logic [4:0]  lower;
-        grown      = remaining[s];
-        if (linked && !tail && !head_pop[s]) begin
-          grown = remaining[s] + (head_hits[s] - entry_hits[s][0]);
-        end
-        upper_less = grown[15:4] - 12'd1;
-        lower      = {1'b0, grown[3:0]} - 5'(popped[s]);
         remaining_next[s] = {lower[4] ? upper_less : grown[15:4], lower[3:0]};
       end
     end
@@ -411,13 +406,11 @@ module event_builder #(
       head_pop_seen   <= '0;
       frame_open_seen <= '0;
       idle_seen       <= '0;
-      pending_seen    <= '0;
     end else begin
       head_valid_seen <= head_valid;
       head_pop_seen   <= head_pop;
       frame_open_seen <= frame_open;
       idle_seen       <= idle_timeout;
-      pending_seen    <= pending_event;
     end
   end
 

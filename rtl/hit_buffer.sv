@@ -30,7 +30,6 @@ module hit_buffer #(
   logic [31:0] write_data_odd;
   logic [1:0]  write_count;
   logic [10:0] write_pointer_next;
-  logic [10:0] write_pointer_after;
 
   logic [10:0] read_pointer;
   logic [10:0] read_pointer_next;
@@ -60,8 +59,7 @@ module hit_buffer #(
   assign write_data_odd  = write_pointer[0] ? hit_word0 : hit_word1;
 
   // Advance the write pointer and the macro addresses
-  assign write_pointer_next  = write_pointer + 11'(write_count);
-  assign write_pointer_after = write_pointer_next + 11'd1;
+  assign write_pointer_next = write_pointer + 11'(write_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,7 +68,7 @@ module hit_buffer #(
       write_address_odd  <= '0;
     end else begin
       write_pointer      <= write_pointer_next;
-      write_address_even <= write_pointer_after[9:1];
+      write_address_even <= 9'((write_pointer_next + 11'd1) >> 1);
       write_address_odd  <= write_pointer_next[9:1];
     end
   end
