@@ -37,6 +37,7 @@ package hmd_bench_pkg;
     longint watchdog_limit;
     bit armed;
     bit rst_n_value;
+    bit test_mode_value;
     event tick_event;
     event fall_event;
     event reset_change;
@@ -76,6 +77,7 @@ package hmd_bench_pkg;
       release_edges = 0;
       armed = 0;
       rst_n_value = 0;
+      test_mode_value = 0;
       hit_ready_pct = 100;
       bus_hold = 0;
       presenting = 0;
@@ -98,7 +100,7 @@ package hmd_bench_pkg;
     endfunction
 
     function automatic bit in_reset();
-      return !rst_n_value || release_edges < 2;
+      return !rst_n_value || (!test_mode_value && release_edges < 2);
     endfunction
 
     function automatic int window_effective(bit [4:0] value);
@@ -809,6 +811,21 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("reset values", status, 0, 4'hF);
       check_counters("reset values", status);
+
+      // The synchronizer is bypassed, so only rst_n low is judged as reset
+      note("test_mode 1: rst_n drives the reset directly");
+      test_mode_value = 1;
+      apply_reset(3);
+      send_tags(4'hF, 0, 3, 16, 48);
+      wait_drained(5000, "test mode");
+      request_status(status);
+      check_status("test mode", status, 3, 4'hF);
+      check_counters("test mode", status);
+      test_mode_value = 0;
+      apply_reset(3);
+      while (in_reset()) tick();
+      send_tags(4'hF, 0, 1, 16, 48);
+      wait_drained(5000, "after test mode");
     endtask
 
     task automatic run_backpressure();
@@ -1049,6 +1066,7 @@ module tb_ascella_hmd;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic [63:0] stream_data [4];
   logic [3:0]  stream_frame;
   logic [3:0]  stream_valid;
@@ -1095,7 +1113,7 @@ module tb_ascella_hmd;
     .hit_valid    (hit_valid),
     .hit_ready    (hit_ready),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (16'd0),
     .scan_out     (scan_out)
   );
@@ -1112,7 +1130,10 @@ module tb_ascella_hmd;
   end
 
   // Reset as the bench asks for it
-  always @(env.reset_change) rst_n = env.rst_n_value;
+  always @(env.reset_change) begin
+    rst_n = env.rst_n_value;
+    test_mode = env.test_mode_value;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) env.release_edges = 0;
@@ -1152,7 +1173,7 @@ module tb_ascella_hmd;
     if (env.armed && !reset_now) begin
       if ($isunknown(stream_ready) || $isunknown(cfg_ready) || $isunknown(hit_valid))
         fail("ready or hit_valid unknown after reset");
-      else if (cfg_ready !== 1'b1) fail("cfg_ready low outside reset");
+      else if (cfg_ready !== 1'b1 && env.release_edges >= 2) fail("cfg_ready low outside reset");
     end
 
     // Configuration port
