@@ -15,7 +15,7 @@ module boundary_decoder #(
 
   input  logic                     record_valid,
   output logic                     record_ready,
-  input  logic [1:0]               record_sequence,
+  input  logic [3:0]               record_sequence,
   input  logic [7:0]               record_bits,
   input  logic                     record_full,
   input  logic [5:0]               record_boundary,
@@ -57,7 +57,7 @@ module boundary_decoder #(
   output logic                     starved,
   output logic [8:0]               loop_position,
   output logic [8:0]               loop_base,
-  output logic [1:0]               loop_sequence
+  output logic [3:0]               loop_sequence
 );
 
   localparam logic [1:0] OUTSIDE = 2'd0;
@@ -66,7 +66,7 @@ module boundary_decoder #(
   localparam int S = SLICE_BITS;
 
   // Slice queue, two slots on their own clock gates
-  logic [1:0]               slot_sequence [2];
+  logic [3:0]               slot_sequence [2];
   logic [7:0]               slot_bits [2];
   logic                     slot_full [2];
   logic [5:0]               slot_boundary [2];
@@ -94,7 +94,7 @@ module boundary_decoder #(
       .gated_clk   (slot_clk[slot])
     );
 
-    logic [1:0] kept_sequence;
+    logic [3:0] kept_sequence;
     logic [7:0] kept_bits;
     logic kept_full;
     logic [5:0] kept_boundary;
@@ -150,7 +150,7 @@ module boundary_decoder #(
   logic         fresh;
   logic         close_pending;
   logic [3:0]   event_index;
-  logic [1:0]   expected;
+  logic [3:0]   expected;
   logic [8:0]   base;
 
   // Head and next slice
@@ -177,8 +177,8 @@ module boundary_decoder #(
   assign next_slot = ~read_slot;
   assign head_valid = (count != 0) && (slot_sequence[head_slot] == expected);
   assign head_stale = (count != 0) && (slot_sequence[head_slot] != expected);
-  assign next_valid = (count == 2) && (slot_sequence[next_slot] == 2'(expected + 2'd1));
-  assign next_stale = (count == 2) && (slot_sequence[next_slot] == 2'(expected - 2'd1));
+  assign next_valid = (count == 2) && (slot_sequence[next_slot] == 4'(expected + 4'd1));
+  assign next_stale = (count == 2) && (4'(expected - slot_sequence[next_slot]) - 4'd1 < 4'd8);
   assign head_bits = slot_bits[head_slot];
   assign head_full = slot_full[head_slot];
   assign head_boundary = slot_boundary[head_slot];
@@ -552,7 +552,7 @@ module boundary_decoder #(
 
   assign hold = flush || (force_close && parse_state != OUTSIDE);
   assign emit_close = close_pending && (region_credit != 0) && !flush;
-  assign retire_only = !hold && !close_pending && head_valid && (offset >= 8'(S));
+  assign retire_only = !hold && !close_pending && (offset >= 8'(S));
   assign run_steps = !hold && !close_pending && head_valid && (offset < 8'(S)) && flow_ok;
   assign first_taken = run_steps && (first_step != STEP_NONE) && !first_stall
                        && (3'(items_first) <= region_credit);
@@ -560,18 +560,24 @@ module boundary_decoder #(
   assign final_end = (first_taken && second_taken) ? second_end : first_end;
   assign final_state = (first_taken && second_taken) ? second_state : first_state;
 
+  // Slices that the offset moves past, with or without their records; a
+  // record that arrives for a passed slice is stale and is dropped.
+  logic [1:0] passed;
+
   always_comb begin
+    passed = 2'd0;
+    if (retire_only) begin
+      passed = (offset >= 8'(2 * S)) ? 2'd2 : 2'd1;
+    end else if (first_taken) begin
+      passed = (final_end >= 8'(2 * S)) ? 2'd2 : (final_end >= 8'(S)) ? 2'd1 : 2'd0;
+    end
     pops = 2'd0;
     if (head_stale) begin
       pops = next_stale ? 2'd2 : 2'd1;
-    end else if (retire_only) begin
-      pops = 2'd1;
-    end else if (first_taken) begin
-      if (final_end >= 8'(2 * S) && next_valid) begin
-        pops = 2'd2;
-      end else if (final_end >= 8'(S)) begin
-        pops = 2'd1;
-      end
+    end else if (passed == 2'd2) begin
+      pops = next_valid ? 2'd2 : head_valid ? 2'd1 : 2'd0;
+    end else if (passed == 2'd1) begin
+      pops = head_valid ? 2'd1 : 2'd0;
     end
   end
 
@@ -602,15 +608,15 @@ module boundary_decoder #(
   // Offset, parse state and flags
   logic [7:0] new_offset;
 
-  assign new_offset = (pops == 2'd2) ? 8'(final_end - 8'(2 * S))
-                    : (pops == 2'd1 && !head_stale) ? 8'(final_end - 8'(S))
+  assign new_offset = (passed == 2'd2) ? 8'(final_end - 8'(2 * S))
+                    : (passed == 2'd1) ? 8'(final_end - 8'(S))
                     : final_end;
 
   always_ff @(posedge stream_clk) begin
     if (!rst_n || flush) begin
       offset        <= '0;
       offset_hot    <= S'(1);
-      parse_state       <= OUTSIDE;
+      parse_state   <= OUTSIDE;
       discarding    <= 1'b0;
       fresh         <= 1'b0;
       close_pending <= rst_n && ((parse_state != OUTSIDE && !discarding) || close_pending);
@@ -618,26 +624,26 @@ module boundary_decoder #(
       base          <= '0;
       starved       <= 1'b0;
     end else if (force_close && parse_state != OUTSIDE) begin
-      parse_state       <= OUTSIDE;
+      parse_state   <= OUTSIDE;
       close_pending <= !discarding;
     end else begin
       if (emit_close) begin
         close_pending <= 1'b0;
       end
       if (retire_only) begin
-        offset     <= 8'(offset - 8'(S));
-        offset_hot <= S'((2 * S)'(1) << 8'(offset - 8'(S)));
+        offset     <= 8'(offset - 8'(passed) * 8'(S));
+        offset_hot <= S'((2 * S)'(1) << 8'(offset - 8'(passed) * 8'(S)));
       end else if (first_taken) begin
         offset        <= new_offset;
         offset_hot    <= S'((2 * S)'(1) << new_offset);
-        parse_state       <= final_state;
+        parse_state   <= final_state;
         discarding    <= (second_taken && second_step == STEP_TAG) ? second_passed : first_discard;
         fresh         <= (second_taken && second_step == STEP_TAG) ? 1'b1
                          : (second_taken && second_step == STEP_REGION) ? 1'b0 : first_fresh;
       end
       if (retire_only || first_taken) begin
-        expected <= 2'(expected + pops);
-        base     <= 9'(base + 9'(pops) * 9'(S));
+        expected <= 4'(expected + 4'(passed));
+        base     <= 9'(base + 9'(passed) * 9'(S));
       end
       starved <= !head_valid || queue_drop;
     end

@@ -18,11 +18,11 @@ module length_speculator #(
   input  logic [5:0]               issue_boundary,
   input  logic [2:0]               issue_frames,
   input  logic [7:0]               issue_tag,
-  input  logic [1:0]               issue_sequence,
+  input  logic [3:0]               issue_sequence,
 
   output logic                     record_valid,
   input  logic                     record_ready,
-  output logic [1:0]               record_sequence,
+  output logic [3:0]               record_sequence,
   output logic [7:0]               record_bits,
   output logic                     record_full,
   output logic [5:0]               record_boundary,
@@ -153,7 +153,7 @@ module length_speculator #(
   logic [5:0]             stage_boundary;
   logic [2:0]             stage_frames;
   logic [7:0]             stage_tag;
-  logic [1:0]             stage_sequence;
+  logic [3:0]             stage_sequence;
   logic [6:0]             stage_map_cost [MAPS];
 
   assign issue_ready = ~stage_valid | record_ready;

@@ -27,10 +27,10 @@ module stream_aligner #(
   output logic [5:0]             issue_boundary,
   output logic [2:0]             issue_frames,
   output logic [7:0]             issue_tag,
-  output logic [1:0]             issue_sequence,
+  output logic [3:0]             issue_sequence,
   output logic [8:0]             fill_position,
   input  logic [8:0]             loop_base,
-  input  logic [1:0]             loop_sequence
+  input  logic [3:0]             loop_sequence
 );
 
   // Slice starts share this many low zero bits in the ring
@@ -98,7 +98,7 @@ module stream_aligner #(
   // Ring of four words, each slot on its own clock gate
   logic [3:0]  word_count;
   logic [8:0]  issue_position;
-  logic [1:0]  slice_number;
+  logic [3:0]  slice_number;
   logic [63:0] slot_data [4];
   logic [3:0]  slot_frame;
   logic [3:0]  slot_enable;
@@ -197,7 +197,7 @@ module stream_aligner #(
       slice_number       <= loop_sequence;
     end else if (issue_valid && issue_ready && present >= 9'(WINDOW_BITS)) begin
       issue_position <= issue_position + 9'(SLICE_BITS);
-      slice_number       <= slice_number + 2'd1;
+      slice_number       <= slice_number + 4'd1;
     end
   end
 

@@ -106,11 +106,11 @@ module stream_decoder #(
   logic [5:0]             issue_boundary;
   logic [2:0]             issue_frames;
   logic [7:0]             issue_tag;
-  logic [1:0]             issue_sequence;
+  logic [3:0]             issue_sequence;
   logic [8:0]             fill_position;
   logic [8:0]             loop_position;
   logic [8:0]             loop_base;
-  logic [1:0]             loop_sequence;
+  logic [3:0]             loop_sequence;
 
   stream_aligner #(.SLICE_BITS(SLICE_BITS)) u_aligner (
     .clk            (clk),
@@ -142,7 +142,7 @@ module stream_decoder #(
   // Speculator
   logic                    record_valid;
   logic                    record_ready;
-  logic [1:0]              record_sequence;
+  logic [3:0]              record_sequence;
   logic [7:0]              record_bits;
   logic                    record_full;
   logic [5:0]              record_boundary;

@@ -208,7 +208,11 @@ module stream_decoder_tb;
     end
     delivered = 0;
     if (deliver) begin
+      int previous_word;
+      int region_word;
       last_end = 0;
+      previous_word = -1;
+      region_word = -1;
       for (int k = 0; k < pending_hits.size(); k++) begin
         int end_bit;
         end_bit = -1;
@@ -219,17 +223,19 @@ module stream_decoder_tb;
           end
         end
         if (end_bit <= kept_bits) begin
+          region_word = first + (end_bit - 1) / 64;
           expected_hits.push_back(pending_hits[k]);
-          expected_word.push_back(first + (end_bit - 1) / 64);
+          expected_word.push_back(region_word);
           expected_last.push_back(pending_region_last[k]);
-          expected_timed.push_back(time_regions);
+          expected_timed.push_back(time_regions && region_word != previous_word);
           delivered++;
         end
+        if (pending_region_last[k]) previous_word = region_word;
       end
       entry_kind.push_back(0);
       entry_tag.push_back(tag);
       entry_hits.push_back(delivered);
-      entry_error.push_back(cut_words > 0 || !add_end);
+      entry_error.push_back(kept_bits < frame_bits.size() || !add_end);
       entry_prefix.push_back(1'b0);
     end
   endfunction
@@ -350,6 +356,8 @@ module stream_decoder_tb;
     if (expected_last[0] && expected_timed[0]) begin
       int latency;
       latency = int'(cycle + 1 - accept_cycle[expected_word[0]]);
+      if (latency > 15) $display("  region ending in word %0d accepted at %0d, last hit written at %0d",
+                                 expected_word[0], accept_cycle[expected_word[0]], cycle + 1);
       timed_regions++;
       if (latency > worst_latency) worst_latency = latency;
     end
@@ -642,6 +650,10 @@ module stream_decoder_tb;
       add_column(3 + e);
       add_region(1'b0, 1'b0, 10 * e, 16'hffff);
       add_region(1'b1, 1'b1, 0, random_mask(1 + e));
+      add_column(40 + e);
+      add_region(1'b0, 1'b0, 3 * e, random_mask(1 + e % 3));
+      add_region(1'b0, 1'b1, 0, 16'hffff);
+      add_region(1'b1, 1'b0, 7 * e, random_mask(1 + e % 2));
       end_frame(e, 1'b1, 0, 1'b1);
       while (words.size() != 0) begin
         drive_enable = 1'b1;
@@ -850,6 +862,40 @@ module stream_decoder_tb;
     finish_test("enable edges", 100);
   endtask
 
+  // Long mix of events, cut frames, stray words and idle enable changes
+  task automatic test_soak(int events);
+    int tag;
+    $display("test: mixed traffic, %0d events", events);
+    reset_all();
+    gap_percent = 20;
+    tag = 0;
+    for (int e = 0; e < events; e++) begin
+      int shape;
+      shape = next_random(10);
+      random_event(tag, 1 + next_random(80), 1 + next_random(16), next_random(100));
+      if (shape == 0 && e < events - 1) begin
+        end_frame(tag, 1'b1, 1 + next_random(2), 1'b1);
+      end else begin
+        end_frame(tag, 1'b1, 0, 1'b1);
+        if (shape == 1) begin
+          words.push_back({1'b0, 64'(next_random(1 << 30))});
+        end
+      end
+      tag = (tag + 1) % 256;
+      if (e % 25 == 24 && e < events - 1) begin
+        wait_drained(50000);
+        #3;
+        enable = 1'b0;
+        add_marker(2);
+        repeat (1 + next_random(20)) @(posedge clk);
+        #3;
+        enable = 1'b1;
+        add_marker(1);
+      end
+    end
+    finish_test($sformatf("soak %0d", events), 400000);
+  endtask
+
   // Reset in mid-traffic, then a word in the first cycle after reset
   task automatic test_reset();
     $display("test: reset in mid-traffic");
@@ -890,6 +936,7 @@ module stream_decoder_tb;
     test_flow();
     test_enable();
     test_enable_edges();
+    test_soak(400);
     test_reset();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0) $error("stream decoder bench failed");
