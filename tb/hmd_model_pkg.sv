@@ -480,6 +480,8 @@ package hmd_model_pkg;
     longint beats_seen;
     longint tags_seen;
     longint last_hit_cycle;
+    int unexpected_stream;
+    bit [7:0] unexpected_tag;
     int status_requests;
     bit [255:0] status_data[$];
     longint status_cycles[$];
@@ -494,6 +496,7 @@ package hmd_model_pkg;
       for (int s = 0; s < STREAMS; s++) streams[s].reset();
       in_tag = 0;
       have_last_tag = 0;
+      unexpected_stream = -1;
       tag_beats = 0;
       tag_hits = 0;
       status_requests = 0;
@@ -536,8 +539,12 @@ package hmd_model_pkg;
         end
       end
       if (found == null) begin
-        fail($sformatf("unexpected hit %08h from stream %0d in tag %0d%s", hit, s, tag,
-                       discarded ? " (its frame should have been discarded)" : ""));
+        if (s != unexpected_stream || tag != unexpected_tag)
+          fail($sformatf("unexpected hit %08h from stream %0d in tag %0d%s; more of its hits not listed", hit, s,
+                         tag, discarded ? " (its frame should have been discarded)" : ""));
+        else failures++;
+        unexpected_stream = s;
+        unexpected_tag = tag;
         return;
       end
       if (found.consumed >= found.hits.size()) begin

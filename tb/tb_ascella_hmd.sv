@@ -546,20 +546,34 @@ package hmd_bench_pkg;
       check_status("silent chip", status, 20, 4'hF);
       check_counters("silent chip", status);
 
-      note("stream 3 returns at tag 20");
+      note("stream 3 returns at tag 20 with the others");
       send_tags(4'hF, 20, 4, 16, 48);
       wait_drained(10000, "returning chip");
 
-      note("link drop on stream 2 in the frame of tag 24");
+      // Stream 3 has been idle past the timeout when the others' events arrive
+      note("stream 3 sends tag 24 30 cycles after the others: missing, and its frame is dropped");
+      tick(200);
+      send_tags(4'b0111, 24, 1, 16, 48);
+      tick(30);
+      send_event(3, 8'd24, 30, 1);
+      wait_drained(10000, "late chip");
+      missing_expected[3] = 21;
+      send_tags(4'hF, 25, 1, 16, 48);
+      wait_drained(10000, "after the late chip");
+      request_status(status);
+      check_status("late chip", status, 26, 4'hF);
+      check_counters("late chip", status);
+
+      note("link drop on stream 2 in the frame of tag 26");
       generator.make_regions(40, regions);
-      encode_checked(8'd24, regions, words);
+      encode_checked(8'd26, regions, words);
       words = words[0:words.size() / 2];
       queue_words(2, words);
-      send_tags(4'b1011, 24, 4, 16, 48);
+      send_tags(4'b1011, 26, 4, 16, 48);
       wait_drained(10000, "link drop");
       missing_expected[2] = 3;
       request_status(status);
-      check_status("link drop", status, 28, 4'hF);
+      check_status("link drop", status, 30, 4'hF);
       check_counters("link drop", status);
     endtask
 
