@@ -61,6 +61,9 @@ package hmd_bench_pkg;
     longint config_words;
 
     int hit_ready_pct;
+    int random_gap;
+    int hit_ready_period;
+    int hit_ready_on;
     bit bus_hold;
     bit stall_previous;
     bit [275:0] beat_previous;
@@ -79,6 +82,9 @@ package hmd_bench_pkg;
       rst_n_value = 0;
       test_mode_value = 0;
       hit_ready_pct = 100;
+      hit_ready_period = 0;
+      hit_ready_on = 0;
+      random_gap = 0;
       bus_hold = 0;
       presenting = 0;
       accepted = 0;
@@ -220,7 +226,7 @@ package hmd_bench_pkg;
         item.data = words[i].data;
         item.frame = words[i].frame;
         item.discard = discard;
-        item.gap = (i == 0) ? first_gap : word_gap;
+        item.gap = (i == 0) ? first_gap : word_gap + $urandom_range(random_gap);
         send_queue[s].push_back(item);
       end
     endtask
@@ -846,9 +852,11 @@ package hmd_bench_pkg;
       bit [255:0] status;
       int count_before;
       watchdog_limit = 60000;
-      start_case("random hit_ready, configuration and status in mid-traffic");
+      start_case("random hit_ready, gaps between words, configuration and status in mid-traffic");
       hit_ready_pct = 55;
+      random_gap = 3;
       send_tags(4'hF, 0, 60, 16, 48);
+      random_gap = 0;
 
       for (int i = 0; i < 6; i++) begin
         tick(150);
@@ -865,10 +873,23 @@ package hmd_bench_pkg;
       end
       wait_drained(40000, "back-pressure");
 
+      note("hit_ready low for 150 cycles out of every 200, with events of up to 120 hits");
+      hit_ready_period = 200;
+      hit_ready_on = 50;
+      send_tags(4'hF, 60, 1, 100, 120);
+      send_tags(4'hF, 61, 1, 0, 8);
+      send_tags(4'hF, 62, 1, 100, 120);
+      send_tags(4'hF, 63, 3, 16, 48);
+      wait_drained(20000, "bursts");
+      hit_ready_period = 0;
+      request_status(status);
+      check_status("bursts", status, 66, 4'hF);
+      check_counters("bursts", status);
+
       note("two status requests while a tag of 800 hits is stalled on the bus");
       hit_ready_pct = 100;
       bus_hold = 1;
-      send_tags(4'hF, 60, 1, 200, 200);
+      send_tags(4'hF, 66, 1, 200, 200);
       tick(300);
       count_before = board.status_data.size();
       config_write(4'd7, 12'd0);
@@ -880,15 +901,15 @@ package hmd_bench_pkg;
       tick(50);
       if (board.status_data.size() != count_before + 1)
         fail($sformatf("%0d status beats for two merged requests", board.status_data.size() - count_before));
-      else check_status("merged requests", board.status_data[count_before], 61, 4'hF);
+      else check_status("merged requests", board.status_data[count_before], 67, 4'hF);
 
       config_write(4'd5, 12'd0);
       request_status(status);
-      check_status("window 0", status, 61, 4'hF);
+      check_status("window 0", status, 67, 4'hF);
       config_write(4'd5, 12'd20);
       config_write(4'd15, 12'd3);
       request_status(status);
-      check_status("window 20", status, 61, 4'hF);
+      check_status("window 20", status, 67, 4'hF);
       check_counters("end", status);
     endtask
 
@@ -1261,6 +1282,7 @@ module tb_ascella_hmd;
         fail("beat changed while hit_valid was high and hit_ready low");
     end
     if (env.bus_hold) ready_now = 0;
+    else if (env.hit_ready_period > 0) ready_now = (env.cycle % env.hit_ready_period) < env.hit_ready_on;
     else if (env.hit_ready_pct >= 100) ready_now = 1;
     else ready_now = ($urandom_range(99) < env.hit_ready_pct);
     hit_ready = ready_now;
