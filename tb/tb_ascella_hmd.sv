@@ -415,7 +415,8 @@ package hmd_bench_pkg;
       start_case("sustained workload on four streams");
       start = cycle;
 
-      // Draw sizes in blocks of 16, each chip taking the block's sizes in its own order
+      // Sizes are drawn in blocks of 16 that every chip takes in its own order. Each chip then carries
+      // the same hits, so the lowest stream's rate measures the decoder and not the draw.
       for (int block = 0; block < events; block += 16) begin
         int draw[$];
         for (int i = 0; i < 16; i++) draw.push_back($urandom_range(48, 16));
