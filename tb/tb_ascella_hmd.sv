@@ -405,7 +405,6 @@ package hmd_bench_pkg;
 
     task automatic run_workload();
       int events = 800;
-      int sizes [STREAMS][$];
       longint start;
       longint bits = 0;
       longint hits = 0;
@@ -415,18 +414,8 @@ package hmd_bench_pkg;
       start_case("sustained workload on four streams");
       start = cycle;
 
-      // Sizes are drawn in blocks of 16 that every chip takes in its own order. Each chip then carries
-      // the same hits, so the lowest stream's rate measures the decoder and not the draw.
-      for (int block = 0; block < events; block += 16) begin
-        int draw[$];
-        for (int i = 0; i < 16; i++) draw.push_back($urandom_range(48, 16));
-        for (int s = 0; s < STREAMS; s++) begin
-          draw.shuffle();
-          foreach (draw[i]) if (block + i < events) sizes[s].push_back(draw[i]);
-        end
-      end
       for (int e = 0; e < events; e++)
-        for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), sizes[s][e]);
+        for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), $urandom_range(48, 16));
       note($sformatf("%0d events queued on each stream", events));
 
       wait_workload(events * 100 + 10000, events);
