@@ -68,6 +68,7 @@ module ascella_hmd #(
   logic [3:0][15:0] head_hits;
   logic [3:0]       head_pop;
   logic [3:0]       frame_open;
+  logic [3:0]       pending_event;
   logic [3:0]       idle_timeout;
   logic [3:0][9:0]  discard_count;
   logic [3:0][9:0]  error_count;
@@ -126,7 +127,7 @@ module ascella_hmd #(
     .head_error    (),
     .head_hits     (head_hits[0]),
     .head_pop      (head_pop[0]),
-    .pending_event (),
+    .pending_event (pending_event[0]),
     .frame_open    (frame_open[0]),
     .idle_timeout  (idle_timeout[0]),
     .discard_count (discard_count[0]),
@@ -175,7 +176,7 @@ module ascella_hmd #(
     .head_error    (),
     .head_hits     (head_hits[1]),
     .head_pop      (head_pop[1]),
-    .pending_event (),
+    .pending_event (pending_event[1]),
     .frame_open    (frame_open[1]),
     .idle_timeout  (idle_timeout[1]),
     .discard_count (discard_count[1]),
@@ -224,7 +225,7 @@ module ascella_hmd #(
     .head_error    (),
     .head_hits     (head_hits[2]),
     .head_pop      (head_pop[2]),
-    .pending_event (),
+    .pending_event (pending_event[2]),
     .frame_open    (frame_open[2]),
     .idle_timeout  (idle_timeout[2]),
     .discard_count (discard_count[2]),
@@ -273,7 +274,7 @@ module ascella_hmd #(
     .head_error    (),
     .head_hits     (head_hits[3]),
     .head_pop      (head_pop[3]),
-    .pending_event (),
+    .pending_event (pending_event[3]),
     .frame_open    (frame_open[3]),
     .idle_timeout  (idle_timeout[3]),
     .discard_count (discard_count[3]),
@@ -312,6 +313,7 @@ module ascella_hmd #(
     .head_complete  (head_complete),
     .head_hits      (head_hits),
     .head_pop       (head_pop),
+    .pending_event  (pending_event),
     .frame_open     (frame_open),
     .idle_timeout   (idle_timeout),
     .discard_count  (discard_count),

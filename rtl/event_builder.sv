@@ -20,6 +20,7 @@ module event_builder #(
   input  logic [3:0]       head_complete,
   input  logic [3:0][15:0] head_hits,
   output logic [3:0]       head_pop,
+  input  logic [3:0]       pending_event,
   input  logic [3:0]       frame_open,
   input  logic [3:0]       idle_timeout,
   input  logic [3:0][9:0]  discard_count,
@@ -97,7 +98,6 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete;
   logic [3:0][1:0]       entry_linked;
   logic [3:0][1:0][1:0]  entry_class;
-  logic [3:0][1:0][15:0] entry_age;
 
   logic [3:0][1:0]       entry_count_next;
   logic [3:0][1:0][1:0]  entry_kind_next;
@@ -106,7 +106,6 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete_next;
   logic [3:0][1:0]       entry_linked_next;
   logic [3:0][1:0][1:0]  entry_class_next;
-  logic [3:0][1:0][15:0] entry_age_next;
   logic [3:0]            head_pop_next;
 
   // Per-stream state
@@ -116,13 +115,13 @@ module event_builder #(
   logic [3:0]       missing;
   logic [3:0]       delivered;
   logic [3:0]       reading;
-  logic [3:0]       pending_long;
   logic [3:0][9:0]  missing_count;
   logic [3:0][9:0]  passed_count;
   logic [3:0]       head_valid_seen;
   logic [3:0]       head_pop_seen;
   logic [3:0]       frame_open_seen;
   logic [3:0]       idle_seen;
+  logic [3:0]       pending_seen;
 
   // Tag state
   logic             has_event;
@@ -148,6 +147,7 @@ module event_builder #(
   logic [3:0][3:0]  available;
   logic [3:0]       all_here;
   logic [3:0]       table_empty;
+  logic [3:0]       holds_event;
   logic [3:0]       other_pending;
   logic [3:0]       missing_now;
   logic [3:0]       can_send;
@@ -194,13 +194,17 @@ module event_builder #(
     end
 
     for (int s = 0; s < 4; s++) begin
-      pending_long[s] = is_event[s] && entry_age[s][0] >= {timeout, 4'd0};
+      holds_event[s] = (entry_count[s] != 2'd0 && entry_kind[s][0] == KIND_EVENT)
+                    || (entry_count[s] == 2'd2 && entry_kind[s][1] == KIND_EVENT);
     end
 
+    // An event counts as pending in the decoder's table or in the local
+    // copies. The table's flag seen last cycle still holds an entry that was
+    // being popped then, which is already counted here or already gone.
     for (int s = 0; s < 4; s++) begin
       other_pending[s] = 1'b0;
       for (int o = 0; o < 4; o++) begin
-        if (o != s && view[o] && pending_long[o]) begin
+        if (o != s && view[o] && ((pending_seen[o] && !head_pop_seen[o]) || holds_event[o])) begin
           other_pending[s] = 1'b1;
         end
       end
@@ -313,14 +317,6 @@ module event_builder #(
         head_class = classify(head_tag[s], current_tag);
       end
 
-      // Age every entry, so that an idle stream is marked missing only once
-      // another stream's oldest event has waited the timeout. Streams that
-      // resume together after a pause are then not marked missing by the
-      // first one to enter an event.
-      for (int j = 0; j < 2; j++) begin
-        entry_age_next[s][j] = entry_age[s][j] + 16'(entry_age[s][j] != 16'hffff);
-      end
-
       // Follow the hit count of an entry still open in the decoder
       tail   = entry_count[s] == 2'd2;
       linked = entry_count[s] != 2'd0 && entry_linked[s][tail];
@@ -339,7 +335,6 @@ module event_builder #(
         entry_complete_next[s][0] = entry_complete_next[s][1];
         entry_linked_next[s][0]   = entry_linked_next[s][1];
         entry_class_next[s][0]    = entry_class_next[s][1];
-        entry_age_next[s][0]      = entry_age_next[s][1];
         count                     = count - 2'd1;
       end
 
@@ -352,7 +347,6 @@ module event_builder #(
         entry_complete_next[s][count[0]] = head_complete[s] || head_kind[s] != KIND_EVENT;
         entry_linked_next[s][count[0]]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
         entry_class_next[s][count[0]]    = head_class;
-        entry_age_next[s][count[0]]      = '0;
         head_pop_next[s]                 = head_complete[s] || head_kind[s] != KIND_EVENT;
         count                            = count + 2'd1;
       end
@@ -384,7 +378,6 @@ module event_builder #(
       entry_complete <= '0;
       entry_linked   <= '0;
       entry_class    <= '0;
-      entry_age      <= '0;
       head_pop       <= '0;
     end else begin
       entry_count    <= entry_count_next;
@@ -394,7 +387,6 @@ module event_builder #(
       entry_complete <= entry_complete_next;
       entry_linked   <= entry_linked_next;
       entry_class    <= entry_class_next;
-      entry_age      <= entry_age_next;
       head_pop       <= head_pop_next;
     end
   end
@@ -406,11 +398,13 @@ module event_builder #(
       head_pop_seen   <= '0;
       frame_open_seen <= '0;
       idle_seen       <= '0;
+      pending_seen    <= '0;
     end else begin
       head_valid_seen <= head_valid;
       head_pop_seen   <= head_pop;
       frame_open_seen <= frame_open;
       idle_seen       <= idle_timeout;
+      pending_seen    <= pending_event;
     end
   end
 
