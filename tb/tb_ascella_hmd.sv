@@ -991,15 +991,37 @@ package hmd_bench_pkg;
       if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
     endfunction
 
-    function automatic void check_latency(string label, event_record record);
+    // Region of hits first to first + 15, complete in word last_word
+    // Frame whose second region, of 16 hits, ends 8 bits into the third word
+    function automatic void mid_word_frame(bit [7:0] tag, ref stream_word_t words[$]);
+      region_t regions[$];
+      region_t region = '0;
+      region.column = 6'($urandom_range(63, 1));
+      region.row = 8'($urandom);
+      region.pixels = 16'h8000;
+      region.times[3:0] = 4'($urandom);
+      regions.push_back(region);
+      region.pixels = 16'hFFFF;
+      region.times = {$urandom, $urandom};
+      regions.push_back(region);
+      region.last = 1;
+      region.neighbour = 1;
+      regions.push_back(region);
+      words.delete();
+      encode_checked(tag, regions, words);
+      if (words.size() != 4 || encoder.bits.size() != 256) fail("mid-word frame is not four words");
+    endfunction
+
+    function automatic void check_latency(string label, event_record record, int last_word = 1, int first = 1);
       longint accepted_at;
       longint worst = 0;
-      if (record == null || record.hit_cycles.size() < 17 || record.word_cycles.size() < 2) begin
+      if (record == null || record.hit_cycles.size() < first + 16 || record.word_cycles.size() <= last_word) begin
         fail($sformatf("%s: region hits not delivered", label));
         return;
       end
-      accepted_at = record.word_cycles[1];
-      for (int i = 1; i < 17; i++) if (record.hit_cycles[i] - accepted_at > worst) worst = record.hit_cycles[i] - accepted_at;
+      accepted_at = record.word_cycles[last_word];
+      for (int i = first; i < first + 16; i++)
+        if (record.hit_cycles[i] - accepted_at > worst) worst = record.hit_cycles[i] - accepted_at;
       note($sformatf("%s: last hit on the bus %0d cycles after the word, bound %0d", label, worst,
                      REGION_LATENCY + BUILDER_LATENCY));
       if (worst > REGION_LATENCY + BUILDER_LATENCY)
@@ -1031,12 +1053,21 @@ package hmd_bench_pkg;
       wait_drained(3000, "boundary region inside a run");
       check_latency("region inside its run", record);
 
+      note("16-hit region ending 8 bits into the third word, then a 100-cycle pause");
+      mid_word_frame(8'd2, words);
+      queue_words(0, words[0:2]);
+      queue_words(0, words[3:3], 0, 100);
+      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd2)) tick();
+      record = board.streams[0].current;
+      wait_drained(3000, "region inside a word");
+      check_latency("region inside a word", record, 2);
+
       note("the same with a timeout of 32 cycles, shorter than the pause");
       config_write(4'd6, 12'd2);
-      boundary_frame(8'd2, 1, words);
+      boundary_frame(8'd3, 1, words);
       queue_words(0, words[0:1]);
       queue_words(0, words[2:2], 0, 100);
-      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd2)) tick();
+      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd3)) tick();
       record = board.streams[0].current;
       wait_drained(3000, "boundary region with timeout");
       check_latency("boundary region with timeout", record);
