@@ -37,8 +37,8 @@ module ascella_hmd #(
   output logic [15:0]  scan_out
 );
 
-  // Size the staging FIFOs for the hit rate that four slices can bring:
-  // 48 entries carry about 7.2 hits a cycle, 32 entries about 6.9
+  // Size the staging FIFOs for the hit rate that four slices can bring. With
+  // 48 entries the bus carries about 7.2 hits a cycle, with 32 about 6.9.
   localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 48 : 32;
 
   logic             reset_n;

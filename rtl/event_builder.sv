@@ -353,8 +353,8 @@ module event_builder #(
       entry_count_next[s] = count;
 
       // Track the hits of the oldest entry that are still to be taken. The
-      // late count of taken hits only meets the low four bits; the upper
-      // bits choose between two values formed ahead.
+      // late count of taken hits only meets the low four bits, and their
+      // borrow picks one of two upper halves formed ahead.
       grown = remaining[s];
       if (linked && !tail && !head_pop[s]) begin
         grown = remaining[s] + (head_hits[s] - entry_hits[s][0]);

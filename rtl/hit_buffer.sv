@@ -102,8 +102,8 @@ module hit_buffer #(
     end
   end
 
-  // Hold the read addresses in registers at the macro; address bits 8:7
-  // have their own register, placed beside the write port where those pins sit
+  // Hold the read addresses in registers at the macro. Address bits 8:7
+  // have their own register, placed beside the write port where those pins sit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable_even       <= 1'b0;
