@@ -539,9 +539,11 @@ package hmd_model_pkg;
         end
       end
       if (found == null) begin
+        string reason = "";
+        if (discarded) reason = " (its frame should have been discarded)";
         if (s != unexpected_stream || tag != unexpected_tag)
           fail($sformatf("unexpected hit %08h from stream %0d in tag %0d%s; more of its hits not listed", hit, s,
-                         tag, discarded ? " (its frame should have been discarded)" : ""));
+                         tag, reason));
         else failures++;
         unexpected_stream = s;
         unexpected_tag = tag;
@@ -567,9 +569,11 @@ package hmd_model_pkg;
         string line = $sformatf("tag %0d ended after %0d beats:", tag, tag_beats + 1);
         for (int s = 0; s < STREAMS; s++)
           foreach (streams[s].records[i])
-            if (streams[s].records[i].tag == tag)
-              line = {line, $sformatf(" stream %0d %0d/%0d%s", s, streams[s].records[i].consumed,
-                                      streams[s].records[i].hits.size(), streams[s].records[i].discard ? " (discard)" : "")};
+            if (streams[s].records[i].tag == tag) begin
+              line = {line, $sformatf(" stream %0d %0d/%0d", s, streams[s].records[i].consumed,
+                                      streams[s].records[i].hits.size())};
+              if (streams[s].records[i].discard) line = {line, " (discard)"};
+            end
         $display("%s", line);
       end
       for (int s = 0; s < STREAMS; s++) begin
@@ -665,9 +669,11 @@ package hmd_model_pkg;
       for (int s = 0; s < STREAMS; s++)
         foreach (streams[s].records[i]) begin
           event_record r = streams[s].records[i];
+          string state = "";
+          if (!r.closed) state = ", frame still open";
           if (!r.discard && !r.optional)
             fail($sformatf("stream %0d event for tag %0d not delivered: %0d of %0d hits seen%s", s, r.tag,
-                           r.consumed, r.hits.size(), r.closed ? "" : ", frame still open"));
+                           r.consumed, r.hits.size(), state));
         end
     endfunction
   endclass
