@@ -28,7 +28,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=dense", "+test=events", "+test=silent", "+test=tags",
                  "+test=window", "+test=enable", "+test=reset", "+test=backpressure",
-                 "+test=malformed", "+test=latency"]
+                 "+test=malformed", "+test=latency", "+test=counters"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hmd_model_pkg.sv",

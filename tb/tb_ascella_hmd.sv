@@ -12,6 +12,7 @@ package hmd_bench_pkg;
 
   // Cycles from a status request to its beat when no tag is being sent
   localparam int QUIET_STATUS_CYCLES = 20;
+  localparam int COUNTER_MAX = 1023;
 
   typedef struct packed {
     bit [63:0] data;
@@ -322,13 +323,20 @@ package hmd_bench_pkg;
                                            bit [3:0] check_missing = 4'hF);
       for (int s = 0; s < STREAMS; s++) begin
         bit [31:0] lane = data[32 * (s + 1) +: 32];
-        if (lane[29:20] != board.streams[s].discards)
-          fail($sformatf("%s: stream %0d discarded %0d, expected %0d", label, s, lane[29:20], board.streams[s].discards));
-        if (check_errors[s] && lane[19:10] != board.streams[s].errors)
-          fail($sformatf("%s: stream %0d errors %0d, expected %0d", label, s, lane[19:10], board.streams[s].errors));
-        if (check_missing[s] && lane[9:0] != missing_expected[s])
-          fail($sformatf("%s: stream %0d missing %0d, expected %0d", label, s, lane[9:0], missing_expected[s]));
+        int discards = saturated(board.streams[s].discards);
+        int errors = saturated(board.streams[s].errors);
+        int missing = saturated(missing_expected[s]);
+        if (lane[29:20] != discards)
+          fail($sformatf("%s: stream %0d discarded %0d, expected %0d", label, s, lane[29:20], discards));
+        if (check_errors[s] && lane[19:10] != errors)
+          fail($sformatf("%s: stream %0d errors %0d, expected %0d", label, s, lane[19:10], errors));
+        if (check_missing[s] && lane[9:0] != missing)
+          fail($sformatf("%s: stream %0d missing %0d, expected %0d", label, s, lane[9:0], missing));
       end
+    endfunction
+
+    function automatic int saturated(int count);
+      return (count > COUNTER_MAX) ? COUNTER_MAX : count;
     endfunction
 
     function automatic void note(string text);
@@ -1088,6 +1096,49 @@ package hmd_bench_pkg;
       check_counters("latency", status);
     endtask
 
+    // Drive every status counter past its ceiling with one-word frames
+    task automatic run_counters();
+      bit [255:0] status;
+      region_t regions[$];
+      region_t region = '0;
+      stream_word_t words[$];
+      int frames = 1030;
+      watchdog_limit = 40000;
+      start_case("1,030 tags: stream 0 empty events, stream 1 frames cut by the next, streams 2 and 3 idle");
+      config_write(4'd6, 12'd1);
+      region.column = 6'd1;
+      region.last = 1;
+      region.pixels = 16'hFFFF;
+      regions.push_back(region);
+      for (int t = 0; t < frames; t++) begin
+        region_t none[$];
+        words.delete();
+        encode_checked(8'(t), none, words);
+        queue_words(0, words);
+        words.delete();
+        encode_checked(8'(t), regions, words);
+        queue_words(1, words[0:0]);
+      end
+      wait_drained(20000, "saturating tags");
+      missing_expected[2] = frames;
+      missing_expected[3] = frames;
+      request_status(status);
+      check_status("saturating tags", status, frames % 256, 4'hF);
+      check_counters("saturating tags", status);
+
+      note("stream 2 sends 1,030 frames for a passed tag");
+      for (int t = 0; t < frames; t++) begin
+        region_t none[$];
+        words.delete();
+        encode_checked(8'(frames - 10), none, words);
+        queue_words(2, words, 1);
+      end
+      wait_drained(20000, "passed frames");
+      request_status(status);
+      check_status("passed frames", status, frames % 256, 4'hF);
+      check_counters("passed frames", status);
+    endtask
+
     task automatic run();
       int seed;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
@@ -1108,6 +1159,7 @@ package hmd_bench_pkg;
         "backpressure": run_backpressure();
         "malformed": run_malformed();
         "latency": run_latency();
+        "counters": run_counters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
