@@ -26,6 +26,13 @@ echo "eqcheck: writing the RTL reference"
 gatesyn ref --top ascella_hmd --lib "$work/in/cells.lib" --lib "$work/in/sram.lib" \
   --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
+# Let an x of the RTL, such as a read past an array's end, take any value
+golden_x=free
+if grep -q '^x ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "eqcheck: the RTL holds x values (findings.txt), compared as don't care"
+fi
+
 # Write the job
 # scan_en and test_mode are held at 0, as in the functional mode. With
 # test_mode free, the reset mux of the netlist may pulse where the RTL's
@@ -38,7 +45,7 @@ verilog_design1_top: ascella_hmd
 verilog_design2_top: ascella_hmd
 liberty_files: ['in/cells.lib', 'in/sram.lib']
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0, test_mode: 0}
