@@ -166,7 +166,9 @@ bits 11:0. Words to other addresses are accepted and ignored. ``cfg_ready`` is
      - ``TAG``
      - 7:0
      - 0
-     - sets the current tag; meant for use while no event is in flight
+     - sets the current tag; meant for use while no event is in flight, and
+       frames decoded in the four cycles after the write may be judged
+       against the old tag
 
 Status beat
 -----------
@@ -203,7 +205,8 @@ A status beat has ``hit_status`` 1, ``hit_last`` 1, ``hit_lanes`` 0 and
      - stream N, events closed with the error flag
    * - 1 + N
      - 9:0
-     - stream N, tags marked missing
+     - stream N, tags marked missing, including tags that no stream delivered
+       while another stream held a later event
    * - 5
      - 11:0
      - ``TIMEOUT`` register
@@ -252,8 +255,11 @@ Where requests meet
      - the stream stalls until the tag is inside the window
    * - idle timeout with no open frame and no event pending in any stream
      - nothing happens; the current tag is kept
-   * - idle timeout with no open frame while another stream holds an event
-     - the stream is marked missing for the current tag and counted
+   * - no table entry and no open frame while another stream holds an event
+     - after the timeout the stream is marked missing for the current tag and
+       counted; its later event for that tag is discarded as passed
+   * - a second event with the current tag from one stream
+     - discarded as passed when it reaches the head of the table
    * - idle timeout with an open frame
      - the event is closed with its error flag and counted
    * - status request while a tag is being sent

@@ -344,16 +344,28 @@ finished with the current tag when one of these holds:
 * its view is disabled;
 * it is marked missing.
 
-A stream is marked missing for the current tag when its table is empty, it
-has no open frame, its input has been idle (``streamN_valid`` low) for the
-configured timeout, and another enabled stream holds an event in its table.
-With no event pending anywhere the current tag is kept, however long the
-pause. A stream whose frame is open and whose words keep arriving is always
-waited for. An open frame whose input stays idle for the timeout is closed
-with its error flag, and its hits so far are delivered.
+Each stream has a missing timer. It counts the cycles in which the stream's
+table is empty, no frame is open and no word is in its pipeline, while another
+enabled stream holds an event in its table, and it restarts whenever one of
+these is not so. When it reaches the configured timeout the stream is marked
+missing for the current tag, and it stays finished with that tag. An event for
+that tag that arrives later is discarded as passed. With no event pending
+anywhere no timer runs, so the current tag is kept however long the pause,
+and a chip that starts sending after a pause gets the whole timeout to
+deliver its event. A stream whose frame is open and whose words keep arriving
+is always waited for. An open frame whose input stays idle
+(``streamN_valid`` low) for the timeout is closed with its error flag, and its
+hits so far are delivered.
+
+A stream that has delivered its event for the current tag is finished with
+it. A second event with the same tag from the same stream is discarded as
+passed when it reaches the head of the table.
 
 When every stream is finished the builder ends the tag and moves to the next
-one. The last beat of a tag has ``hit_last`` set. A tag for which at least one
+one. A hit reaches the bus 6 cycles after its SRAM write when its tag is
+current, its staging FIFO is empty and ``hit_ready`` is 1. While a tag is
+unfinished the builder keeps back the last hit that it could send, so that the
+tag's last beat carries a hit; that hit leaves with the last beat. The last beat of a tag has ``hit_last`` set. A tag for which at least one
 stream delivered an event gives at least one beat, and an event with no hits
 at all gives one beat with ``hit_lanes`` zero. A tag for which no stream
 delivered an event gives no beat.
