@@ -55,6 +55,7 @@ module boundary_decoder #(
 
   output logic                     frame_active,
   output logic                     starved,
+  output logic                     tag_waiting,
   output logic [8:0]               loop_position,
   output logic [8:0]               loop_base,
   output logic [3:0]               loop_sequence
@@ -645,7 +646,7 @@ module boundary_decoder #(
         expected <= 4'(expected + 4'(passed));
         base     <= 9'(base + 9'(passed) * 9'(S));
       end
-      starved <= !head_valid || queue_drop;
+      starved <= (!head_valid && !retire_only) || queue_drop;
     end
   end
 
@@ -751,6 +752,7 @@ module boundary_decoder #(
   end
 
   // Status
+  assign tag_waiting = run_steps && first_step == STEP_TAG && first_stall;
   assign frame_active = (parse_state != OUTSIDE) || close_pending;
   assign loop_position = 9'(base + 9'(offset));
   assign loop_base = base;

@@ -16,9 +16,14 @@ module stream_aligner #(
 
   input  logic                   active,
   input  logic                   activate,
+  input  logic                   stop,
+  input  logic                   hold_frame,
   input  logic                   flush,
+  input  logic                   enable,
   output logic                   word_valid,
   output logic                   word_frame,
+  output logic                   word_enabled,
+  output logic                   word_kept,
 
   output logic                   issue_valid,
   input  logic                   issue_ready,
@@ -44,9 +49,11 @@ module stream_aligner #(
   // Input register and skid buffer
   logic [63:0] main_data;
   logic        main_frame;
+  logic        main_enabled;
   logic        main_valid;
   logic [63:0] skid_data;
   logic        skid_frame;
+  logic        skid_enabled;
   logic        skid_valid;
   logic        accept;
   logic        take;
@@ -56,16 +63,38 @@ module stream_aligner #(
   assign accept = stream_valid & stream_ready;
   assign word_valid = main_valid;
   assign word_frame = main_frame;
+  assign word_enabled = main_enabled;
 
-  // Store the word while decoding, drop it while disabled
-  assign store = main_valid & (active | activate) & ring_room & ~flush;
-  assign take = store | (main_valid & ~active & ~activate);
+  // Store the word while decoding, drop it while disabled. Words taken
+  // before a disable are still stored and decoded.
+  logic [1:0] keep;
+
+  assign store = main_valid & (active | activate | keep != 0) & ring_room & ~flush;
+  assign word_kept = store | (keep != 0);
+  assign take = store | (main_valid & ~active & ~activate & keep == 0 & ~hold_frame);
 
   always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      keep <= '0;
+    end else if (stop) begin
+      keep <= 2'(main_valid) + 2'(skid_valid) - 2'(store);
+    end else if (store && keep != 0) begin
+      keep <= keep - 2'd1;
+    end
+  end
+
+  // Reset the port side at once. The ready register is set in reset and
+  // gated by the reset itself, so that stream_ready is 0 in reset and 1 in
+  // the first cycle after it, one edge before a reset register could rise.
+  logic ready;
+
+  assign stream_ready = ready & rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      main_valid   <= 1'b0;
-      skid_valid   <= 1'b0;
-      stream_ready <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready      <= 1'b1;
     end else begin
       if (take || !main_valid) begin
         main_valid <= skid_valid | accept;
@@ -75,23 +104,26 @@ module stream_aligner #(
       end else if (accept && main_valid && !take) begin
         skid_valid <= 1'b1;
       end
-      stream_ready <= ~(skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take));
+      ready      <= ~(skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take));
     end
   end
 
   always_ff @(posedge clk) begin
     if (take || !main_valid) begin
       if (skid_valid) begin
-        main_data  <= skid_data;
-        main_frame <= skid_frame;
+        main_data    <= skid_data;
+        main_frame   <= skid_frame;
+        main_enabled <= skid_enabled;
       end else begin
-        main_data  <= stream_data;
-        main_frame <= stream_frame;
+        main_data    <= stream_data;
+        main_frame   <= stream_frame;
+        main_enabled <= enable;
       end
     end
     if (accept && main_valid && !take && !skid_valid) begin
-      skid_data  <= stream_data;
-      skid_frame <= stream_frame;
+      skid_data    <= stream_data;
+      skid_frame   <= stream_frame;
+      skid_enabled <= enable;
     end
   end
 

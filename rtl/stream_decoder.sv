@@ -53,9 +53,17 @@ module stream_decoder #(
   logic stream_enable;
   logic active;
   logic activate;
+  logic stop;
+  logic disabling;
+  logic [2:0] drain_cycles;
+  logic tag_waiting;
+  logic starved;
+  logic [2:0] starved_cycles;
   logic flush;
   logic word_valid;
   logic word_frame;
+  logic word_enabled;
+  logic word_kept;
   logic drain;
 
   // Enable changes
@@ -67,29 +75,57 @@ module stream_decoder #(
   logic table_event_room;
   logic [3:0] table_tail;
 
-  assign flush = active && !enable;
+  // A disable stops the input at once. The words taken before it are still
+  // decoded, so that an event whose end was taken is delivered whole, and the
+  // pipeline is flushed when the decoder runs out of them or meets a frame
+  // that must wait for the tag window or the table. The open event is then
+  // closed with its error flag and the disable marker follows it.
+  assign stop = active && !enable;
+  assign flush = disabling && drain_cycles == 3'd7 && (starved_cycles == 3'd7 || tag_waiting);
   assign marker_insert = ((flush || disable_marker_pending) && table_free) || activate;
   assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
-  assign activate = !active && enable && word_valid && word_frame && table_free
-                    && !disable_marker_pending;
+  assign activate = !active && !disabling && enable && word_valid && word_frame && word_enabled
+                    && table_free && !disable_marker_pending;
   assign table_room = table_event_room && !marker_insert;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active                 <= 1'b1;
+      disabling              <= 1'b0;
+      drain_cycles           <= '0;
       disable_marker_pending <= 1'b0;
     end else begin
-      if (flush) begin
+      if (stop) begin
         active <= 1'b0;
       end else if (activate) begin
         active <= 1'b1;
+      end
+      if (stop || word_kept) begin
+        drain_cycles <= '0;
+      end
+      if (stop) begin
+        disabling <= 1'b1;
+      end else if (flush) begin
+        disabling <= 1'b0;
+      end
+      if (!stop && !word_kept && drain_cycles != 3'd7) begin
+        drain_cycles <= drain_cycles + 3'd1;
       end
       disable_marker_pending <= (flush || disable_marker_pending) && !table_free;
     end
   end
 
+  // Count the cycles in a row in which the loop waited for data
+  always_ff @(posedge clk) begin
+    if (!rst_n || !starved) begin
+      starved_cycles <= '0;
+    end else if (starved_cycles != 3'd7) begin
+      starved_cycles <= starved_cycles + 3'd1;
+    end
+  end
+
   // Stream clock, held open while decoded hits drain after a disable
-  assign stream_enable = !rst_n || active || activate || drain;
+  assign stream_enable = !rst_n || active || activate || disabling || drain;
 
   clock_gate u_stream_gate (
     .clk         (clk),
@@ -123,9 +159,14 @@ module stream_decoder #(
     .stream_ready   (stream_ready),
     .active         (active),
     .activate       (activate),
+    .stop           (stop),
+    .hold_frame     (disabling && enable && word_frame && word_enabled),
     .flush          (flush),
+    .enable         (enable),
     .word_valid     (word_valid),
     .word_frame     (word_frame),
+    .word_enabled   (word_enabled),
+    .word_kept      (word_kept),
     .issue_valid    (issue_valid),
     .issue_ready    (issue_ready),
     .issue_window   (issue_window),
@@ -208,7 +249,6 @@ module stream_decoder #(
   logic [1:0][3:0]        item_event;
   logic [0:UNION_BITS-1]  item_window;
   logic                   frame_active;
-  logic                   starved;
 
   boundary_decoder #(.SLICE_BITS(SLICE_BITS)) u_boundary (
     .clk               (clk),
@@ -255,6 +295,7 @@ module stream_decoder #(
     .item_window       (item_window),
     .frame_active      (frame_active),
     .starved           (starved),
+    .tag_waiting       (tag_waiting),
     .loop_position     (loop_position),
     .loop_base         (loop_base),
     .loop_sequence     (loop_sequence)

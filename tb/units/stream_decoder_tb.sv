@@ -665,6 +665,26 @@ module stream_decoder_tb;
         #3;
       end
     end
+    // A 16-hit region that ends on a word boundary, then a long pause
+    for (int e = 12; e < 16; e++) begin
+      begin_frame(e);
+      add_column(9);
+      add_region(1'b0, 1'b1, 0, 16'h8000);
+      add_region(e % 2, 1'b0, 77, 16'hffff);
+      if (frame_bits.size() != 128) fail($sformatf("boundary frame has %0d bits", frame_bits.size()));
+      if (e % 2 == 0) add_region(1'b1, 1'b1, 0, 16'h8000);
+      end_frame(e, 1'b1, 0, 1'b1);
+      while (words.size() != 0) begin
+        drive_enable = 1'b1;
+        @(posedge clk);
+        #3;
+        drive_enable = 1'b0;
+        wait (!stream_valid);
+        repeat (100) @(posedge clk);
+        #3;
+        if (words.size() == 1 && head_hits < 16'd17) fail($sformatf("only %0d hits written after the pause", head_hits));
+      end
+    end
     drive_enable = 1'b1;
     finish_test("latency", 20000);
     $display("FIGURE latency_cycles %0d over %0d regions", worst_latency, timed_regions);
@@ -818,6 +838,69 @@ module stream_decoder_tb;
     end
   end
 
+  // Disable right after a complete event is taken, and in the cycle after a
+  // frame's first word is taken
+  task automatic test_disable_taken();
+    $display("test: disable after words are taken");
+    reset_all();
+    random_event(0, 48, 4, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    add_marker(2);
+    wait (words.size() == 0);
+    @(posedge clk);
+    #3;
+    enable = 1'b0;
+    repeat (40) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    begin_frame(1);
+    add_column(5);
+    add_region(1'b1, 1'b0, 9, 16'h0101);
+    end_frame(1, 1'b1, 0, 1'b1);
+    wait_drained(5000);
+    drive_enable = 1'b0;
+    random_event(2, 40, 4, 50);
+    end_frame(2, 1'b1, 0, 1'b1);
+    entry_error[entry_error.size() - 1] = 1'b1;
+    entry_prefix[entry_prefix.size() - 1] = 1'b1;
+    add_marker(2);
+    begin
+      int accepted_before;
+      accepted_before = words_accepted;
+      #3;
+      drive_enable = 1'b1;
+      wait (words_accepted == accepted_before + 1);
+      #3;
+      drive_enable = 1'b0;
+      enable = 1'b0;
+      words = {};
+    end
+    wait_drained(5000);
+    drive_enable = 1'b1;
+    if (error_count != 10'd1) fail($sformatf("error count %0d", error_count));
+
+    // A frame taken in the cycle before ENABLE rises saw the stream disabled
+    drive_enable = 1'b0;
+    random_event(3, 20, 4, 50);
+    end_frame(3, 1'b0, 0, 1'b1);
+    begin
+      int accepted_before;
+      accepted_before = words_accepted;
+      #3;
+      drive_enable = 1'b1;
+      wait (words_accepted == accepted_before + 1);
+      #3;
+      enable = 1'b1;
+    end
+    wait (words.size() == 0);
+    add_marker(1);
+    random_event(4, 20, 4, 50);
+    end_frame(4, 1'b1, 0, 1'b1);
+    wait_drained(5000);
+    finish_test("disable after taken words", 100);
+  endtask
+
   // Disable with a full table, and enable changes without frames between them
   task automatic test_enable_edges();
     $display("test: disable with a full table, repeated enable changes");
@@ -936,6 +1019,7 @@ module stream_decoder_tb;
     test_flow();
     test_enable();
     test_enable_edges();
+    test_disable_taken();
     test_soak(400);
     test_reset();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
