@@ -10,4 +10,4 @@ PNR = laypnr -exit -no_splash -threads 8
 EQUIV_CHECK = tools/eqcheck/run.sh
 
 # Simulator
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 8
