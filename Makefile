@@ -109,7 +109,7 @@ bench: $(SOURCES) $(BENCH_SOURCES) tb/$(SRAM).sv
 	for run in $(BENCH_RUNS); do \
 	  $(SIMULATE) --top $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) \
 	    tb/$(SRAM).sv $(SOURCES) $(BENCH_SOURCES) $${run//,/ } 2>&1 | tee build/bench/run.log || exit 1; \
-	  tail -n 1 build/bench/run.log | grep -q '^BENCH PASS' || exit 1; \
+	  grep -q '^BENCH PASS' build/bench/run.log && ! grep -q '^BENCH FAIL' build/bench/run.log || exit 1; \
 	done
 
 # Continuous integration
