@@ -89,9 +89,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # Stack each column from the south
-# The south strip takes what the four macros and their face strips leave. A
-# macro's top edge is put just above a 6.9 um grid line, where the macro pins
-# were seen to route.
+# The south strip takes what the four macros and their face strips leave.
+# Each macro's top edge is put 0.8 um above a multiple of 6.9 um, a position
+# at which the macro pins route on this kit.
 set sram [[lindex $macros 0] getMaster]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]

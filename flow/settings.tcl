@@ -18,6 +18,10 @@ set utilization 0.44
 set aspect_ratio [expr {3.0 / 4.0}]
 set site unithd
 set core_margin {10.12 10.88}
+# Macros stand 40 um in from the core edge rather than flush with it. The
+# row left between the edge and the 20 um halo is 20 um long, above the 14 um
+# under which a row gets no tap, and the channel carries the routes to the
+# pins that face the edge.
 set macro_edge_distance 40.0
 set macro_halo 20.0
 set macro_face_strip 70.0
