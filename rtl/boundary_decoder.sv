@@ -208,8 +208,8 @@ module boundary_decoder #(
     end
   end
 
-  logic [1:0] head_tag_enter;
-  logic [1:0] head_tag_passed;
+  logic [1:0] tag_enter;
+  logic [1:0] tag_passed;
   logic [1:0] slot_tag_enter;
   logic [1:0] slot_tag_passed;
 
@@ -243,8 +243,8 @@ module boundary_decoder #(
     assign slot_tag_passed[slot] = passed;
   end
 
-  assign head_tag_enter = {slot_tag_enter[next_slot], slot_tag_enter[head_slot]};
-  assign head_tag_passed = {slot_tag_passed[next_slot], slot_tag_passed[head_slot]};
+  assign tag_enter = {slot_tag_enter[next_slot], slot_tag_enter[head_slot]};
+  assign tag_passed = {slot_tag_passed[next_slot], slot_tag_passed[head_slot]};
 
   // Frame boundary and first-word-end masks over the head and next slice
   logic [2*S-1:0] frame_mask;
@@ -355,16 +355,16 @@ module boundary_decoder #(
       first_state = OUTSIDE;
     end else if (parse_state == OUTSIDE) begin
       if (head_frame && 8'(head_boundary) >= offset) begin
-        first_enter  = head_tag_enter[0];
-        first_passed = head_tag_passed[0];
+        first_enter  = tag_enter[0];
+        first_passed = tag_passed[0];
         first_stall  = !first_passed && !(first_enter && table_room);
         first_step    = STEP_TAG;
         first_end     = 8'(head_boundary) + 8'd8;
         first_state = COLUMN;
       end else if (next_frame) begin
         first_tag    = slot_tag[next_slot];
-        first_enter  = head_tag_enter[1];
-        first_passed = head_tag_passed[1];
+        first_enter  = tag_enter[1];
+        first_passed = tag_passed[1];
         first_stall  = !first_passed && !(first_enter && table_room);
         first_step    = STEP_TAG;
         first_end     = 8'(S) + 8'(next_boundary) + 8'd8;
@@ -477,8 +477,8 @@ module boundary_decoder #(
     second_state = first_state;
     second_start   = first_end;
     second_column  = 1'b0;
-    second_enter   = second_in_head ? head_tag_enter[0] : head_tag_enter[1];
-    second_passed  = second_in_head ? head_tag_passed[0] : head_tag_passed[1];
+    second_enter   = second_in_head ? tag_enter[0] : tag_enter[1];
+    second_passed  = second_in_head ? tag_passed[0] : tag_passed[1];
     second_tag     = second_in_head ? slot_tag[head_slot] : slot_tag[next_slot];
     if (!first_chains || !second_possible || first_wait || first_stall) begin
       second_step = STEP_NONE;
@@ -752,7 +752,14 @@ module boundary_decoder #(
   end
 
   // Status
-  assign tag_waiting = run_steps && first_step == STEP_TAG && first_stall;
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n) begin
+      tag_waiting <= 1'b0;
+    end else begin
+      tag_waiting <= run_steps && first_step == STEP_TAG && first_stall;
+    end
+  end
+
   assign frame_active = (parse_state != OUTSIDE) || close_pending;
   assign loop_position = 9'(base + 9'(offset));
   assign loop_base = base;
