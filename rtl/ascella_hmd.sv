@@ -69,7 +69,6 @@ module ascella_hmd #(
   logic [3:0]       head_pop;
   logic [3:0]       frame_open;
   logic [3:0]       pending_event;
-  logic [3:0]       idle_timeout;
   logic [3:0][9:0]  discard_count;
   logic [3:0][9:0]  error_count;
 
@@ -129,7 +128,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[0]),
     .pending_event (pending_event[0]),
     .frame_open    (frame_open[0]),
-    .idle_timeout  (idle_timeout[0]),
+    .idle_timeout  (),
     .discard_count (discard_count[0]),
     .error_count   (error_count[0])
   );
@@ -178,7 +177,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[1]),
     .pending_event (pending_event[1]),
     .frame_open    (frame_open[1]),
-    .idle_timeout  (idle_timeout[1]),
+    .idle_timeout  (),
     .discard_count (discard_count[1]),
     .error_count   (error_count[1])
   );
@@ -227,7 +226,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[2]),
     .pending_event (pending_event[2]),
     .frame_open    (frame_open[2]),
-    .idle_timeout  (idle_timeout[2]),
+    .idle_timeout  (),
     .discard_count (discard_count[2]),
     .error_count   (error_count[2])
   );
@@ -276,7 +275,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[3]),
     .pending_event (pending_event[3]),
     .frame_open    (frame_open[3]),
-    .idle_timeout  (idle_timeout[3]),
+    .idle_timeout  (),
     .discard_count (discard_count[3]),
     .error_count   (error_count[3])
   );
@@ -315,7 +314,6 @@ module ascella_hmd #(
     .head_pop       (head_pop),
     .pending_event  (pending_event),
     .frame_open     (frame_open),
-    .idle_timeout   (idle_timeout),
     .discard_count  (discard_count),
     .error_count    (error_count),
     .enable         (enable),

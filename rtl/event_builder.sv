@@ -22,7 +22,6 @@ module event_builder #(
   output logic [3:0]       head_pop,
   input  logic [3:0]       pending_event,
   input  logic [3:0]       frame_open,
-  input  logic [3:0]       idle_timeout,
   input  logic [3:0][9:0]  discard_count,
   input  logic [3:0][9:0]  error_count,
 
@@ -120,8 +119,8 @@ module event_builder #(
   logic [3:0]       head_valid_seen;
   logic [3:0]       head_pop_seen;
   logic [3:0]       frame_open_seen;
-  logic [3:0]       idle_seen;
   logic [3:0]       pending_seen;
+  logic [3:0][15:0] missing_timer;
 
   // Tag state
   logic             has_event;
@@ -149,6 +148,8 @@ module event_builder #(
   logic [3:0]       table_empty;
   logic [3:0]       holds_event;
   logic [3:0]       other_pending;
+  logic [3:0]       waiting;
+  logic [3:0]       waited_out;
   logic [3:0]       missing_now;
   logic [3:0]       can_send;
   logic [3:0]       finished;
@@ -208,8 +209,9 @@ module event_builder #(
           other_pending[s] = 1'b1;
         end
       end
-      missing_now[s] = !missing[s] && !delivered[s] && view[s] && table_empty[s]
-                    && !frame_open_seen[s] && idle_seen[s] && other_pending[s];
+      waiting[s]     = table_empty[s] && !frame_open_seen[s] && other_pending[s];
+      waited_out[s]  = timeout != 12'd0 && missing_timer[s][15:4] >= timeout;
+      missing_now[s] = !missing[s] && !delivered[s] && view[s] && waiting[s] && waited_out[s];
       can_send[s]    = is_current[s] && !missing[s] && !delivered[s];
       sendable[s]    = can_send[s] ? available[s] : 4'd0;
       finished[s]    = delivered[s] || missing[s] || missing_now[s] || is_later[s]
@@ -397,14 +399,28 @@ module event_builder #(
       head_valid_seen <= '0;
       head_pop_seen   <= '0;
       frame_open_seen <= '0;
-      idle_seen       <= '0;
       pending_seen    <= '0;
     end else begin
       head_valid_seen <= head_valid;
       head_pop_seen   <= head_pop;
       frame_open_seen <= frame_open;
-      idle_seen       <= idle_timeout;
       pending_seen    <= pending_event;
+    end
+  end
+
+  // Count the cycles that a stream keeps the others waiting. The count
+  // stops at the timeout and restarts as soon as the stream is not waiting.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_timer <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (!waiting[s]) begin
+          missing_timer[s] <= '0;
+        end else if (!waited_out[s] && missing_timer[s] != 16'hffff) begin
+          missing_timer[s] <= missing_timer[s] + 16'd1;
+        end
+      end
     end
   end
 

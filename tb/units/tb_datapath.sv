@@ -368,6 +368,7 @@ module tb_datapath;
       "latency":  run_latency();
       "capacity": run_capacity();
       "missing":  run_missing();
+      "pause":    run_pause();
       "status":   run_status();
       "disable":  run_disable();
       "passed":   run_passed();
@@ -514,6 +515,60 @@ module tb_datapath;
       fail($sformatf("stream 3 missing count %0d, 6 expected", status_seen[32*4 +: 10]));
     end
     $display("missing: stream 3 marked for %0d tags", status_seen[32*4 +: 10]);
+  endtask
+
+  // After a long pause with nothing pending the tag is kept, a chip that
+  // starts 30 cycles after the others is waited for, and a silent one is
+  // marked missing once the others' events have waited the timeout
+  task automatic run_pause();
+    int pending_cycle;
+    int missing_cycle;
+    configure(4'd6, 12'd4);
+    for (int s = 0; s < 4; s++) send_event(s, 8'd0, 6);
+    drain(3000);
+    repeat (2000) @(posedge clk);
+    if (u_dut.u_builder.current_tag != 8'd1) fail("current tag moved during the pause");
+
+    $display("pause: stream 3 starts tag 1 30 cycles after the others");
+    for (int s = 0; s < 3; s++) send_event(s, 8'd1, 20);
+    repeat (30) @(posedge clk);
+    send_event(3, 8'd1, 20);
+    drain(3000);
+    if (tag_count != 2) fail($sformatf("%0d tags after the late chip, 2 expected", tag_count));
+
+    $display("pause: stream 3 stays silent for tag 2");
+    for (int s = 0; s < 3; s++) send_event(s, 8'd2, 20);
+    pending_cycle = -1;
+    missing_cycle = -1;
+    for (int c = 0; c < 3000 && missing_cycle < 0; c++) begin
+      @(negedge clk);
+      if (pending_cycle < 0 && u_dut.pending_event[0]) pending_cycle = cycle;
+      if (u_dut.u_builder.missing_now[3]) missing_cycle = cycle;
+    end
+    $display("FIGURE missing_after_cycles %0d", missing_cycle - pending_cycle);
+    if (missing_cycle - pending_cycle < 64 || missing_cycle - pending_cycle > 64 + 8) begin
+      fail($sformatf("stream 3 marked missing %0d cycles after the others' events, timeout 64",
+                     missing_cycle - pending_cycle));
+    end
+    drain(3000);
+
+    $display("pause: no timeout, stream 3 sends tag 3 after 1000 cycles");
+    configure(4'd6, 12'd0);
+    for (int s = 0; s < 3; s++) send_event(s, 8'd3, 10);
+    repeat (1000) @(posedge clk);
+    if (tag_count != 3) fail($sformatf("%0d tags before the very late chip, 3 expected", tag_count));
+    send_event(3, 8'd3, 10);
+    drain(3000);
+
+    configure(4'd7, 12'd0);
+    drain(200);
+    finish(0);
+    if (tag_count != 4) fail($sformatf("%0d tags, 4 expected", tag_count));
+    for (int s = 0; s < 4; s++) begin
+      if (status_seen[32*(s+1) +: 10] != 10'(s == 3)) begin
+        fail($sformatf("stream %0d missing count %0d", s, status_seen[32*(s+1) +: 10]));
+      end
+    end
   endtask
 
   // Status request between tags, and its contents
