@@ -39,7 +39,9 @@ module ascella_hmd #(
 
   // Size the staging FIFOs for the hit rate that four slices can bring. With
   // 48 entries the bus carries about 7.2 hits a cycle, with 32 about 6.9.
-  localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 48 : 32;
+  // A 24-bit slice brings 1.26 hits a cycle at 19 bits a hit, and 16
+  // entries still cover the six-cycle credit loop at two hits a cycle.
+  localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 48 : (SLICE_BITS > 24) ? 32 : 16;
 
   logic             reset_n;
   logic             release_n;

@@ -83,11 +83,13 @@ module staging_fifo #(
   end
 
   // Present eight consecutive entries. Entry e sits in bank e mod 8, so each
-  // bank gives one word from its row and a rotation puts the banks in order.
+  // bank gives one word from its row, and three rotation steps of 1, 2 and 4
+  // banks put the banks in order.
   logic [2:0]          view_bank;
   logic [ROW_BITS-1:0] view_row;
   logic [ROW_BITS-1:0] next_row;
   logic [7:0][31:0]    bank_words;
+  logic [3:0][7:0][31:0] rotated;
 
   assign view_bank = view_pointer[2:0];
   assign view_row  = view_pointer[POINTER_BITS-1:3];
@@ -104,9 +106,14 @@ module staging_fifo #(
         end
       end
     end
-    for (int i = 0; i < 8; i++) begin
-      view_words[i] = bank_words[3'(view_bank + 3'(i))];
+
+    rotated[0] = bank_words;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        rotated[k + 1][i] = view_bank[k] ? rotated[k][(i + (1 << k)) % 8] : rotated[k][i];
+      end
     end
+    view_words = rotated[3];
   end
 
 `ifndef SYNTHESIS

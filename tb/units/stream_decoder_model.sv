@@ -59,6 +59,7 @@ module stream_decoder #(
   int          idle_cycles;
   int          stall_cycles;
   int          window_cycles;
+  int          write_total;
   realtime     complete_time [256];
   int          write_slot;
   logic        closing;
@@ -82,6 +83,7 @@ module stream_decoder #(
       idle_cycles    = 0;
       stall_cycles   = 0;
       window_cycles  = 0;
+      write_total    = 0;
       write_slot     = 0;
       closing        = 1'b0;
       closing_error  = 1'b0;
@@ -124,8 +126,8 @@ module stream_decoder #(
       end
 
       // Accept words. A frame word stands for a whole event: tag in bits
-      // 63:56, hit count in 15:0, the chance (of 256) of two hits in a busy
-      // cycle in 39:32 and the chance of an idle cycle in 47:40.
+      // 63:56, hit count in 15:0, the chance (of 255) of two hits in a busy
+      // cycle in 39:32 and the chance (of 256) of an idle cycle in 47:40.
       if (stream_valid && stream_ready) begin
         idle_cycles = 0;
         if (!enabled && enable && stream_frame) begin
@@ -185,7 +187,7 @@ module stream_decoder #(
       room  = int'(buffer_free) - ((hit_write == 2'b11) ? 2 : (hit_write == 2'b01) ? 1 : 0);
       count = 0;
       if (producing && $urandom_range(255) >= idle_chance) begin
-        count = ($urandom_range(255) < double_chance) ? 2 : 1;
+        count = ($urandom_range(254) < double_chance) ? 2 : 1;
         if (count > produce_left) count = produce_left;
         if (count > room) begin
           count = room;
@@ -197,6 +199,7 @@ module stream_decoder #(
       hit_word0 <= {chip_id, produce_tag, 14'(produce_index)};
       hit_word1 <= {chip_id, produce_tag, 14'(produce_index + 1)};
       produce_index += count;
+      write_total   += count;
       produce_left  -= count;
       if (producing && produce_left == 0) begin
         producing     = 1'b0;

@@ -257,6 +257,35 @@ module tb_datapath;
     end
   endtask
 
+  // Count each stand-in decoder's busy cycles
+  int write_first [4];
+  int write_last [4];
+  int write_busy [4];
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      write_first[s] = -1;
+      write_last[s]  = -1;
+      write_busy[s]  = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rst_n && u_dut.hit_write[s] != 2'b00) begin
+        if (write_first[s] < 0) write_first[s] = cycle;
+        write_last[s] = cycle;
+        write_busy[s]++;
+      end
+    end
+  end
+
+  // Busy cycles of a stream over its span, in percent
+  function automatic real write_rate(input int s);
+    if (write_first[s] < 0) return 0.0;
+    return 100.0 * real'(write_busy[s]) / real'(write_last[s] - write_first[s] + 1);
+  endfunction
+
   // Wait until the streams and the bus are quiet
   task automatic drain(input int limit);
     int quiet;
@@ -360,6 +389,8 @@ module tb_datapath;
       "workload": run_workload(179, 400);
       "fast":     run_workload(200, 400);
       "heavy":    run_workload(224, 300);
+      "rate":     run_rate(67, 300);
+      "single":   run_single();
       "backpressure": begin
         ready_random  = 1'b1;
         ready_percent = 60;
@@ -449,6 +480,62 @@ module tb_datapath;
       1: return u_dut.u_stream1.stall_cycles + u_dut.u_stream1.window_cycles;
       2: return u_dut.u_stream2.stall_cycles + u_dut.u_stream2.window_cycles;
       default: return u_dut.u_stream3.stall_cycles + u_dut.u_stream3.window_cycles;
+    endcase
+  endfunction
+
+  // Four streams at the hit rate of a 24-bit slice at 19 bits a hit, 1.26
+  // hits a cycle; each must keep at least 98% of its cycles busy
+  task automatic run_rate(input int double_chance, input int tags);
+    real lowest;
+    for (int t = 0; t < tags; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        send_event(s, 8'(t), $urandom_range(48, 16), double_chance, 0);
+      end
+    end
+    drain(200000);
+    finish(0);
+    lowest = 100.0;
+    for (int s = 0; s < 4; s++) begin
+      $display("rate: stream %0d %0d hits in %0d cycles, busy %0.2f%%, stalled %0d on the buffer, %0d on the window",
+               s, expected_total(s), write_last[s] - write_first[s] + 1, write_rate(s),
+               stall_cycles_of(s), stall_count(s) - stall_cycles_of(s));
+      if (write_rate(s) < lowest) lowest = write_rate(s);
+    end
+    $display("FIGURE stream_busy_pct %0.2f", lowest);
+    $display("FIGURE hits_per_cycle %0.3f", real'(hit_total) / real'(last_beat_cycle - first_beat_cycle + 1));
+    if (lowest < 98.0) fail($sformatf("a stream was busy %0.2f%% of its cycles, below 98%%", lowest));
+  endtask
+
+  // One stream alone at two hits every cycle must never wait
+  task automatic run_single();
+    configure(4'd0, 12'h1);
+    repeat (10) @(posedge clk);
+    for (int t = 0; t < 100; t++) send_event(0, 8'(t), $urandom_range(48, 16), 255, 0);
+    for (int t = 100; t < 108; t++) send_event(0, 8'(t), 120, 255, 0);
+    for (int t = 108; t < 160; t++) send_event(0, 8'(t), $urandom_range(8, 1), 255, 0);
+    drain(100000);
+    finish(0);
+    $display("single: %0d hits in %0d cycles, busy %0.2f%%, stalled %0d", hit_total,
+             write_last[0] - write_first[0] + 1, write_rate(0), stall_count(0));
+    $display("FIGURE single_busy_pct %0.2f", write_rate(0));
+    if (stall_count(0) != 0) fail($sformatf("stream 0 waited %0d cycles", stall_count(0)));
+  endtask
+
+  function automatic int stall_cycles_of(input int s);
+    case (s)
+      0: return u_dut.u_stream0.stall_cycles;
+      1: return u_dut.u_stream1.stall_cycles;
+      2: return u_dut.u_stream2.stall_cycles;
+      default: return u_dut.u_stream3.stall_cycles;
+    endcase
+  endfunction
+
+  function automatic int expected_total(input int s);
+    case (s)
+      0: return u_dut.u_stream0.write_total;
+      1: return u_dut.u_stream1.write_total;
+      2: return u_dut.u_stream2.write_total;
+      default: return u_dut.u_stream3.write_total;
     endcase
   endfunction
 
