@@ -20,11 +20,12 @@ module boundary_decoder #(
   input  logic                     record_full,
   input  logic [5:0]               record_boundary,
   input  logic                     record_frame,
+  input  logic                     record_early_frame,
+  input  logic                     record_late_frame,
   input  logic [7:0]               record_tag,
   input  logic [REGIONS-1:0][7:0]  record_end,
   input  logic [REGIONS-1:0]       record_last,
   input  logic [REGIONS-1:0]       record_ok,
-  input  logic [REGIONS-1:0]       record_cut,
   input  logic [SLICE_BITS-1:0]    record_zero,
   input  logic [SLICE_BITS-1:0]    record_column_ok,
   input  logic [SLICE_BITS-1:0]    record_column_cut,
@@ -76,7 +77,8 @@ module boundary_decoder #(
   logic [REGIONS-1:0][7:0]  slot_end [2];
   logic [REGIONS-1:0]       slot_last [2];
   logic [REGIONS-1:0]       slot_ok [2];
-  logic [REGIONS-1:0]       slot_cut [2];
+  logic                     slot_early_frame [2];
+  logic                     slot_late_frame [2];
   logic [S-1:0]             slot_zero [2];
   logic [S-1:0]             slot_column_ok [2];
   logic [S-1:0]             slot_column_cut [2];
@@ -104,7 +106,8 @@ module boundary_decoder #(
     logic [REGIONS-1:0][7:0] kept_end;
     logic [REGIONS-1:0] kept_last;
     logic [REGIONS-1:0] kept_ok;
-    logic [REGIONS-1:0] kept_cut;
+    logic kept_early_frame;
+    logic kept_late_frame;
     logic [S-1:0] kept_zero;
     logic [S-1:0] kept_column_ok;
     logic [S-1:0] kept_column_cut;
@@ -120,7 +123,8 @@ module boundary_decoder #(
       kept_end <= record_end;
       kept_last <= record_last;
       kept_ok <= record_ok;
-      kept_cut <= record_cut;
+      kept_early_frame <= record_early_frame;
+      kept_late_frame <= record_late_frame;
       kept_zero <= record_zero;
       kept_column_ok <= record_column_ok;
       kept_column_cut <= record_column_cut;
@@ -136,7 +140,8 @@ module boundary_decoder #(
     assign slot_end[slot] = kept_end;
     assign slot_last[slot] = kept_last;
     assign slot_ok[slot] = kept_ok;
-    assign slot_cut[slot] = kept_cut;
+    assign slot_early_frame[slot] = kept_early_frame;
+    assign slot_late_frame[slot] = kept_late_frame;
     assign slot_zero[slot] = kept_zero;
     assign slot_column_ok[slot] = kept_column_ok;
     assign slot_column_cut[slot] = kept_column_cut;
@@ -267,24 +272,34 @@ module boundary_decoder #(
   assign column_cut_mask = {next_column_cut, head_column_cut};
 
   // Region look-up, one AND-OR tree per slot
-  function automatic logic [10:0] choose(
+  function automatic logic [9:0] choose(
     input logic [REGIONS-1:0]      pick,
     input logic [REGIONS-1:0][7:0] ends,
     input logic [REGIONS-1:0]      last,
-    input logic [REGIONS-1:0]      ok,
-    input logic [REGIONS-1:0]      cut
+    input logic [REGIONS-1:0]      ok
   );
     choose = '0;
     for (int j = 0; j < REGIONS; j++) begin
       if (pick[j]) begin
-        choose = choose | {ends[j], last[j], ok[j], cut[j]};
+        choose = choose | {ends[j], last[j], ok[j]};
       end
     end
   endfunction
 
+  // A region that is not complete while a frame boundary after its start is
+  // present crosses that boundary, and is cut
+  logic [REGIONS-1:0] head_frame_after;
+
+  always_comb begin
+    for (int j = 0; j < REGIONS; j++) begin
+      head_frame_after[j] = slot_late_frame[head_slot]
+                            || (slot_early_frame[head_slot] && 8'(j) < 8'(head_boundary));
+    end
+  end
+
   // First select, from the offset register
   logic [REGIONS-1:0] first_pick;
-  logic [10:0]        first_found [2];
+  logic [9:0]         first_found [2];
   logic [7:0]         first_region_end;
   logic               first_region_last;
   logic               first_region_ok;
@@ -307,11 +322,11 @@ module boundary_decoder #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_first
     assign first_found[slot] = choose(first_pick & {REGIONS{head_slot == slot}},
-                                      slot_end[slot], slot_last[slot], slot_ok[slot], slot_cut[slot]);
+                                      slot_end[slot], slot_last[slot], slot_ok[slot]);
   end
 
-  assign {first_region_end, first_region_last, first_region_ok, first_region_cut} =
-         first_found[0] | first_found[1];
+  assign {first_region_end, first_region_last, first_region_ok} = first_found[0] | first_found[1];
+  assign first_region_cut = !first_region_ok && |(first_pick & head_frame_after);
   assign first_at_frame = |(offset_hot & frame_mask[S-1:0]);
   assign first_zero = |(offset_hot & head_zero);
   assign first_column_ok = |(offset_hot & head_column_ok);
@@ -409,9 +424,9 @@ module boundary_decoder #(
   logic               second_possible;
   logic [REGIONS-1:0] second_pick_head;
   logic [REGIONS-1:0] second_pick_next;
-  logic [10:0]        second_found [2];
-  logic [10:0]        second_head_found;
-  logic [10:0]        second_next_found;
+  logic [9:0]         second_found [2];
+  logic [9:0]         second_head_found;
+  logic [9:0]         second_next_found;
   logic               second_head_hit;
   logic [7:0]         second_region_end;
   logic               second_region_last;
@@ -441,16 +456,16 @@ module boundary_decoder #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_second
     assign second_found[slot] = choose((head_slot == slot) ? second_pick_head : second_pick_next,
-                                       slot_end[slot], slot_last[slot], slot_ok[slot], slot_cut[slot]);
+                                       slot_end[slot], slot_last[slot], slot_ok[slot]);
   end
 
   assign second_head_found = second_found[head_slot];
   assign second_next_found = second_found[next_slot];
   assign second_head_hit = |second_pick_head;
-  assign second_region_end = second_head_hit ? second_head_found[10:3]
-                                             : 8'(second_next_found[10:3] + 8'(S));
-  assign second_region_last = second_head_hit ? second_head_found[2] : second_next_found[2];
-  assign second_region_ok = second_head_hit ? second_head_found[1] : second_next_found[1];
+  assign second_region_end = second_head_hit ? second_head_found[9:2]
+                                             : 8'(second_next_found[9:2] + 8'(S));
+  assign second_region_last = second_head_hit ? second_head_found[1] : second_next_found[1];
+  assign second_region_ok = second_head_hit ? second_head_found[0] : second_next_found[0];
   assign second_at_frame = |(second_hot & frame_mask);
   assign second_zero = |(second_hot & zero_mask);
   assign second_column_ok = |(second_hot & column_ok_mask);

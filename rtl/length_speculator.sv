@@ -27,11 +27,12 @@ module length_speculator #(
   output logic                     record_full,
   output logic [5:0]               record_boundary,
   output logic                     record_frame,
+  output logic                     record_early_frame,
+  output logic                     record_late_frame,
   output logic [7:0]               record_tag,
   output logic [REGIONS-1:0][7:0]  record_end,
   output logic [REGIONS-1:0]       record_last,
   output logic [REGIONS-1:0]       record_ok,
-  output logic [REGIONS-1:0]       record_cut,
   output logic [SLICE_BITS-1:0]    record_zero,
   output logic [SLICE_BITS-1:0]    record_column_ok,
   output logic [SLICE_BITS-1:0]    record_column_cut,
@@ -200,7 +201,7 @@ module length_speculator #(
     next_frame_early = stage_frames[0] ? boundary : next_frame_late;
   end
 
-  // Region end, completeness and frame cut at every start
+  // Region end and completeness at every start
   for (genvar j = 0; j < REGIONS; j++) begin : g_region
     logic       neighbour;
     logic [6:0] size;
@@ -214,7 +215,6 @@ module length_speculator #(
     assign next_frame = (8'(j) < boundary) ? next_frame_early : next_frame_late;
     assign limit = (stage_bits < next_frame) ? stage_bits : next_frame;
     assign record_ok[j] = (record_end[j] <= limit);
-    assign record_cut[j] = (record_end[j] > next_frame);
   end
 
   // Column fields at every offset of the slice
@@ -231,6 +231,8 @@ module length_speculator #(
   assign record_full = (stage_bits >= 8'(SLICE_BITS));
   assign record_boundary = stage_boundary;
   assign record_frame = stage_frames[0] && (boundary < 8'(SLICE_BITS));
+  assign record_early_frame = stage_frames[0];
+  assign record_late_frame = stage_frames[1] | stage_frames[2];
   assign record_tag = stage_tag;
   assign record_window = stage_window;
 

@@ -111,7 +111,7 @@ module region_extractor #(
     logic [0:29] map;
 
     // Cut the column, flags, row and map, and the time field that ends the region
-    assign head = front_padded[item_start[k] +: 46];
+    assign head = front_padded[item_start[k][6:0] +: 46];
     assign region_time[k] = back_padded[item_finish[k] +: 64];
     assign neighbour = head[7];
     assign map = neighbour ? head[8:37] : head[16:45];

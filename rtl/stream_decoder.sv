@@ -188,11 +188,12 @@ module stream_decoder #(
   logic                    record_full;
   logic [5:0]              record_boundary;
   logic                    record_frame;
+  logic                    record_early_frame;
+  logic                    record_late_frame;
   logic [7:0]              record_tag;
   logic [REGIONS-1:0][7:0] record_end;
   logic [REGIONS-1:0]      record_last;
   logic [REGIONS-1:0]      record_ok;
-  logic [REGIONS-1:0]      record_cut;
   logic [SLICE_BITS-1:0]   record_zero;
   logic [SLICE_BITS-1:0]   record_column_ok;
   logic [SLICE_BITS-1:0]   record_column_cut;
@@ -219,11 +220,12 @@ module stream_decoder #(
     .record_full       (record_full),
     .record_boundary   (record_boundary),
     .record_frame      (record_frame),
+    .record_early_frame (record_early_frame),
+    .record_late_frame (record_late_frame),
     .record_tag        (record_tag),
     .record_end        (record_end),
     .record_last       (record_last),
     .record_ok         (record_ok),
-    .record_cut        (record_cut),
     .record_zero       (record_zero),
     .record_column_ok  (record_column_ok),
     .record_column_cut (record_column_cut),
@@ -264,11 +266,12 @@ module stream_decoder #(
     .record_full       (record_full),
     .record_boundary   (record_boundary),
     .record_frame      (record_frame),
+    .record_early_frame (record_early_frame),
+    .record_late_frame (record_late_frame),
     .record_tag        (record_tag),
     .record_end        (record_end),
     .record_last       (record_last),
     .record_ok         (record_ok),
-    .record_cut        (record_cut),
     .record_zero       (record_zero),
     .record_column_ok  (record_column_ok),
     .record_column_cut (record_column_cut),
