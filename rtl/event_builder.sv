@@ -52,13 +52,20 @@ module event_builder #(
   localparam logic [1:0] CLASS_LATER   = 2'd1;
   localparam logic [1:0] CLASS_PASSED  = 2'd2;
 
-  // Place a tag against a reference tag
-  function automatic logic [1:0] classify(input logic [7:0] tag, input logic [7:0] reference);
-    logic [7:0] distance;
-    distance = tag - reference;
+  // Place a tag by its distance from the current tag, or from the next one
+  function automatic logic [1:0] place(input logic [7:0] distance);
     if (distance == 8'd0) begin
       return CLASS_CURRENT;
     end else if (distance[7]) begin
+      return CLASS_PASSED;
+    end
+    return CLASS_LATER;
+  endfunction
+
+  function automatic logic [1:0] place_after(input logic [7:0] distance);
+    if (distance == 8'd1) begin
+      return CLASS_CURRENT;
+    end else if (distance == 8'd0 || (distance[7] && distance != 8'h80)) begin
       return CLASS_PASSED;
     end
     return CLASS_LATER;
@@ -304,19 +311,19 @@ module event_builder #(
       // them is a select.
       for (int j = 0; j < 2; j++) begin
         if (tag_write) begin
-          entry_class_next[s][j] = classify(entry_tag[s][j], tag_value);
+          entry_class_next[s][j] = place(entry_tag[s][j] - tag_value);
         end else if (advance) begin
-          entry_class_next[s][j] = classify(entry_tag[s][j], current_tag + 8'd1);
+          entry_class_next[s][j] = place_after(entry_tag[s][j] - current_tag);
         end else begin
-          entry_class_next[s][j] = classify(entry_tag[s][j], current_tag);
+          entry_class_next[s][j] = place(entry_tag[s][j] - current_tag);
         end
       end
       if (tag_write) begin
-        head_class = classify(head_tag[s], tag_value);
+        head_class = place(head_tag[s] - tag_value);
       end else if (advance) begin
-        head_class = classify(head_tag[s], current_tag + 8'd1);
+        head_class = place_after(head_tag[s] - current_tag);
       end else begin
-        head_class = classify(head_tag[s], current_tag);
+        head_class = place(head_tag[s] - current_tag);
       end
 
       // Follow the hit count of an entry still open in the decoder
@@ -489,26 +496,26 @@ module event_builder #(
   // Register the lane choices for the packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid   <= 1'b0;
-      beat_status  <= 1'b0;
-      beat_last    <= 1'b0;
-      beat_tag     <= '0;
-      beat_lanes   <= '0;
-      lane_select  <= '0;
-      view_pointer <= '0;
+      beat_valid  <= 1'b0;
+      beat_status <= 1'b0;
+      beat_last   <= 1'b0;
     end else begin
       beat_valid  <= beat_go || status_go;
       beat_status <= status_go;
       beat_last   <= advance || status_go;
-      beat_tag    <= current_tag;
-      beat_lanes  <= 8'((9'd1 << lanes_used) - 9'd1);
-      lane_select <= lane_select_next;
-      for (int s = 0; s < 4; s++) begin
-        if (head_pointer[s] < POINTER_BITS'(lane_base[s])) begin
-          view_pointer[s] <= head_pointer[s] + POINTER_BITS'(STAGE_DEPTH) - POINTER_BITS'(lane_base[s]);
-        end else begin
-          view_pointer[s] <= head_pointer[s] - POINTER_BITS'(lane_base[s]);
-        end
+    end
+  end
+
+  // Keep the lane choices without a reset, since they only shape a beat's data
+  always_ff @(posedge clk) begin
+    beat_tag    <= current_tag;
+    beat_lanes  <= 8'((9'd1 << lanes_used) - 9'd1);
+    lane_select <= lane_select_next;
+    for (int s = 0; s < 4; s++) begin
+      if (head_pointer[s] < POINTER_BITS'(lane_base[s])) begin
+        view_pointer[s] <= head_pointer[s] + POINTER_BITS'(STAGE_DEPTH) - POINTER_BITS'(lane_base[s]);
+      end else begin
+        view_pointer[s] <= head_pointer[s] - POINTER_BITS'(lane_base[s]);
       end
     end
   end
