@@ -129,9 +129,8 @@ columns 6 and 7, times 0x3 and 0xC.
    * - column 0 (end)
      - ``000000``
 
-These are 66 bits. The frame's first word holds the first 64, with its frame
-bit set, and the second word starts with ``00`` followed by 62 bits of
-padding. The block sends three hits for tag 0x2A (chip identifier ``c`` of the
+These are 56 bits. The frame's first word holds them all, with its frame bit
+set, and its last 8 bits are padding. The block sends three hits for tag 0x2A (chip identifier ``c`` of the
 stream):
 
 .. list-table::
@@ -184,8 +183,10 @@ detects these cases and recovers from each at the next frame:
   and a new frame starts at bit 63 of that word.
 * A word without a frame bit arrives while no frame is open. It is accepted
   and discarded.
-* The stream stays idle for the configured timeout while a frame is open. The
-  event is closed with its error flag (see Event building).
+* The stream stays idle (``streamN_valid`` 0) for the configured timeout
+  while a frame is open and every accepted word is decoded. The event is
+  closed with its error flag. A frame held back by a full buffer, a full table
+  or the tag window is not closed.
 
 Regions that were fully received before a frame was cut short are delivered.
 
@@ -204,7 +205,8 @@ streams share the ``event_builder`` and the ``config_unit``.
    * - ``stream_aligner``
      - input register and skid buffer behind ``streamN_ready`` (bypassed when
        empty); a 256-bit bit buffer that presents one slice of ``SLICE_BITS``
-       bits per cycle with 142 bits of look-ahead and a count of valid bits
+       bits per cycle with 117 bits of look-ahead (a tag, a column and the
+       longest region from the slice's last offset) and a count of valid bits
      - 1 stage when the skid buffer is empty
    * - ``length_speculator``
      - for every bit offset of a slice and every context, the length of the
@@ -239,9 +241,8 @@ streams share the ``event_builder`` and the ``config_unit``.
 Entries and contexts
 ~~~~~~~~~~~~~~~~~~~~
 
-The boundary loop does not spend a select on tag, column or end fields. It
-steps from entry to entry, where an entry is one region together with the
-fields that its context places in front of it:
+The boundary loop steps from entry to entry. An entry is one region together
+with the fields that its context places in front of it, or a tag:
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +250,20 @@ fields that its context places in front of it:
    * - Context
      - Entry at the offset
    * - frame start
-     - tag, column, then a region; or tag and a column of 0, an end entry
-   * - after a last region
+     - the tag alone
+   * - after the tag or a last region
      - column, then a region; or a column of 0, an end entry
    * - inside a run
      - a region
 
-An end entry has no hits. It reaches to the end of its word, so its length
-depends on the offset's position in the word. A region is committed as soon
-as its own bits are present. The column that follows a last region belongs to
-the next entry, so a pause after a region that ends on a word boundary never
-holds that region back.
+A frame therefore spends one select on its tag, and the column and first
+region follow as the next entry, in the same cycle when the second select
+reaches them. Column and end fields never take a select of their own. An end
+entry has no hits and reaches to the end of the word in which its column field
+ends; when that field spans two words, the padding runs to the end of the
+second. A region is committed as soon as its own bits are present. The column
+that follows a last region belongs to the next entry, so a pause after a
+region that ends on a word boundary never holds that region back.
 
 Boundary loop and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,9 +323,9 @@ address ``(k / 2) mod 512`` through port 0. The event builder reads through
 port 1. It reads only hits whose write completed in an earlier cycle, so a
 read never meets a write to the same address. The read data is valid after
 the falling edge of the cycle in which the address is registered, and is
-captured at the next rising edge in a register next to the macro. When the
-buffer holds 1,024 hits the decoder stalls, and ``streamN_ready`` falls once
-the aligner is full.
+captured at the next rising edge in a register next to the macro. A decoder
+stalls while its buffer has fewer free slots than its hits in flight plus 100,
+and ``streamN_ready`` falls once its aligner is full.
 
 Event building
 --------------
@@ -375,7 +379,8 @@ Tag window
 
 Tags count modulo 256. For the current tag ``c`` and an arriving tag ``t``,
 let ``d = (t - c) mod 256``, and let ``W`` be the configured window (1 to
-16). The tracker acts when the tag is decoded:
+16). The tracker acts when the tag is decoded, against the current tag of up to
+two cycles earlier, and enters the event one cycle later:
 
 .. list-table::
    :header-rows: 1
@@ -397,13 +402,19 @@ the same way. A full table (16 entries, markers included) stalls the stream.
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
-A disable acts at once. The open event is closed with its error flag, a
-disable marker is entered, and the stream accepts and discards words until it
-is enabled again. Its clock gate stays open until the hits already in its
-pipeline are written, so the closed event is delivered whole. An enable acts
-at the next word whose frame bit is set: an enable marker is entered, then the
-event of that frame. The enable logic, the ready output and the event table
-are on the ungated clock.
+A disable acts at once. Words offered from then on are accepted and
+discarded until the stream is enabled again, and words accepted before it are
+still decoded. The event that they leave open is closed with its error flag,
+and the disable marker follows it; a disable that finds the table full enters
+its marker when an entry frees. The stream's clock gate stays open until the
+hits already in its pipeline are written, so the closed event is delivered
+whole.
+
+An enable acts at the next word whose frame bit is set: an enable marker is
+entered, then the event of that frame. A frame word accepted while ``ENABLE``
+was 0 does not enable the stream, and ``ENABLE`` rising and falling again
+before such a word enters no marker. The enable logic, the ready output and
+the event table are on the ungated clock.
 
 Status
 ~~~~~~
