@@ -75,6 +75,7 @@ module event_builder #(
   logic [3:0][POINTER_BITS:0]   occupancy;
   logic [3:0][POINTER_BITS-1:0] head_pointer;
   logic [3:0][POINTER_BITS-1:0] view_pointer;
+  logic [3:0][POINTER_BITS-1:0] load_pointer;
   logic [3:0][7:0][31:0]        view_words;
   logic [3:0][3:0]              popped;
 
@@ -91,7 +92,7 @@ module event_builder #(
       .pop_count    (popped[s]),
       .occupancy    (occupancy[s]),
       .head_pointer (head_pointer[s]),
-      .view_pointer (view_pointer[s]),
+      .view_pointer (load_pointer[s]),
       .view_words   (view_words[s])
     );
   end
@@ -142,6 +143,9 @@ module event_builder #(
   logic [7:0]                   beat_lanes;
   logic [7:0][3:0]              lane_select;
   logic [1:0]                   output_occupancy;
+  logic                         output_queued;
+  logic                         output_load;
+  logic                         drop_allowed;
 
   // Builder loop signals
   logic [3:0]       entry_valid;
@@ -277,10 +281,10 @@ module event_builder #(
 
     // Drop the hits of passed events, retire finished entries and markers
     for (int s = 0; s < 4; s++) begin
-      dropped[s]    = is_passed[s] ? available[s] : 4'd0;
+      dropped[s]    = is_passed[s] && drop_allowed ? available[s] : 4'd0;
       popped[s]     = lanes_taken[s] + dropped[s];
       event_done[s] = (can_send[s] && entry_complete[s][0] && remaining[s] == 16'(lanes_taken[s]))
-                   || (is_passed[s] && all_here[s]);
+                   || (is_passed[s] && drop_allowed && all_here[s]);
       entry_pop[s]  = event_done[s] || is_marker[s];
     end
   end
@@ -447,7 +451,7 @@ module event_builder #(
         reading[s]       <= remaining[s] > 16'(occupancy[s]);
 
         remaining[s]     <= remaining_next[s];
-        credit_return[s] <= popped[s];
+        credit_return[s] <= dropped[s] + (output_load ? taken_count[s] : 4'd0);
         if (is_marker[s] && entry_kind[s][0] == KIND_ENABLE) begin
           view[s] <= 1'b1;
         end
@@ -520,16 +524,46 @@ module event_builder #(
     end
   end
 
-  // Pack the lanes from the staged hits
-  logic [7:0][31:0] lane_words;
-  logic [7:0][31:0] status_words;
-  logic [255:0]     beat_data;
+  // A beat waits in the output queue as its lane choices, and its hits stay
+  // in staging until it is loaded. Their credit returns only then, so that
+  // no read overwrites them. Dropped hits return theirs at once, which keeps
+  // the returns in staging order only while no beat waits.
+  localparam int CHOICE_BITS  = 32 + 4 * POINTER_BITS;
+  localparam int CONTROL_BITS = 18 + CHOICE_BITS;
 
+  logic [CONTROL_BITS-1:0] beat_control;
+  logic [CONTROL_BITS-1:0] load_control;
+  logic [7:0][3:0]         load_select;
+  logic [7:0]              load_tag;
+  logic                    load_status;
+  logic [3:0][3:0]         taken_count;
+  logic [7:0][31:0]        lane_words;
+  logic [7:0][31:0]        status_words;
+  logic [255:0]            load_data;
+
+  assign beat_control = {beat_lanes, beat_tag, beat_last, beat_status, view_pointer, lane_select};
+  assign load_select  = load_control[31:0];
+  assign load_pointer = load_control[CHOICE_BITS-1:32];
+  assign load_status  = load_control[CHOICE_BITS];
+  assign load_tag     = load_control[CHOICE_BITS+9:CHOICE_BITS+2];
+  assign drop_allowed = !beat_valid && !output_queued;
+
+  // Count each stream's hits in the loaded beat
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      taken_count[s] = '0;
+      for (int i = 0; i < 8; i++) begin
+        taken_count[s] = taken_count[s] + 4'(load_select[i][s]);
+      end
+    end
+  end
+
+  // Pack the lanes from the staged hits
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       lane_words[i] = '0;
       for (int s = 0; s < 4; s++) begin
-        if (lane_select[i][s]) begin
+        if (load_select[i][s]) begin
           lane_words[i] = lane_words[i] | view_words[s][i];
         end
       end
@@ -539,7 +573,7 @@ module event_builder #(
   // Assemble the status beat
   always_comb begin
     status_words    = '0;
-    status_words[0] = {beat_tag, enable, view, window, 11'd0};
+    status_words[0] = {load_tag, enable, view, window, 11'd0};
     for (int s = 0; s < 4; s++) begin
       logic [10:0] discards;
       discards = 11'(discard_count[s]) + 11'(passed_count[s]);
@@ -551,26 +585,28 @@ module event_builder #(
     status_words[5] = {20'd0, timeout};
   end
 
-  assign beat_data = beat_status ? status_words : lane_words;
+  assign load_data = load_status ? status_words : lane_words;
 
-  hit_output u_output (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_lanes  (beat_lanes),
-    .beat_tag    (beat_tag),
-    .beat_last   (beat_last),
-    .beat_status (beat_status),
-    .occupancy   (output_occupancy),
-    .hit_data    (hit_data),
-    .hit_lanes   (hit_lanes),
-    .hit_tag     (hit_tag),
-    .hit_last    (hit_last),
-    .hit_status  (hit_status),
-    .hit_valid   (hit_valid),
-    .hit_ready   (hit_ready)
+  hit_output #(
+    .CONTROL_BITS (CONTROL_BITS)
+  ) u_output (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .beat_valid   (beat_valid),
+    .beat_control (beat_control),
+    .load_control (load_control),
+    .load_data    (load_data),
+    .load         (output_load),
+    .occupancy    (output_occupancy),
+    .queued       (output_queued),
+    .hit_data     (hit_data),
+    .hit_lanes    (hit_lanes),
+    .hit_tag      (hit_tag),
+    .hit_last     (hit_last),
+    .hit_status   (hit_status),
+    .hit_valid    (hit_valid),
+    .hit_ready    (hit_ready)
   );
 
 endmodule

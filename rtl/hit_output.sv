@@ -1,59 +1,57 @@
 // Hit bus output register and skid queue
 
-module hit_output (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+module hit_output #(
+  parameter int CONTROL_BITS = 82
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
-  // beat from the lane packer
-  input  logic         beat_valid,
-  input  logic [255:0] beat_data,
-  input  logic [7:0]   beat_lanes,
-  input  logic [7:0]   beat_tag,
-  input  logic         beat_last,
-  input  logic         beat_status,
-  output logic [1:0]   occupancy,
+  // beat from the lane packer, as its lanes, tag, last and status flags
+  // above the lane choices
+  input  logic                    beat_valid,
+  input  logic [CONTROL_BITS-1:0] beat_control,
+  output logic [1:0]              occupancy,
+  output logic                    queued,
+
+  // choices of the beat to load, and its data packed from them
+  output logic [CONTROL_BITS-1:0] load_control,
+  input  logic [255:0]            load_data,
+  output logic                    load,
 
   // hit bus
-  output logic [255:0] hit_data,
-  output logic [7:0]   hit_lanes,
-  output logic [7:0]   hit_tag,
-  output logic         hit_last,
-  output logic         hit_status,
-  output logic         hit_valid,
-  input  logic         hit_ready
+  output logic [255:0]            hit_data,
+  output logic [7:0]              hit_lanes,
+  output logic [7:0]              hit_tag,
+  output logic                    hit_last,
+  output logic                    hit_status,
+  output logic                    hit_valid,
+  input  logic                    hit_ready
 );
 
-  localparam int CONTROL_BITS = 18;
-  localparam int WIDTH = 256 + CONTROL_BITS;
-
-  logic [WIDTH-1:0] beat_word;
-  logic [WIDTH-1:0] queue [2];
-  logic [WIDTH-1:0] next_word;
-  logic [1:0]       queue_count;
-  logic             queue_read;
-  logic             queue_write;
-  logic             queue_any;
-  logic             output_free;
-  logic             output_load;
-  logic             beat_direct;
-  logic             queue_clk [2];
-  logic             output_clk;
-
-  assign beat_word = {beat_lanes, beat_tag, beat_last, beat_status, beat_data};
+  logic [CONTROL_BITS-1:0] queue [2];
+  logic [1:0]              queue_count;
+  logic                    queue_read;
+  logic                    queue_write;
+  logic                    queue_any;
+  logic                    output_free;
+  logic                    beat_direct;
+  logic                    queue_clk [2];
+  logic                    output_clk;
 
   // The output register takes a new beat when it is empty or its beat is taken
-  assign queue_any   = queue_count != 2'd0;
-  assign output_free = !hit_valid || hit_ready;
-  assign output_load = output_free && (queue_any || beat_valid);
-  assign beat_direct = output_free && !queue_any && beat_valid;
-  assign next_word   = queue_any ? queue[queue_read] : beat_word;
+  assign queue_any    = queue_count != 2'd0;
+  assign queued       = queue_any;
+  assign output_free  = !hit_valid || hit_ready;
+  assign load         = output_free && (queue_any || beat_valid);
+  assign beat_direct  = output_free && !queue_any && beat_valid;
+  assign load_control = queue_any ? queue[queue_read] : beat_control;
 
   // Store every beat in the queue slot at the write index; the slot is
   // kept only when the beat could not go straight to the output register.
   // This keeps hit_ready away from the queue's load enables.
   for (genvar q = 0; q < 2; q++) begin : gen_queue
-    logic [WIDTH-1:0] word;
+    logic [CONTROL_BITS-1:0] word;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -63,7 +61,7 @@ module hit_output (
     );
 
     always_ff @(posedge queue_clk[q]) begin
-      word <= beat_word;
+      word <= beat_control;
     end
 
     assign queue[q] = word;
@@ -90,7 +88,7 @@ module hit_output (
   // one gate and a few control flops instead of every output bit
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -102,12 +100,12 @@ module hit_output (
       hit_last   <= 1'b0;
       hit_status <= 1'b0;
     end else begin
-      {hit_lanes, hit_tag, hit_last, hit_status} <= next_word[WIDTH-1:256];
+      {hit_lanes, hit_tag, hit_last, hit_status} <= load_control[CONTROL_BITS-1 -: 18];
     end
   end
 
   always_ff @(posedge output_clk) begin
-    hit_data <= next_word[255:0];
+    hit_data <= load_data;
   end
 
 `ifndef SYNTHESIS
