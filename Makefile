@@ -26,6 +26,18 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl
 CHECK = FLOW_SETTINGS=$(SETTINGS) $(PNR) scripts/check_floorplan.tcl
 
+# Content stamps
+# A stage depends on the stamps of its committed inputs. A stamp is rewritten
+# only when the content of its file changes, so a fresh checkout with the same
+# sources reuses the results under build/ however new its file dates are.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
 .PHONY: synth floorplan place ci-flow eqcheck early check-floorplan bench ci
 
 # Run-time SRAM views
@@ -44,7 +56,7 @@ $(VIEWS)/$(SRAM).lib: $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(SOURCES) design.json $(SDC) tools/synth.tcl $(SRAM_VIEWS)
+$(SYNTH_DIR)/$(TOP).v: $(call content,$(SOURCES)) $(call content,design.json) $(call content,$(SDC)) $(call content,tools/synth.tcl) $(SRAM_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc $(SOURCES) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -52,35 +64,35 @@ $(SYNTH_DIR)/$(TOP).v: $(SOURCES) design.json $(SDC) tools/synth.tcl $(SRAM_VIEW
 # Floorplan, scan swap and power grid
 floorplan: $(FLOW_DIR)/3_pdn.odb
 
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(SYNTH_DIR)/$(TOP).v $(SDC) $(SRAM_VIEWS)
+$(FLOW_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl) $(call content,$(SETTINGS)) $(SYNTH_DIR)/$(TOP).v $(call content,$(SDC)) $(SRAM_VIEWS)
 	$(PNR) -log $(FLOW_DIR)/1_floorplan.log $<
 
-$(FLOW_DIR)/2_scan.odb: flow/scan_replace.tcl $(SETTINGS) $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_scan.odb: $(call content,flow/scan_replace.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/1_floorplan.odb
 	$(PNR) -log $(FLOW_DIR)/2_scan.log $<
 
-$(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/2_scan.odb
+$(FLOW_DIR)/3_pdn.odb: $(call content,flow/pdn.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/2_scan.odb
 	$(PNR) -log $(FLOW_DIR)/3_pdn.log $<
 
 # Global placement and scan stitching, the part that CI runs
 ci-flow: $(FLOW_DIR)/5_stitch.odb
 
-$(FLOW_DIR)/4_gplace.odb: flow/place.tcl $(SETTINGS) $(FLOW_DIR)/3_pdn.odb $(SDC)
+$(FLOW_DIR)/4_gplace.odb: $(call content,flow/place.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/3_pdn.odb $(call content,$(SDC))
 	$(PNR) -log $(FLOW_DIR)/4_gplace.log $<
 
-$(FLOW_DIR)/5_stitch.odb: flow/scan_stitch.tcl $(SETTINGS) $(FLOW_DIR)/4_gplace.odb
+$(FLOW_DIR)/5_stitch.odb: $(call content,flow/scan_stitch.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/4_gplace.odb
 	$(PNR) -log $(FLOW_DIR)/5_stitch.log $<
 
 # Repair and detailed placement
 place: $(FLOW_DIR)/6_dplace.odb
 
-$(FLOW_DIR)/6_dplace.odb: flow/detail_place.tcl $(SETTINGS) $(FLOW_DIR)/5_stitch.odb $(SDC) scripts/check_floorplan.tcl
+$(FLOW_DIR)/6_dplace.odb: $(call content,flow/detail_place.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/5_stitch.odb $(call content,$(SDC)) $(call content,scripts/check_floorplan.tcl)
 	$(PNR) -log $(FLOW_DIR)/6_dplace.log $<
 	CHECK_DB=$@ CHECK_STAGE=placed $(CHECK)
 
 # Equivalence of the stitched netlist with the RTL
 eqcheck: $(FLOW_DIR)/equivalence/pass
 
-$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(SOURCES) tools/eqcheck/run.sh
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(call content,$(SOURCES)) $(call content,tools/eqcheck/run.sh)
 	rm -f $@
 	$(EQUIV_CHECK) $(FLOW_DIR)/equivalence $(FLOW_DIR)/5_stitch_functional.v $(SYNTH_DIR)/stages $(SOURCES)
 	touch $@
@@ -92,7 +104,7 @@ early: $(FLOW_DIR)/5_stitch.odb
 	tail -n 1 build/signoff-early.log | grep -q '^SIGNOFF PARTIAL'
 
 # Floorplan and scan targets, and a broken floorplan that the check must reject
-check-floorplan: $(FLOW_DIR)/5_stitch.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl
+check-floorplan: $(FLOW_DIR)/5_stitch.odb $(call content,scripts/check_floorplan.tcl) $(call content,tests/cases/floorplan_bad.tcl)
 	CHECK_DB=$(FLOW_DIR)/1_floorplan.odb CHECK_STAGE=floorplan $(CHECK)
 	CHECK_DB=$(FLOW_DIR)/5_stitch.odb CHECK_STAGE=global $(CHECK)
 	mkdir -p $(FLOW_DIR)/tests
@@ -104,7 +116,7 @@ check-floorplan: $(FLOW_DIR)/5_stitch.odb scripts/check_floorplan.tcl tests/case
 
 # Testbench in the simulator, one run for each plusargs entry of design.json
 BENCH_CELLS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-bench: $(SOURCES) $(BENCH_SOURCES) tb/$(SRAM).sv
+bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call content,tb/$(SRAM).sv)
 	mkdir -p build/bench
 	for run in $(BENCH_RUNS); do \
 	  $(SIMULATE) --top $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) \
