@@ -273,9 +273,14 @@ module event_builder #(
     lanes_used = total < 6'(lane_cap) ? 4'(total) : lane_cap;
     beat_go    = (advance && has_event_now) || lanes_used != 4'd0;
 
-    for (int i = 0; i < 8; i++) begin
-      for (int s = 0; s < 4; s++) begin
-        lane_select_next[i][s] = 4'(i) >= lane_base[s] && 4'(i) < lane_base[s] + lanes_taken[s];
+    // Mark each stream's lanes between its first lane and the next stream's
+    for (int s = 0; s < 4; s++) begin
+      logic [8:0] from_first;
+      logic [8:0] from_end;
+      from_first = 9'h1ff << lane_base[s];
+      from_end   = 9'h1ff << (lane_base[s] + lanes_taken[s]);
+      for (int i = 0; i < 8; i++) begin
+        lane_select_next[i][s] = from_first[i] && !from_end[i];
       end
     end
 
@@ -370,7 +375,7 @@ module event_builder #(
       // borrow picks one of two upper halves formed ahead.
       grown = remaining[s];
       if (linked && !tail && !head_pop[s]) begin
-        grown = remaining[s] + (head_hits[s] - entry_hits[s][0]);
+        grown = remaining[s] + 16'(2'(head_hits[s][1:0] - entry_hits[s][0][1:0]));
       end
       upper_less = grown[15:4] - 12'd1;
       lower      = {1'b0, grown[3:0]} - 5'(popped[s]);
@@ -585,7 +590,8 @@ module event_builder #(
     status_words[5] = {20'd0, timeout};
   end
 
-  assign load_data = load_status ? status_words : lane_words;
+  // A status beat takes no lanes, so its words are simply merged in
+  assign load_data = lane_words | (load_status ? status_words : '0);
 
   hit_output #(
     .CONTROL_BITS (CONTROL_BITS)
@@ -608,5 +614,16 @@ module event_builder #(
     .hit_valid    (hit_valid),
     .hit_ready    (hit_ready)
   );
+
+`ifndef SYNTHESIS
+  // Check that an open head event grows by at most two hits a cycle, and
+  // that a status beat takes no lanes
+  for (genvar s = 0; s < 4; s++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      entry_count[s] != 2'd0 && entry_linked[s][0] && !head_pop[s]
+      |-> head_hits[s] - entry_hits[s][0] <= 16'd2);
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_status && load_select != '0));
+`endif
 
 endmodule
