@@ -145,13 +145,6 @@ package hmd_model_pkg;
     longint first_word_cycle;
     longint last_word_cycle;
     longint word_cycles[$];
-    int word_hits[$];
-
-    function int hits_before(longint cycle);
-      int count = 0;
-      foreach (word_cycles[i]) if (word_cycles[i] <= cycle) count = word_hits[i];
-      return count;
-    endfunction
   endclass
 
   localparam int PARSE_TAG = 0;
@@ -351,7 +344,6 @@ package hmd_model_pkg;
       current.last_word_cycle = cycle;
       parse();
       current.word_cycles.push_back(cycle);
-      current.word_hits.push_back(current.hits.size());
     endfunction
 
     function void disable_stream();

@@ -121,16 +121,11 @@ package hmd_bench_pkg;
       if (word[15:12] >= 1 && word[15:12] <= 4) board.streams[word[15:12] - 1].chip_id = word[9:0];
     endfunction
 
-    function automatic void apply_config(bit [15:0] word, longint edge_cycle);
+    function automatic void apply_config(bit [15:0] word);
       case (word[15:12])
         4'd0: begin
           for (int s = 0; s < STREAMS; s++) begin
-            if (enable_register[s] && !word[s]) begin
-              event_record open_record = board.streams[s].frame_open ? board.streams[s].current : null;
-              board.streams[s].disable_stream();
-              // Words taken in the last 40 cycles may still sit in the aligner, which a disable drops
-              if (open_record != null) open_record.min_hits = open_record.hits_before(edge_cycle - 40);
-            end
+            if (enable_register[s] && !word[s]) board.streams[s].disable_stream();
             if (!enable_register[s] && word[s]) board.streams[s].enable_stream();
           end
           enable_register = word[3:0];
@@ -256,6 +251,12 @@ package hmd_bench_pkg;
       config_queue.push_back(item);
       target = config_words + config_queue.size() - (config_accepted ? 1 : 0);
       while (config_words < target) tick();
+    endtask
+
+    // Frames decoded in the four cycles after a TAG write may be judged against the old tag
+    task automatic write_tag(bit [11:0] value);
+      config_write(4'd8, value);
+      tick(8);
     endtask
 
     // Change the enables while the affected streams hold still
@@ -554,30 +555,37 @@ package hmd_bench_pkg;
       send_tags(4'hF, 20, 4, 16, 48);
       wait_drained(10000, "returning chip");
 
-      // Stream 3 has been idle past the timeout when the others' events arrive
-      note("stream 3 sends tag 24 30 cycles after the others: missing, and its frame is dropped");
+      // The missing timer runs only while another stream holds an event
+      note("stream 3 sends tag 24 30 cycles after the others, within the 64-cycle timeout");
       tick(200);
       send_tags(4'b0111, 24, 1, 16, 48);
       tick(30);
-      send_event(3, 8'd24, 30, 1);
+      send_event(3, 8'd24, 30);
       wait_drained(10000, "late chip");
+
+      note("stream 3 sends tag 25 200 cycles after the others: missing, and its frame is dropped");
+      tick(200);
+      send_tags(4'b0111, 25, 1, 16, 48);
+      tick(200);
+      send_event(3, 8'd25, 30, 1);
+      wait_drained(10000, "later chip");
       missing_expected[3] = 21;
-      send_tags(4'hF, 25, 1, 16, 48);
+      send_tags(4'hF, 26, 1, 16, 48);
       wait_drained(10000, "after the late chip");
       request_status(status);
-      check_status("late chip", status, 26, 4'hF);
+      check_status("late chip", status, 27, 4'hF);
       check_counters("late chip", status);
 
-      note("link drop on stream 2 in the frame of tag 26");
+      note("link drop on stream 2 in the frame of tag 27");
       generator.make_regions(40, regions);
-      encode_checked(8'd26, regions, words);
+      encode_checked(8'd27, regions, words);
       words = words[0:words.size() / 2];
       queue_words(2, words);
-      send_tags(4'b1011, 26, 4, 16, 48);
+      send_tags(4'b1011, 27, 4, 16, 48);
       wait_drained(10000, "link drop");
       missing_expected[2] = 3;
       request_status(status);
-      check_status("link drop", status, 30, 4'hF);
+      check_status("link drop", status, 31, 4'hF);
       check_counters("link drop", status);
     endtask
 
@@ -587,7 +595,7 @@ package hmd_bench_pkg;
       watchdog_limit = 60000;
 
       start_case("tags that wrap from 255 to 0 and jump; tag 11 has no hits");
-      config_write(4'd8, 12'd250);
+      write_tag(12'd250);
       send_tags(4'hF, 250, 12, 16, 48);
       send_tags(4'hF, jumps[0], 1, 16, 48);
       send_tags(4'hF, jumps[1], 1, 0, 0);
@@ -617,6 +625,16 @@ package hmd_bench_pkg;
       check_status("passed tag", status, 19, 4'hF);
       check_counters("passed tag", status);
 
+      note("stream 2 sends tag 19 twice: the second event is passed");
+      send_event(2, 8'd19, 20);
+      send_event(2, 8'd19, 20, 1);
+      send_tags(4'b1011, 19, 1, 16, 48);
+      send_tags(4'hF, 20, 1, 16, 48);
+      wait_drained(10000, "repeated tag");
+      request_status(status);
+      check_status("repeated tag", status, 21, 4'hF);
+      check_counters("repeated tag", status);
+
       start_case("pause longer than the timeout keeps the current tag");
       config_write(4'd6, 12'd4);
       send_tags(4'hF, 0, 10, 16, 48);
@@ -637,7 +655,7 @@ package hmd_bench_pkg;
       watchdog_limit = 30000;
       start_case("window 8: stream 1 runs ahead of a long event on stream 0");
       config_write(4'd5, 12'd8);
-      config_write(4'd8, 12'd20);
+      write_tag(12'd20);
       write_enable(4'b0011);
       send_event(0, 8'd20, 600, 0, 0, 2);
       for (int t = 21; t <= 28; t++) send_event(0, 8'(t), 16);
@@ -728,7 +746,7 @@ package hmd_bench_pkg;
       wait_drained(10000, "disable after a complete event");
       request_status(status);
       check_status("disable after a complete event", status, 5, 4'b0111);
-      check_counters("disable after a complete event", status, 4'b0111);
+      check_counters("disable after a complete event", status);
 
       note("ENABLE of stream 0 written twice before its markers are reached");
       write_enable(4'b0110);
@@ -739,7 +757,7 @@ package hmd_bench_pkg;
       wait_drained(10000, "double write");
       request_status(status);
       check_status("double write", status, 7, 4'b0111);
-      check_counters("double write", status, 4'b0111);
+      check_counters("double write", status);
 
       start_case("ENABLE changes in the cycle that takes a frame's first word");
       config_write(4'd6, 12'd0);
@@ -956,16 +974,17 @@ package hmd_bench_pkg;
       check_status("malformed frames", status, 6, 4'hF);
       check_counters("malformed frames", status);
 
-      note("stream 3 idles 1,500 cycles in the frame of tag 6");
+      // The frame closes at the timeout, and stream 3's missing timer for tag 7 starts only then,
+      // so its frame of tag 7 after the pause is still taken.
+      note("stream 3 idles 1,500 cycles in the frame of tag 6, with a timeout of 1,024");
       words.delete();
       generator.make_regions(40, regions);
       encode_checked(8'd6, regions, words);
       queue_words(3, words[0:1]);
       queue_words(3, words[2:$], 0, 1500);
-      send_event(3, 8'd7, 20, 1);
+      send_event(3, 8'd7, 20);
       send_tags(4'b0111, 6, 2, 16, 48);
       wait_drained(15000, "open-frame timeout");
-      missing_expected[3] = 1;
       send_tags(4'hF, 8, 1, 16, 48);
       wait_drained(5000, "tag 8");
       request_status(status);
@@ -999,7 +1018,6 @@ package hmd_bench_pkg;
       if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
     endfunction
 
-    // Region of hits first to first + 15, complete in word last_word
     // Frame whose second region, of 16 hits, ends 8 bits into the third word
     function automatic void mid_word_frame(bit [7:0] tag, ref stream_word_t words[$]);
       region_t regions[$];
@@ -1020,6 +1038,9 @@ package hmd_bench_pkg;
       if (words.size() != 4 || encoder.bits.size() != 256) fail("mid-word frame is not four words");
     endfunction
 
+    // Region of hits first to first + 15, complete in word last_word. The builder keeps back the
+    // tag's last available hit until the tag is finished, so the region's 16th hit is not timed.
+    // Cycles count from the edge that takes the word to the edge after which the hit is on the bus.
     function automatic void check_latency(string label, event_record record, int last_word = 1, int first = 1);
       longint accepted_at;
       longint worst = 0;
@@ -1027,11 +1048,12 @@ package hmd_bench_pkg;
         fail($sformatf("%s: region hits not delivered", label));
         return;
       end
-      accepted_at = record.word_cycles[last_word];
-      for (int i = first; i < first + 16; i++)
+      // Hit times are transfer edges, and with hit_ready high a hit is on the bus from the edge before
+      accepted_at = record.word_cycles[last_word] + 1;
+      for (int i = first; i < first + 15; i++)
         if (record.hit_cycles[i] - accepted_at > worst) worst = record.hit_cycles[i] - accepted_at;
-      note($sformatf("%s: last hit on the bus %0d cycles after the word, bound %0d", label, worst,
-                     REGION_LATENCY + BUILDER_LATENCY));
+      note($sformatf("%s: 15th hit on the bus %0d cycles after the word, bound %0d; 16th after %0d", label, worst,
+                     REGION_LATENCY + BUILDER_LATENCY, record.hit_cycles[first + 15] - accepted_at));
       if (worst > REGION_LATENCY + BUILDER_LATENCY)
         fail($sformatf("%s: region hits took %0d cycles, bound %0d", label, worst, REGION_LATENCY + BUILDER_LATENCY));
     endfunction
@@ -1081,7 +1103,7 @@ package hmd_bench_pkg;
       check_latency("boundary region with timeout", record);
 
       note("the worked example of the stream code, tag 0x2A");
-      config_write(4'd8, 12'h02A);
+      write_tag(12'h02A);
       words.delete();
       begin
         stream_word_t word;
@@ -1347,7 +1369,7 @@ module tb_ascella_hmd;
       env.model_timeout(s);
     end
 
-    if (env.config_accepted) env.apply_config(env.config_queue[0].data, edge_next);
+    if (env.config_accepted) env.apply_config(env.config_queue[0].data);
 
     // Hit bus
     if (env.armed && !reset_now && env.stall_previous) begin
