@@ -635,6 +635,15 @@ package hmd_bench_pkg;
       check_status("repeated tag", status, 21, 4'hF);
       check_counters("repeated tag", status);
 
+      note("stream 0 alone sends tag 23: the idle streams are missing for tags 21, 22 and 23");
+      config_write(4'd6, 12'd4);
+      send_event(0, 8'd23, 20);
+      wait_drained(5000, "lone later event");
+      for (int s = 1; s < STREAMS; s++) missing_expected[s] = 3;
+      request_status(status);
+      check_status("lone later event", status, 24, 4'hF);
+      check_counters("lone later event", status);
+
       start_case("pause longer than the timeout keeps the current tag");
       config_write(4'd6, 12'd4);
       send_tags(4'hF, 0, 10, 16, 48);
