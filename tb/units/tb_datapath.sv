@@ -781,6 +781,34 @@ module tb_datapath;
     if (tag_count != 12) fail($sformatf("%0d tags, 12 expected", tag_count));
     if (status_seen[31:24] != 8'd6) fail($sformatf("status tag %0d, 6 expected", status_seen[31:24]));
     $display("tag: %0d tags from 250 across the wrap", tag_count);
+
+    // Move the tag onto events that wait in the tables as later ones, while
+    // stream 3 holds the old tag open with the timeout off
+    configure(4'd6, 12'd0);
+    for (int s = 0; s < 3; s++) send_event(s, 8'd8, 5);
+    repeat (50) @(posedge clk);
+    if (u_dut.u_builder.current_tag != 8'd6) fail("tag moved while stream 3 was awaited");
+    configure(4'd8, 12'd8);
+    repeat (4) @(posedge clk);
+    send_event(3, 8'd8, 5);
+    drain(3000);
+    if (tag_count != 13) fail($sformatf("%0d tags after the move to tag 8, 13 expected", tag_count));
+
+    // Move it past such events, which are then dropped as passed
+    for (int s = 0; s < 3; s++) send_event(s, 8'd10, 5);
+    repeat (50) @(posedge clk);
+    configure(4'd8, 12'd11);
+    repeat (4) @(posedge clk);
+    for (int s = 0; s < 4; s++) send_event(s, 8'd11, 5);
+    drain(3000);
+    configure(4'd7, 12'd0);
+    drain(200);
+    finish(3);
+    if (tag_count != 14) fail($sformatf("%0d tags after the move past tag 10, 14 expected", tag_count));
+    for (int s = 0; s < 3; s++) begin
+      if (status_seen[32*(s+1) + 20 +: 10] != 10'd1) fail($sformatf("stream %0d discard count", s));
+    end
+    $display("tag: moved onto waiting events and past them");
   endtask
 
   // A chip sends a tag that the builder has already passed
