@@ -1424,7 +1424,7 @@ module tb_ascella_hmd;
   assert property (status_beat_form) else fail("assertion: status beat without hit_last or with lanes");
 
   property quiet_in_reset;
-    @(posedge clk) (bench_armed && bench_in_reset) |-> (!hit_valid && stream_ready == 4'b0000 && !cfg_ready);
+    @(posedge clk) (bench_armed && !rst_n) |-> (!hit_valid && stream_ready == 4'b0000 && !cfg_ready);
   endproperty
   assert property (quiet_in_reset) else fail("assertion: transfer possible in reset");
 
