@@ -7,6 +7,7 @@ module stream_aligner #(
   input  logic                   clk,
   input  logic                   stream_clk,
   input  logic                   rst_n,
+  input  logic                   release_n,
   input  logic                   scan_en,
 
   input  logic [63:0]            stream_data,
@@ -83,28 +84,30 @@ module stream_aligner #(
     end
   end
 
-  // Reset the port side at once. The ready register is set in reset and
-  // gated by the reset itself, so that stream_ready is 0 in reset and 1 in
-  // the first cycle after it, one edge before a reset register could rise.
-  logic ready;
+  // Clear the ready register with the synchronizer's first stage, which is
+  // released one edge ahead of rst_n, so that the port takes its first word
+  // at the edge where the logic leaves reset.
+  logic skid_next;
 
-  assign stream_ready = ready & rst_n;
+  assign skid_next = skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take);
+
+  always_ff @(posedge clk or negedge release_n) begin
+    if (!release_n) begin
+      stream_ready <= 1'b0;
+    end else begin
+      stream_ready <= ~skid_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready      <= 1'b1;
     end else begin
       if (take || !main_valid) begin
         main_valid <= skid_valid | accept;
       end
-      if (skid_valid && (take || !main_valid)) begin
-        skid_valid <= 1'b0;
-      end else if (accept && main_valid && !take) begin
-        skid_valid <= 1'b1;
-      end
-      ready      <= ~(skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take));
+      skid_valid <= skid_next;
     end
   end
 

@@ -5,6 +5,7 @@ module stream_decoder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        release_n,
   input  logic        scan_en,
 
   input  logic [63:0] stream_data,
@@ -152,6 +153,7 @@ module stream_decoder #(
     .clk            (clk),
     .stream_clk     (stream_clk),
     .rst_n          (rst_n),
+    .release_n      (release_n),
     .scan_en        (scan_en),
     .stream_data    (stream_data),
     .stream_frame   (stream_frame),

@@ -26,6 +26,7 @@ module stream_decoder_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        release_n = 1'b0;
   logic [63:0] stream_data = '0;
   logic        stream_frame = 1'b0;
   logic        stream_valid = 1'b0;
@@ -57,6 +58,7 @@ module stream_decoder_tb;
   stream_decoder #(.SLICE_BITS(SLICE_BITS)) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .release_n     (release_n),
     .scan_en       (1'b0),
     .stream_data   (stream_data),
     .stream_frame  (stream_frame),
@@ -442,6 +444,7 @@ module stream_decoder_tb;
     failures_before = failures;
     drive_enable = 1'b0;
     rst_n = 1'b0;
+    release_n = 1'b0;
     @(posedge clk);
     #3;
     words = {};
@@ -471,6 +474,10 @@ module stream_decoder_tb;
     window = 5'd16;
     time_regions = 1'b0;
     repeat (3) @(posedge clk);
+    #3;
+    if (stream_ready !== 1'b0) fail("stream_ready high in reset");
+    release_n = 1'b1;
+    @(posedge clk);
     #3;
     rst_n = 1'b1;
     @(posedge clk);
@@ -990,6 +997,7 @@ module stream_decoder_tb;
     repeat (150) @(posedge clk);
     #3;
     rst_n = 1'b0;
+    release_n = 1'b0;
     drive_enable = 1'b0;
     @(posedge clk);
     #1;
@@ -1001,6 +1009,44 @@ module stream_decoder_tb;
     random_event(0, 30, 6, 50);
     end_frame(0, 1'b1, 0, 1'b1);
     finish_test("reset", 20000);
+
+    // Offer a word in the first cycle after reset; it must be taken at the
+    // next edge
+    $display("test: word in the first cycle after reset");
+    failures_before = failures;
+    drive_enable = 1'b0;
+    rst_n = 1'b0;
+    release_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #3;
+    words = {};
+    expected_hits = {};
+    expected_word = {};
+    expected_last = {};
+    expected_timed = {};
+    entry_kind = {};
+    entry_tag = {};
+    entry_hits = {};
+    entry_error = {};
+    entry_prefix = {};
+    accept_cycle.delete();
+    words_accepted = 0;
+    word_total = 0;
+    occupancy = 0;
+    pending_free = {};
+    current_tag = 8'd0;
+    random_event(0, 12, 4, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    release_n = 1'b1;
+    drive_enable = 1'b1;
+    @(posedge clk);
+    #3;
+    rst_n = 1'b1;
+    if (stream_ready !== 1'b1) fail("stream_ready low in the first cycle after reset");
+    @(posedge clk);
+    #3;
+    if (words_accepted != 1) fail($sformatf("%0d words taken at the first edge after reset", words_accepted));
+    finish_test("first word after reset", 20000);
   endtask
 
   initial begin
