@@ -24,7 +24,6 @@ module boundary_decoder #(
   input  logic                     record_late_frame,
   input  logic [7:0]               record_tag,
   input  logic [REGIONS-1:0][7:0]  record_end,
-  input  logic [REGIONS-1:0]       record_last,
   input  logic [REGIONS-1:0]       record_ok,
   input  logic [SLICE_BITS-1:0]    record_zero,
   input  logic [SLICE_BITS-1:0]    record_column_ok,
@@ -104,7 +103,6 @@ module boundary_decoder #(
     logic kept_frame;
     logic [7:0] kept_tag;
     logic [REGIONS-1:0][7:0] kept_end;
-    logic [REGIONS-1:0] kept_last;
     logic [REGIONS-1:0] kept_ok;
     logic kept_early_frame;
     logic kept_late_frame;
@@ -121,7 +119,6 @@ module boundary_decoder #(
       kept_frame <= record_frame;
       kept_tag <= record_tag;
       kept_end <= record_end;
-      kept_last <= record_last;
       kept_ok <= record_ok;
       kept_early_frame <= record_early_frame;
       kept_late_frame <= record_late_frame;
@@ -138,7 +135,10 @@ module boundary_decoder #(
     assign slot_frame[slot] = kept_frame;
     assign slot_tag[slot] = kept_tag;
     assign slot_end[slot] = kept_end;
-    assign slot_last[slot] = kept_last;
+    // A region's last flag is the first bit at its start
+    for (genvar j = 0; j < REGIONS; j++) begin : g_last
+      assign slot_last[slot][j] = kept_window[j];
+    end
     assign slot_ok[slot] = kept_ok;
     assign slot_early_frame[slot] = kept_early_frame;
     assign slot_late_frame[slot] = kept_late_frame;
@@ -204,13 +204,8 @@ module boundary_decoder #(
   logic [4:0] window_now;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_now    <= '0;
-      window_now <= 5'd1;
-    end else begin
-      tag_now    <= current_tag;
-      window_now <= window;
-    end
+    tag_now    <= current_tag;
+    window_now <= window;
   end
 
   logic [1:0] tag_enter;

@@ -86,10 +86,21 @@ module event_tracker (
     if (insert) begin
       entry_kind[tail] <= pending ? KIND_EVENT : marker_kind;
       entry_tag[tail]  <= pending_tag;
-      entry_hits[tail] <= '0;
     end
     if (done_valid) begin
       entry_hits[done_event] <= total;
+    end
+  end
+
+  // Flags of an entry are written when it is entered, so they need no reset
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      entry_complete[tail] <= !pending;
+      entry_error[tail]    <= 1'b0;
+    end
+    if (done_valid) begin
+      entry_complete[done_event] <= 1'b1;
+      entry_error[done_event]    <= done_error;
     end
   end
 
@@ -99,21 +110,15 @@ module event_tracker (
       tail            <= '0;
       count           <= '0;
       events          <= '0;
-      entry_complete  <= '0;
-      entry_error     <= '0;
       collected       <= '0;
       collected_event <= '0;
     end else begin
       if (insert) begin
-        tail                 <= tail + 4'd1;
-        entry_complete[tail] <= !pending;
-        entry_error[tail]    <= 1'b0;
+        tail <= tail + 4'd1;
       end
       if (done_valid) begin
-        entry_complete[done_event] <= 1'b1;
-        entry_error[done_event]    <= done_error;
-        collected                  <= '0;
-        collected_event            <= written_to;
+        collected       <= '0;
+        collected_event <= written_to;
       end else if (written_count != 0) begin
         collected       <= total;
         collected_event <= written_to;
@@ -134,7 +139,7 @@ module event_tracker (
   assign head_complete = head_valid && entry_complete[head];
   assign head_error = head_valid && entry_error[head];
   assign head_hits = !head_valid ? 16'd0
-                   : entry_complete[head] ? entry_hits[head]
+                   : entry_complete[head] ? ((entry_kind[head] == KIND_EVENT) ? entry_hits[head] : 16'd0)
                    : (collected_event == head) ? collected : 16'd0;
   assign pending_event = (events != 0);
 

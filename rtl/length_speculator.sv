@@ -31,7 +31,6 @@ module length_speculator #(
   output logic                     record_late_frame,
   output logic [7:0]               record_tag,
   output logic [REGIONS-1:0][7:0]  record_end,
-  output logic [REGIONS-1:0]       record_last,
   output logic [REGIONS-1:0]       record_ok,
   output logic [SLICE_BITS-1:0]    record_zero,
   output logic [SLICE_BITS-1:0]    record_column_ok,
@@ -49,98 +48,68 @@ module length_speculator #(
 
   assign bits = issue_window;
 
-  // Pair level, one or two bits
+  // Pair level, one or two bits, cost in bits plus four a hit
   logic [1:0] pair_length [PAIRS];
-  logic [1:0] pair_hits   [PAIRS];
+  logic [3:0] pair_cost   [PAIRS];
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     assign pair_length[p] = bits[p] ? 2'd2 : 2'd1;
-    assign pair_hits[p]   = (bits[p] & bits[p+1]) ? 2'd2 : 2'd1;
+    assign pair_cost[p]   = !bits[p] ? 4'd5 : bits[p+1] ? 4'd10 : 4'd6;
   end
 
   // Quad level, two pairs
   logic [2:0] quad_length [QUADS];
-  logic [2:0] quad_hits   [QUADS];
+  logic [4:0] quad_cost   [QUADS];
 
   for (genvar p = 0; p < QUADS; p++) begin : g_quad
-    logic [1:0] left_length;
-    logic [1:0] left_hits;
     logic [1:0] right_length;
-    logic [1:0] right_hits;
+    logic [3:0] right_cost;
 
-    assign left_length  = pair_length[p+2];
-    assign left_hits    = pair_hits[p+2];
-    assign right_length = left_length[1] ? pair_length[p+4] : pair_length[p+3];
-    assign right_hits   = left_length[1] ? pair_hits[p+4] : pair_hits[p+3];
+    assign right_length = bits[p+2] ? pair_length[p+4] : pair_length[p+3];
+    assign right_cost   = bits[p+2] ? pair_cost[p+4] : pair_cost[p+3];
 
     always_comb begin
       if (!bits[p]) begin
         quad_length[p] = 3'd1 + 3'(pair_length[p+1]);
-        quad_hits[p]   = 3'(pair_hits[p+1]);
+        quad_cost[p]   = 5'd1 + 5'(pair_cost[p+1]);
       end else if (!bits[p+1]) begin
-        quad_length[p] = 3'd2 + 3'(left_length);
-        quad_hits[p]   = 3'(left_hits);
+        quad_length[p] = 3'd2 + 3'(pair_length[p+2]);
+        quad_cost[p]   = 5'd2 + 5'(pair_cost[p+2]);
       end else begin
-        quad_length[p] = 3'd2 + 3'(left_length) + 3'(right_length);
-        quad_hits[p]   = 3'(left_hits) + 3'(right_hits);
+        quad_length[p] = 3'd2 + 3'(pair_length[p+2]) + 3'(right_length);
+        quad_cost[p]   = 5'd2 + 5'(pair_cost[p+2]) + 5'(right_cost);
       end
     end
   end
 
-  // Row level, two quads
+  // Row level, two quads; the right quad follows the left one
   logic [3:0] row_length [ROWS];
-  logic [3:0] row_hits   [ROWS];
+  logic [5:0] row_cost   [ROWS];
 
   for (genvar p = 0; p < ROWS; p++) begin : g_row
-    logic [2:0] right_length;
-    logic [2:0] right_hits;
+    logic [7:0] choice [8];
+    logic [7:0] right;
 
-    always_comb begin
-      right_length = '0;
-      right_hits   = '0;
-      for (int k = 2; k <= 6; k++) begin
-        if (quad_length[p+2] == 3'(k)) begin
-          right_length = quad_length[p+2+k];
-          right_hits   = quad_hits[p+2+k];
-        end
-      end
-      if (!bits[p]) begin
-        row_length[p] = 4'd1 + 4'(quad_length[p+1]);
-        row_hits[p]   = 4'(quad_hits[p+1]);
-      end else if (!bits[p+1]) begin
-        row_length[p] = 4'd2 + 4'(quad_length[p+2]);
-        row_hits[p]   = 4'(quad_hits[p+2]);
-      end else begin
-        row_length[p] = 4'd2 + 4'(quad_length[p+2]) + 4'(right_length);
-        row_hits[p]   = 4'(quad_hits[p+2]) + 4'(right_hits);
+    for (genvar k = 0; k < 8; k++) begin : g_choice
+      if (k >= 2 && k <= 6) begin : g_used
+        assign choice[k] = {quad_length[p+2+k], quad_cost[p+2+k]};
+      end else begin : g_unused
+        assign choice[k] = '0;
       end
     end
-  end
 
-  // Map level, two rows, as map bits plus four time bits a hit
-  logic [5:0] row_cost [ROWS];
-  logic [6:0] map_cost [MAPS];
-
-  for (genvar p = 0; p < ROWS; p++) begin : g_row_cost
-    assign row_cost[p] = 6'(row_length[p]) + {row_hits[p], 2'b00};
-  end
-
-  for (genvar p = 0; p < MAPS; p++) begin : g_map
-    logic [5:0] right_cost;
+    assign right = choice[quad_length[p+2]];
 
     always_comb begin
-      right_cost = '0;
-      for (int k = 3; k <= 14; k++) begin
-        if (row_length[p+2] == 4'(k)) begin
-          right_cost = row_cost[p+2+k];
-        end
-      end
       if (!bits[p]) begin
-        map_cost[p] = 7'd1 + 7'(row_cost[p+1]);
+        row_length[p] = 4'd1 + 4'(quad_length[p+1]);
+        row_cost[p]   = 6'd1 + 6'(quad_cost[p+1]);
       end else if (!bits[p+1]) begin
-        map_cost[p] = 7'd2 + 7'(row_cost[p+2]);
+        row_length[p] = 4'd2 + 4'(quad_length[p+2]);
+        row_cost[p]   = 6'd2 + 6'(quad_cost[p+2]);
       end else begin
-        map_cost[p] = 7'd2 + 7'(row_cost[p+2]) + 7'(right_cost);
+        row_length[p] = 4'd2 + 4'(quad_length[p+2]) + 4'(right[7:5]);
+        row_cost[p]   = 6'd2 + 6'(quad_cost[p+2]) + 6'(right[4:0]);
       end
     end
   end
@@ -155,7 +124,8 @@ module length_speculator #(
   logic [2:0]             stage_frames;
   logic [7:0]             stage_tag;
   logic [3:0]             stage_sequence;
-  logic [6:0]             stage_map_cost [MAPS];
+  logic [3:0]             stage_row_length [ROWS];
+  logic [5:0]             stage_row_cost [ROWS];
 
   assign issue_ready = ~stage_valid | record_ready;
   assign stage_load = issue_valid & issue_ready & ~flush;
@@ -174,8 +144,9 @@ module length_speculator #(
     stage_frames   <= issue_frames;
     stage_tag      <= issue_tag;
     stage_sequence <= issue_sequence;
-    for (int p = 0; p < MAPS; p++) begin
-      stage_map_cost[p] <= map_cost[p];
+    for (int p = 0; p < ROWS; p++) begin
+      stage_row_length[p] <= row_length[p];
+      stage_row_cost[p]   <= row_cost[p];
     end
   end
 
@@ -184,6 +155,34 @@ module length_speculator #(
       stage_valid <= 1'b0;
     end else if (issue_ready) begin
       stage_valid <= issue_valid;
+    end
+  end
+
+  // Map level, two rows, as map bits plus four time bits a hit
+  logic [6:0] stage_map_cost [MAPS];
+
+  for (genvar p = 0; p < MAPS; p++) begin : g_map
+    logic [5:0] choice [16];
+    logic [5:0] right_cost;
+
+    for (genvar k = 0; k < 16; k++) begin : g_choice
+      if (k >= 3 && k <= 14) begin : g_used
+        assign choice[k] = stage_row_cost[p+2+k];
+      end else begin : g_unused
+        assign choice[k] = '0;
+      end
+    end
+
+    assign right_cost = choice[stage_row_length[p+2]];
+
+    always_comb begin
+      if (!stage_window[p]) begin
+        stage_map_cost[p] = 7'd1 + 7'(stage_row_cost[p+1]);
+      end else if (!stage_window[p+1]) begin
+        stage_map_cost[p] = 7'd2 + 7'(stage_row_cost[p+2]);
+      end else begin
+        stage_map_cost[p] = 7'd2 + 7'(stage_row_cost[p+2]) + 7'(right_cost);
+      end
     end
   end
 
@@ -211,7 +210,6 @@ module length_speculator #(
     assign neighbour = stage_window[j+1];
     assign size = neighbour ? 7'd2 + stage_map_cost[j+2] : 7'd10 + stage_map_cost[j+10];
     assign record_end[j] = 8'(j) + 8'(size);
-    assign record_last[j] = stage_window[j];
     assign next_frame = (8'(j) < boundary) ? next_frame_early : next_frame_late;
     assign limit = (stage_bits < next_frame) ? stage_bits : next_frame;
     assign record_ok[j] = (record_end[j] <= limit);

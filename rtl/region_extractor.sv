@@ -6,7 +6,6 @@ module region_extractor #(
   localparam int UNION_BITS = WINDOW_BITS + SLICE_BITS
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
 
   input  logic [1:0]            item_valid,
   input  logic [1:0]            item_region,
@@ -141,11 +140,9 @@ module region_extractor #(
   assign carried_column[1] = (item_valid[0] && item_region[0]) ? region_column[0] : column;
   assign carried_row[1] = (item_valid[0] && item_region[0]) ? region_row[0] : row;
 
+  // Fresh events and run starts set both, so they need no reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column <= '0;
-      row    <= '0;
-    end else if (item_valid[1] && item_region[1]) begin
+    if (item_valid[1] && item_region[1]) begin
       column <= region_column[1];
       row    <= region_row[1];
     end else if (item_valid[0] && item_region[0]) begin

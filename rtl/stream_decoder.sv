@@ -194,7 +194,6 @@ module stream_decoder #(
   logic                    record_late_frame;
   logic [7:0]              record_tag;
   logic [REGIONS-1:0][7:0] record_end;
-  logic [REGIONS-1:0]      record_last;
   logic [REGIONS-1:0]      record_ok;
   logic [SLICE_BITS-1:0]   record_zero;
   logic [SLICE_BITS-1:0]   record_column_ok;
@@ -226,7 +225,6 @@ module stream_decoder #(
     .record_late_frame (record_late_frame),
     .record_tag        (record_tag),
     .record_end        (record_end),
-    .record_last       (record_last),
     .record_ok         (record_ok),
     .record_zero       (record_zero),
     .record_column_ok  (record_column_ok),
@@ -272,7 +270,6 @@ module stream_decoder #(
     .record_late_frame (record_late_frame),
     .record_tag        (record_tag),
     .record_end        (record_end),
-    .record_last       (record_last),
     .record_ok         (record_ok),
     .record_zero       (record_zero),
     .record_column_ok  (record_column_ok),
@@ -320,7 +317,6 @@ module stream_decoder #(
 
   region_extractor #(.SLICE_BITS(SLICE_BITS)) u_extractor (
     .clk           (stream_clk),
-    .rst_n         (rst_n),
     .item_valid    (item_valid),
     .item_region   (item_region),
     .item_close    (item_close),
@@ -405,23 +401,23 @@ module stream_decoder #(
     written_done_event <= done_event;
   end
 
-  // Hits in flight between the extractor and the buffer
-  logic [10:0] in_flight;
-  logic [5:0]  extracted;
-  logic [5:0]  extracted_count;
-
-  assign extracted = ((region_valid[0] && region_hit[0]) ? 6'(region_hits[0]) : 6'd0)
-                   + ((region_valid[1] && region_hit[1]) ? 6'(region_hits[1]) : 6'd0);
+  // Hits in flight between the extractor and the buffer. Register each
+  // region's count and add them in the next cycle, to keep the adder off
+  // the extractor's path.
+  logic [10:0]     in_flight;
+  logic [1:0][4:0] extracted_hits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight       <= '0;
-      extracted_count <= '0;
-      flow_ok         <= 1'b0;
+      extracted_hits <= '0;
+      in_flight      <= '0;
+      flow_ok        <= 1'b0;
     end else begin
-      extracted_count <= extracted;
-      in_flight       <= 11'(in_flight + 11'(extracted_count) - 11'(written_count));
-      flow_ok         <= (12'(buffer_free) >= 12'(in_flight) + 12'(HIT_RESERVE));
+      for (int k = 0; k < 2; k++) begin
+        extracted_hits[k] <= (region_valid[k] && region_hit[k]) ? region_hits[k] : 5'd0;
+      end
+      in_flight <= 11'(in_flight + 11'(extracted_hits[0]) + 11'(extracted_hits[1]) - 11'(written_count));
+      flow_ok   <= (12'(buffer_free) >= 12'(in_flight) + 12'(HIT_RESERVE));
     end
   end
 
