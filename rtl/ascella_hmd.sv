@@ -38,9 +38,10 @@ module ascella_hmd #(
 );
 
   // Size the staging FIFOs for the hit rate that four slices can bring. With
-  // 48 entries the bus carries about 7.2 hits a cycle, with 32 about 6.9.
-  // A 24-bit slice brings 1.26 hits a cycle at 19 bits a hit, and 16
-  // entries still cover the six-cycle credit loop at two hits a cycle.
+  // whole tags waiting, the bus carries about 7.3 hits a cycle with 48
+  // entries and 6.8 with 32. A 24-bit slice brings 1.26 hits a cycle at 19
+  // bits a hit, and 16 entries carry 5.7 while still covering the
+  // seven-cycle credit loop of one stream at two hits a cycle.
   localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 48 : (SLICE_BITS > 24) ? 32 : 16;
 
   logic             reset_n;
@@ -107,6 +108,7 @@ module ascella_hmd #(
   ) u_stream0 (
     .clk           (clk),
     .rst_n         (reset_n),
+    .release_n     (release_n),
     .scan_en       (scan_en),
     .stream_data   (stream0_data),
     .stream_frame  (stream0_frame),
@@ -156,6 +158,7 @@ module ascella_hmd #(
   ) u_stream1 (
     .clk           (clk),
     .rst_n         (reset_n),
+    .release_n     (release_n),
     .scan_en       (scan_en),
     .stream_data   (stream1_data),
     .stream_frame  (stream1_frame),
@@ -205,6 +208,7 @@ module ascella_hmd #(
   ) u_stream2 (
     .clk           (clk),
     .rst_n         (reset_n),
+    .release_n     (release_n),
     .scan_en       (scan_en),
     .stream_data   (stream2_data),
     .stream_frame  (stream2_frame),
@@ -254,6 +258,7 @@ module ascella_hmd #(
   ) u_stream3 (
     .clk           (clk),
     .rst_n         (reset_n),
+    .release_n     (release_n),
     .scan_en       (scan_en),
     .stream_data   (stream3_data),
     .stream_frame  (stream3_frame),

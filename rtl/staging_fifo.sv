@@ -89,7 +89,8 @@ module staging_fifo #(
   logic [ROW_BITS-1:0] view_row;
   logic [ROW_BITS-1:0] next_row;
   logic [7:0][31:0]    bank_words;
-  logic [3:0][7:0][31:0] rotated;
+  logic [7:0][31:0]    by_one;
+  logic [7:0][31:0]    by_two;
 
   assign view_bank = view_pointer[2:0];
   assign view_row  = view_pointer[POINTER_BITS-1:3];
@@ -106,14 +107,25 @@ module staging_fifo #(
         end
       end
     end
+  end
 
-    rotated[0] = bank_words;
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        rotated[k + 1][i] = view_bank[k] ? rotated[k][(i + (1 << k)) % 8] : rotated[k][i];
-      end
+  // Rotate the banks by the view's bank number
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      by_one[i] = view_bank[0] ? bank_words[(i + 1) % 8] : bank_words[i];
     end
-    view_words = rotated[3];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      by_two[i] = view_bank[1] ? by_one[(i + 2) % 8] : by_one[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      view_words[i] = view_bank[2] ? by_two[(i + 4) % 8] : by_two[i];
+    end
   end
 
 `ifndef SYNTHESIS

@@ -5,6 +5,7 @@ module stream_decoder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        release_n,
   input  logic        scan_en,
   input  logic [63:0] stream_data,
   input  logic        stream_frame,
