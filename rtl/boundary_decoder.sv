@@ -726,15 +726,17 @@ module boundary_decoder #(
         commit_finish[0] = first_end;
         commit_event[0]  = event_index;
       end
+      // The second step's item always takes the second place, so that the
+      // extractor's first cut only reaches into the head slice
       if (second_taken && second_item && !merge) begin
-        commit_valid[first_item]  = 1'b1;
-        commit_region[first_item] = (second_step == STEP_REGION);
-        commit_close[first_item]  = (second_step == STEP_END);
-        commit_fresh[first_item]  = first_fresh;
-        commit_column[first_item] = second_column;
-        commit_start[first_item]  = second_start;
-        commit_finish[first_item] = second_end;
-        commit_event[first_item]  = first_event;
+        commit_valid[1]  = 1'b1;
+        commit_region[1] = (second_step == STEP_REGION);
+        commit_close[1]  = (second_step == STEP_END);
+        commit_fresh[1]  = first_fresh;
+        commit_column[1] = second_column;
+        commit_start[1]  = second_start;
+        commit_finish[1] = second_end;
+        commit_event[1]  = first_event;
       end
     end
   end

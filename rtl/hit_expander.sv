@@ -43,18 +43,24 @@ module hit_expander (
   logic [1:0]  write_slot;
   logic [2:0]  count;
 
+  // Write the regions in order; the second may come alone
+  logic [1:0] place [2];
+
+  assign place[0] = write_slot;
+  assign place[1] = 2'(write_slot + 2'(region_valid[0]));
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (region_valid[k]) begin
-        slot_hit[2'(write_slot + k)]    <= region_hit[k];
-        slot_close[2'(write_slot + k)]  <= region_close[k];
-        slot_error[2'(write_slot + k)]  <= region_error[k];
-        slot_event[2'(write_slot + k)]  <= region_event[k];
-        slot_column[2'(write_slot + k)] <= region_column[k];
-        slot_row[2'(write_slot + k)]    <= region_row[k];
-        slot_mask[2'(write_slot + k)]   <= region_mask[k];
-        slot_time[2'(write_slot + k)]   <= region_time[k];
-        slot_hits[2'(write_slot + k)]   <= region_hits[k];
+        slot_hit[place[k]]    <= region_hit[k];
+        slot_close[place[k]]  <= region_close[k];
+        slot_error[place[k]]  <= region_error[k];
+        slot_event[place[k]]  <= region_event[k];
+        slot_column[place[k]] <= region_column[k];
+        slot_row[place[k]]    <= region_row[k];
+        slot_mask[place[k]]   <= region_mask[k];
+        slot_time[place[k]]   <= region_time[k];
+        slot_hits[place[k]]   <= region_hits[k];
       end
     end
   end

@@ -110,7 +110,14 @@ module region_extractor #(
     logic [0:29] map;
 
     // Cut the column, flags, row and map, and the time field that ends the region
-    assign head = front_padded[item_start[k][6:0] +: 46];
+    localparam int START_BITS = $clog2((k == 0) ? SLICE_BITS + 6 : 2 * SLICE_BITS + 6);
+
+    logic [START_BITS-1:0] start;
+
+    assign start = item_start[k][START_BITS-1:0];
+
+    start_range : assert property (@(posedge clk) item_valid[k] |-> item_start[k] < 8'(2 ** START_BITS));
+    assign head = front_padded[start +: 46];
     assign region_time[k] = back_padded[item_finish[k] +: 64];
     assign neighbour = head[7];
     assign map = neighbour ? head[8:37] : head[16:45];
