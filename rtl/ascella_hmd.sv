@@ -1,7 +1,7 @@
 // Ascella-HMD top level
 
 module ascella_hmd #(
-  parameter int SLICE_BITS = 32
+  parameter int SLICE_BITS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@ package hmd_bench_pkg;
   import hmd_model_pkg::*;
 
   // Must match the block's SLICE_BITS
-  localparam int SLICE_BITS = 32;
+  localparam int SLICE_BITS = 24;
 
   // Builder cycles from buffer write to bus, assumed for the latency check
   localparam int BUILDER_LATENCY = 6;
