@@ -32,6 +32,7 @@ CHECK = FLOW_SETTINGS=$(SETTINGS) $(PNR) scripts/check_floorplan.tcl
 # sources reuses the results under build/ however new its file dates are.
 STAMPS := build/stamps
 content = $(patsubst %,$(STAMPS)/%.sha,$(1))
+source = $(patsubst $(STAMPS)/%.sha,%,$(1))
 
 $(STAMPS)/%.sha: %
 	@mkdir -p $(@D)
@@ -65,28 +66,28 @@ $(SYNTH_DIR)/$(TOP).v: $(call content,$(SOURCES)) $(call content,design.json) $(
 floorplan: $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl) $(call content,$(SETTINGS)) $(SYNTH_DIR)/$(TOP).v $(call content,$(SDC)) $(SRAM_VIEWS)
-	$(PNR) -log $(FLOW_DIR)/1_floorplan.log $<
+	$(PNR) -log $(FLOW_DIR)/1_floorplan.log $(call source,$<)
 
 $(FLOW_DIR)/2_scan.odb: $(call content,flow/scan_replace.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/1_floorplan.odb
-	$(PNR) -log $(FLOW_DIR)/2_scan.log $<
+	$(PNR) -log $(FLOW_DIR)/2_scan.log $(call source,$<)
 
 $(FLOW_DIR)/3_pdn.odb: $(call content,flow/pdn.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/2_scan.odb
-	$(PNR) -log $(FLOW_DIR)/3_pdn.log $<
+	$(PNR) -log $(FLOW_DIR)/3_pdn.log $(call source,$<)
 
 # Global placement and scan stitching, the part that CI runs
 ci-flow: $(FLOW_DIR)/5_stitch.odb
 
 $(FLOW_DIR)/4_gplace.odb: $(call content,flow/place.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/3_pdn.odb $(call content,$(SDC))
-	$(PNR) -log $(FLOW_DIR)/4_gplace.log $<
+	$(PNR) -log $(FLOW_DIR)/4_gplace.log $(call source,$<)
 
 $(FLOW_DIR)/5_stitch.odb: $(call content,flow/scan_stitch.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/4_gplace.odb
-	$(PNR) -log $(FLOW_DIR)/5_stitch.log $<
+	$(PNR) -log $(FLOW_DIR)/5_stitch.log $(call source,$<)
 
 # Repair and detailed placement
 place: $(FLOW_DIR)/6_dplace.odb
 
 $(FLOW_DIR)/6_dplace.odb: $(call content,flow/detail_place.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/5_stitch.odb $(call content,$(SDC)) $(call content,scripts/check_floorplan.tcl)
-	$(PNR) -log $(FLOW_DIR)/6_dplace.log $<
+	$(PNR) -log $(FLOW_DIR)/6_dplace.log $(call source,$<)
 	CHECK_DB=$@ CHECK_STAGE=placed $(CHECK)
 
 # Equivalence of the stitched netlist with the RTL
