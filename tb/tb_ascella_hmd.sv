@@ -8,6 +8,9 @@ package hmd_bench_pkg;
   // Builder cycles from buffer write to bus, assumed for the latency check
   localparam int BUILDER_LATENCY = 6;
   localparam int REGION_LATENCY = 15;
+
+  // Pause before a region's last word, so that the stream's pipeline holds nothing else
+  localparam int SETTLE_GAP = 20;
   localparam int DEFAULT_TIMEOUT = 64;
 
   // Cycles from a status request to its beat when no tag is being sent
@@ -1076,7 +1079,8 @@ package hmd_bench_pkg;
       start_case("16-hit region ending on a word boundary, then a 100-cycle pause");
       write_enable(4'b0001);
       boundary_frame(8'd0, 1, words);
-      queue_words(0, words[0:1]);
+      queue_words(0, words[0:0]);
+      queue_words(0, words[1:1], 0, SETTLE_GAP);
       queue_words(0, words[2:2], 0, 100);
       while (!(board.streams[0].frame_open || board.streams[0].records.size() > 0)) tick();
       record = board.streams[0].current;
@@ -1085,7 +1089,8 @@ package hmd_bench_pkg;
 
       note("the same region followed by another region of its run");
       boundary_frame(8'd1, 0, words);
-      queue_words(0, words[0:1]);
+      queue_words(0, words[0:0]);
+      queue_words(0, words[1:1], 0, SETTLE_GAP);
       queue_words(0, words[2:2], 0, 100);
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd1)) tick();
       record = board.streams[0].current;
@@ -1094,7 +1099,8 @@ package hmd_bench_pkg;
 
       note("16-hit region ending 8 bits into the third word, then a 100-cycle pause");
       mid_word_frame(8'd2, words);
-      queue_words(0, words[0:2]);
+      queue_words(0, words[0:1]);
+      queue_words(0, words[2:2], 0, SETTLE_GAP);
       queue_words(0, words[3:3], 0, 100);
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd2)) tick();
       record = board.streams[0].current;
@@ -1104,7 +1110,8 @@ package hmd_bench_pkg;
       note("the same with a timeout of 32 cycles, shorter than the pause");
       config_write(4'd6, 12'd2);
       boundary_frame(8'd3, 1, words);
-      queue_words(0, words[0:1]);
+      queue_words(0, words[0:0]);
+      queue_words(0, words[1:1], 0, SETTLE_GAP);
       queue_words(0, words[2:2], 0, 100);
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd3)) tick();
       record = board.streams[0].current;
