@@ -105,6 +105,13 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete;
   logic [3:0][1:0]       entry_linked;
   logic [3:0][1:0][1:0]  entry_class;
+  logic [3:0]            first;
+  logic [3:0][1:0]       first_kind;
+  logic [3:0][1:0]       first_class;
+  logic [3:0]            first_complete;
+  logic [3:0]            first_linked;
+  logic [3:0][15:0]      first_hits;
+  logic [3:0][1:0]       second_kind;
 
   logic [3:0][1:0]       entry_count_next;
   logic [3:0][1:0][1:0]  entry_kind_next;
@@ -113,6 +120,7 @@ module event_builder #(
   logic [3:0][1:0]       entry_complete_next;
   logic [3:0][1:0]       entry_linked_next;
   logic [3:0][1:0][1:0]  entry_class_next;
+  logic [3:0]            first_next;
   logic [3:0]            head_pop_next;
 
   // Per-stream state
@@ -171,7 +179,12 @@ module event_builder #(
   logic             output_space;
   logic             status_go;
   logic             advance;
-  logic [3:0]       lane_cap;
+  logic             blocked;
+  logic [3:0][5:0]  ahead;
+  logic [3:0]       none_behind;
+  logic [3:0]       fits;
+  logic [3:0][3:0]  lanes_taken_on;
+  logic [3:0]       lanes_used_on;
   logic [3:0]       lanes_used;
   logic [3:0][3:0]  lanes_taken;
   logic [3:0][3:0]  lane_base;
@@ -184,12 +197,19 @@ module event_builder #(
   // Classify each stream's oldest entry against the current tag
   always_comb begin
     for (int s = 0; s < 4; s++) begin
+      first_kind[s]     = entry_kind[s][first[s]];
+      first_class[s]    = entry_class[s][first[s]];
+      first_complete[s] = entry_complete[s][first[s]];
+      first_linked[s]   = entry_linked[s][first[s]];
+      first_hits[s]     = entry_hits[s][first[s]];
+      second_kind[s]    = entry_kind[s][!first[s]];
+
       entry_valid[s] = entry_count[s] != 2'd0;
-      is_event[s]    = entry_valid[s] && entry_kind[s][0] == KIND_EVENT;
-      is_marker[s]   = entry_valid[s] && entry_kind[s][0] != KIND_EVENT;
-      is_current[s]  = is_event[s] && entry_class[s][0] == CLASS_CURRENT;
-      is_later[s]    = is_event[s] && entry_class[s][0] == CLASS_LATER;
-      is_passed[s]   = is_event[s] && entry_class[s][0] == CLASS_PASSED;
+      is_event[s]    = entry_valid[s] && first_kind[s] == KIND_EVENT;
+      is_marker[s]   = entry_valid[s] && first_kind[s] != KIND_EVENT;
+      is_current[s]  = is_event[s] && first_class[s] == CLASS_CURRENT;
+      is_later[s]    = is_event[s] && first_class[s] == CLASS_LATER;
+      is_passed[s]   = is_event[s] && first_class[s] == CLASS_PASSED;
 
       // Count the head event's hits that wait in staging, eight at most
       available[s] = 4'd8;
@@ -199,15 +219,16 @@ module event_builder #(
       if (remaining[s] < 16'(available[s])) begin
         available[s] = remaining[s][3:0];
       end
-      all_here[s] = entry_complete[s][0] && remaining[s] == 16'(available[s]);
+      all_here[s] = first_complete[s] && remaining[s] <= 16'd8
+                 && (POINTER_BITS+1)'(remaining[s][3:0]) <= occupancy[s];
 
       // The decoder's head as seen last cycle is stale while a pop was under way
       table_empty[s] = !entry_valid[s] && !head_valid_seen[s] && !head_pop_seen[s];
     end
 
     for (int s = 0; s < 4; s++) begin
-      holds_event[s] = (entry_count[s] != 2'd0 && entry_kind[s][0] == KIND_EVENT)
-                    || (entry_count[s] == 2'd2 && entry_kind[s][1] == KIND_EVENT);
+      holds_event[s] = (entry_count[s] != 2'd0 && first_kind[s] == KIND_EVENT)
+                    || (entry_count[s] == 2'd2 && second_kind[s] == KIND_EVENT);
     end
 
     // An event counts as pending in the decoder's table or in the local
@@ -240,38 +261,57 @@ module event_builder #(
     ending        = finished == 4'hf && total <= 6'd8;
     advance       = ending && (has_event_now || is_later != 4'd0) && !status_go && !tag_write
                  && (output_space || !has_event_now);
+    blocked       = !output_space || status_go || tag_write;
 
-    if (!output_space || status_go || tag_write) begin
-      lane_cap = 4'd0;
-    end else if (advance || total > 6'd8) begin
-      lane_cap = 4'd8;
-    end else if (total == 6'd0) begin
-      lane_cap = 4'd0;
-    end else begin
-      lane_cap = 4'(total - 6'd1);
-    end
-
-    // Give lanes first to the streams whose event still has hits in the
-    // buffer, so that their staging drains and their reads go on. Each
-    // stream's lanes start after those of the streams ahead of it.
+    // Order the streams, those whose event still has hits in the buffer
+    // first, so that their staging drains and their reads go on
     for (int s = 0; s < 4; s++) begin
-      logic [5:0] ahead;
-      ahead = '0;
+      ahead[s]       = '0;
+      none_behind[s] = 1'b1;
       for (int o = 0; o < 4; o++) begin
         if (o != s && ((reading[o] && !reading[s]) || (reading[o] == reading[s] && o < s))) begin
-          ahead = ahead + 6'(sendable[o]);
+          ahead[s] = ahead[s] + 6'(sendable[o]);
+        end else if (o != s && sendable[o] != 4'd0) begin
+          none_behind[s] = 1'b0;
         end
       end
-      if (ahead >= 6'(lane_cap)) begin
-        lane_base[s]   = lane_cap;
-        lanes_taken[s] = 4'd0;
-      end else begin
-        lane_base[s]   = 4'(ahead);
-        lanes_taken[s] = 4'(ahead) + sendable[s] > lane_cap ? lane_cap - 4'(ahead) : sendable[s];
-      end
     end
-    lanes_used = total < 6'(lane_cap) ? 4'(total) : lane_cap;
-    beat_go    = (advance && has_event_now) || lanes_used != 4'd0;
+
+    // Share the lanes as if the tag goes on: fill eight lanes, or hold back
+    // the last stream's last hit. The end of the tag settles late, so it
+    // only swaps in the full share, which every stream then gets.
+    for (int s = 0; s < 4; s++) begin
+      if (blocked) begin
+        lanes_taken_on[s] = 4'd0;
+      end else if (total > 6'd8) begin
+        if (ahead[s] >= 6'd8) begin
+          lanes_taken_on[s] = 4'd0;
+        end else if (ahead[s] + 6'(sendable[s]) > 6'd8) begin
+          lanes_taken_on[s] = 4'(6'd8 - ahead[s]);
+        end else begin
+          lanes_taken_on[s] = sendable[s];
+        end
+      end else if (none_behind[s] && sendable[s] != 4'd0) begin
+        lanes_taken_on[s] = sendable[s] - 4'd1;
+      end else begin
+        lanes_taken_on[s] = sendable[s];
+      end
+      // Note whether the whole rest of the event fits the share
+      fits[s] = remaining[s][3:0] == 4'd0
+             || (!blocked && (total > 6'd8 ? ahead[s] + 6'(sendable[s]) <= 6'd8 : !none_behind[s]));
+      lane_base[s]   = 4'(ahead[s]);
+      lanes_taken[s] = advance ? sendable[s] : lanes_taken_on[s];
+    end
+
+    if (blocked || total == 6'd0) begin
+      lanes_used_on = 4'd0;
+    end else if (total > 6'd8) begin
+      lanes_used_on = 4'd8;
+    end else begin
+      lanes_used_on = 4'(total - 6'd1);
+    end
+    lanes_used = advance ? 4'(total) : lanes_used_on;
+    beat_go    = advance ? has_event_now : lanes_used_on != 4'd0;
 
     // Mark each stream's lanes between its first lane and the next stream's
     for (int s = 0; s < 4; s++) begin
@@ -288,13 +328,14 @@ module event_builder #(
     for (int s = 0; s < 4; s++) begin
       dropped[s]    = is_passed[s] && drop_allowed ? available[s] : 4'd0;
       popped[s]     = lanes_taken[s] + dropped[s];
-      event_done[s] = (can_send[s] && entry_complete[s][0] && remaining[s] == 16'(lanes_taken[s]))
+      event_done[s] = (can_send[s] && all_here[s] && (advance || fits[s]))
                    || (is_passed[s] && drop_allowed && all_here[s]);
       entry_pop[s]  = event_done[s] || is_marker[s];
     end
   end
 
-  // Refresh, retire and fetch the local copies of the table heads
+  // Refresh, retire and fetch the local copies of the table heads. The two
+  // copies form a ring, so that retiring an entry only moves the first one.
   always_comb begin
     entry_count_next    = entry_count;
     entry_kind_next     = entry_kind;
@@ -306,9 +347,11 @@ module event_builder #(
     remaining_next      = remaining;
 
     for (int s = 0; s < 4; s++) begin
-      logic       tail;
-      logic       linked;
-      logic       fetch;
+      logic        tail;
+      logic        tail_slot;
+      logic        fill_slot;
+      logic        linked;
+      logic        fetch;
       logic [1:0]  count;
       logic [1:0]  head_class;
       logic [15:0] grown;
@@ -336,37 +379,36 @@ module event_builder #(
       end
 
       // Follow the hit count of an entry still open in the decoder
-      tail   = entry_count[s] == 2'd2;
-      linked = entry_count[s] != 2'd0 && entry_linked[s][tail];
+      tail      = entry_count[s] == 2'd2;
+      tail_slot = first[s] ^ tail;
+      linked    = entry_count[s] != 2'd0 && entry_linked[s][tail_slot];
       if (linked && !head_pop[s]) begin
-        entry_hits_next[s][tail]     = head_hits[s];
-        entry_complete_next[s][tail] = head_complete[s];
-        entry_linked_next[s][tail]   = !head_complete[s];
-        head_pop_next[s]             = head_complete[s];
+        entry_hits_next[s][tail_slot]     = head_hits[s];
+        entry_complete_next[s][tail_slot] = head_complete[s];
+        entry_linked_next[s][tail_slot]   = !head_complete[s];
+        head_pop_next[s]                  = head_complete[s];
       end
 
-      count = entry_count[s];
+      count         = entry_count[s];
+      first_next[s] = first[s];
       if (entry_pop[s]) begin
-        entry_kind_next[s][0]     = entry_kind_next[s][1];
-        entry_tag_next[s][0]      = entry_tag_next[s][1];
-        entry_hits_next[s][0]     = entry_hits_next[s][1];
-        entry_complete_next[s][0] = entry_complete_next[s][1];
-        entry_linked_next[s][0]   = entry_linked_next[s][1];
-        entry_class_next[s][0]    = entry_class_next[s][1];
-        count                     = count - 2'd1;
+        first_next[s] = !first[s];
+        count         = count - 2'd1;
       end
 
-      // Copy a new head once the last pop has reached the decoder
-      fetch = head_valid[s] && !head_pop[s] && !linked && entry_count[s] != 2'd2;
+      // Copy a new head once the last pop has reached the decoder. It goes
+      // behind the entries held before this cycle's retirement.
+      fetch     = head_valid[s] && !head_pop[s] && !linked && entry_count[s] != 2'd2;
+      fill_slot = first[s] ^ entry_count[s][0];
       if (fetch) begin
-        entry_kind_next[s][count[0]]     = head_kind[s];
-        entry_tag_next[s][count[0]]      = head_tag[s];
-        entry_hits_next[s][count[0]]     = head_hits[s];
-        entry_complete_next[s][count[0]] = head_complete[s] || head_kind[s] != KIND_EVENT;
-        entry_linked_next[s][count[0]]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
-        entry_class_next[s][count[0]]    = head_class;
-        head_pop_next[s]                 = head_complete[s] || head_kind[s] != KIND_EVENT;
-        count                            = count + 2'd1;
+        entry_kind_next[s][fill_slot]     = head_kind[s];
+        entry_tag_next[s][fill_slot]      = head_tag[s];
+        entry_hits_next[s][fill_slot]     = head_hits[s];
+        entry_complete_next[s][fill_slot] = head_complete[s] || head_kind[s] != KIND_EVENT;
+        entry_linked_next[s][fill_slot]   = !head_complete[s] && head_kind[s] == KIND_EVENT;
+        entry_class_next[s][fill_slot]    = head_class;
+        head_pop_next[s]                  = head_complete[s] || head_kind[s] != KIND_EVENT;
+        count                             = count + 2'd1;
       end
       entry_count_next[s] = count;
 
@@ -375,12 +417,15 @@ module event_builder #(
       // borrow picks one of two upper halves formed ahead.
       grown = remaining[s];
       if (linked && !tail && !head_pop[s]) begin
-        grown = remaining[s] + 16'(2'(head_hits[s][1:0] - entry_hits[s][0][1:0]));
+        grown = remaining[s] + 16'(2'(head_hits[s][1:0] - first_hits[s][1:0]));
       end
       upper_less = grown[15:4] - 12'd1;
       lower      = {1'b0, grown[3:0]} - 5'(popped[s]);
-      if (entry_pop[s] || entry_count[s] == 2'd0) begin
-        remaining_next[s] = entry_hits_next[s][0];
+      if (count == 2'd0) begin
+        // Clear the count of an empty table, as it orders the lanes
+        remaining_next[s] = '0;
+      end else if (entry_pop[s] || entry_count[s] == 2'd0) begin
+        remaining_next[s] = entry_hits_next[s][first_next[s]];
       end else begin
         remaining_next[s] = {lower[4] ? upper_less : grown[15:4], lower[3:0]};
       end
@@ -396,6 +441,7 @@ module event_builder #(
       entry_complete <= '0;
       entry_linked   <= '0;
       entry_class    <= '0;
+      first          <= '0;
       head_pop       <= '0;
     end else begin
       entry_count    <= entry_count_next;
@@ -405,6 +451,7 @@ module event_builder #(
       entry_complete <= entry_complete_next;
       entry_linked   <= entry_linked_next;
       entry_class    <= entry_class_next;
+      first          <= first_next;
       head_pop       <= head_pop_next;
     end
   end
@@ -457,10 +504,10 @@ module event_builder #(
 
         remaining[s]     <= remaining_next[s];
         credit_return[s] <= dropped[s] + (output_load ? taken_count[s] : 4'd0);
-        if (is_marker[s] && entry_kind[s][0] == KIND_ENABLE) begin
+        if (is_marker[s] && first_kind[s] == KIND_ENABLE) begin
           view[s] <= 1'b1;
         end
-        if (is_marker[s] && entry_kind[s][0] == KIND_DISABLE) begin
+        if (is_marker[s] && first_kind[s] == KIND_DISABLE) begin
           view[s] <= 1'b0;
         end
         if (advance || tag_write) begin
@@ -620,10 +667,14 @@ module event_builder #(
   // that a status beat takes no lanes
   for (genvar s = 0; s < 4; s++) begin : gen_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      entry_count[s] != 2'd0 && entry_linked[s][0] && !head_pop[s]
-      |-> head_hits[s] - entry_hits[s][0] <= 16'd2);
+      entry_count[s] != 2'd0 && first_linked[s] && !head_pop[s]
+      |-> head_hits[s] - first_hits[s] <= 16'd2);
   end
   assert property (@(posedge clk) disable iff (!rst_n) !(load_status && load_select != '0));
+
+  // Check that a tag ends only with every sending stream's rest in staging,
+  // which the full share at the tag's end relies on
+  assert property (@(posedge clk) disable iff (!rst_n) advance |-> (can_send & ~all_here) == 4'd0);
 `endif
 
 endmodule
