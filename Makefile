@@ -39,7 +39,7 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan bench ci
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan bench ci picture
 
 # Run-time SRAM views
 # The LEF gets an antenna gate area on every input pin, which the kit's view
@@ -132,3 +132,13 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# Layout picture of the detailed placement, drawn large and scaled down so
+# that the cells show
+picture: doc/images/placement.png
+
+doc/images/placement.png: $(FLOW_DIR)/6_dplace.odb $(call content,scripts/layout_picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=3000 PICTURE_DEF=$(FLOW_DIR)/6_dplace.def \
+	  PICTURE_PNG=$(FLOW_DIR)/6_dplace.png openroad -no_splash -exit scripts/layout_picture.tcl \
+	  > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/6_dplace.png -resize 800x -colors 32 $@
