@@ -313,7 +313,10 @@ holds nothing else:
      - 15
 
 There is no margin, so no stage may be added. An assertion in the decoder
-checks the bound on every region.
+checks the bound on every region whose pipeline was otherwise empty. When the
+region's earlier words arrive just before its last one, their slices go
+first: at a 24-bit slice a 16-hit region whose words arrive back to back has
+its hits written up to 17 cycles after its last word.
 
 Hit buffer
 ~~~~~~~~~~
