@@ -66,19 +66,20 @@ module stream_aligner #(
   assign word_frame = main_frame;
   assign word_enabled = main_enabled;
 
-  // Store the word while decoding, drop it while disabled. Words taken
-  // before a disable are still stored and decoded.
+  // Store the word while decoding, drop it while disabled. Each word
+  // follows the enable that it was taken with, so words taken before a
+  // disable are still stored and decoded, and words taken after it never.
   logic [1:0] keep;
 
-  assign store = main_valid & (active | activate | keep != 0) & ring_room & ~flush;
+  assign store = main_valid & main_enabled & (active | activate | keep != 0) & ring_room & ~flush;
   assign word_kept = store | (keep != 0);
-  assign take = store | (main_valid & ~active & ~activate & keep == 0 & ~hold_frame);
+  assign take = store | (main_valid & ~hold_frame & (~main_enabled | (~active & ~activate & keep == 0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       keep <= '0;
     end else if (stop) begin
-      keep <= 2'(main_valid) + 2'(skid_valid) - 2'(store);
+      keep <= 2'(main_valid & main_enabled) + 2'(skid_valid & skid_enabled) - 2'(store);
     end else if (store && keep != 0) begin
       keep <= keep - 2'd1;
     end

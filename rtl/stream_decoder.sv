@@ -85,8 +85,14 @@ module stream_decoder #(
   assign flush = disabling && drain_cycles == 3'd7 && (starved_cycles == 3'd7 || tag_waiting);
   assign marker_insert = ((flush || disable_marker_pending) && table_free) || activate;
   assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
-  assign activate = !active && !disabling && enable && word_valid && word_frame && word_enabled
-                    && table_free && !disable_marker_pending;
+
+  // Every word follows the ENABLE value that it was taken with, also when
+  // the register changed at the same edge. A frame word taken while enabled
+  // starts the stream, and one that finds the table full waits for room.
+  logic frame_waiting;
+
+  assign frame_waiting = !active && !disabling && word_valid && word_frame && word_enabled;
+  assign activate = frame_waiting && table_free && !disable_marker_pending;
   assign table_room = table_event_room && !marker_insert;
 
   always_ff @(posedge clk) begin
@@ -162,7 +168,7 @@ module stream_decoder #(
     .active         (active),
     .activate       (activate),
     .stop           (stop),
-    .hold_frame     (disabling && enable && word_frame && word_enabled),
+    .hold_frame     ((disabling && word_frame && word_enabled) || (frame_waiting && !activate)),
     .flush          (flush),
     .enable         (enable),
     .word_valid     (word_valid),

@@ -908,6 +908,44 @@ module stream_decoder_tb;
     finish_test("disable after taken words", 100);
   endtask
 
+  // A frame taken at the edge where ENABLE falls, while an enable waits for
+  // a frame, saw the stream enabled: it starts the event, which the disable
+  // then closes with its error flag. Words taken after that edge are dropped.
+  task automatic test_enable_pending();
+    int accepted_before;
+    $display("test: frame taken at the edge of a disable, with an enable pending");
+    reset_all();
+    drive_enable = 1'b0;
+    #3;
+    enable = 1'b0;
+    add_marker(2);
+    repeat (20) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    repeat (5) @(posedge clk);
+    add_marker(1);
+    random_event(5, 30, 4, 50);
+    end_frame(5, 1'b1, 0, 1'b1);
+    entry_error[entry_error.size() - 1] = 1'b1;
+    entry_prefix[entry_prefix.size() - 1] = 1'b1;
+    add_marker(2);
+    accepted_before = words_accepted;
+    #3;
+    drive_enable = 1'b1;
+    wait (words_accepted == accepted_before + 1);
+    #3;
+    enable = 1'b0;
+    wait (words.size() == 0);
+    repeat (40) @(posedge clk);
+    #3;
+    if (error_count != 10'd1) fail($sformatf("error count %0d", error_count));
+    enable = 1'b1;
+    add_marker(1);
+    random_event(6, 20, 4, 50);
+    end_frame(6, 1'b1, 0, 1'b1);
+    finish_test("enable pending at a disable", 20000);
+  endtask
+
   // Disable with a full table, and enable changes without frames between them
   task automatic test_enable_edges();
     $display("test: disable with a full table, repeated enable changes");
@@ -1066,6 +1104,7 @@ module stream_decoder_tb;
     test_enable();
     test_enable_edges();
     test_disable_taken();
+    test_enable_pending();
     test_soak(400);
     test_reset();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
