@@ -5,12 +5,13 @@ package hmd_bench_pkg;
   // Must match the block's SLICE_BITS
   localparam int SLICE_BITS = 24;
 
-  // Builder cycles from buffer write to bus, assumed for the latency check
-  localparam int BUILDER_LATENCY = 6;
+  // Cycles from a region's last word to its buffer write, and from there to the bus
   localparam int REGION_LATENCY = 15;
+  localparam int BUILDER_LATENCY = 6;
 
   // Pause before a region's last word, so that the stream's pipeline holds nothing else
   localparam int SETTLE_GAP = 20;
+
   localparam int DEFAULT_TIMEOUT = 64;
 
   // Cycles from a status request to its beat when no tag is being sent
