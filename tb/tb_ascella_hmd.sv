@@ -9,6 +9,9 @@ package hmd_bench_pkg;
   localparam int REGION_LATENCY = 15;
   localparam int BUILDER_LATENCY = 6;
 
+  // Region latency when the region's words arrive back to back
+  localparam int BURST_LATENCY = 17;
+
   // Pause before a region's last word, so that the stream's pipeline holds nothing else
   localparam int SETTLE_GAP = 20;
 
@@ -1054,7 +1057,8 @@ package hmd_bench_pkg;
     // Region of hits first to first + 15, complete in word last_word. The builder keeps back the
     // tag's last available hit until the tag is finished, so the region's 16th hit is not timed.
     // Cycles count from the edge that takes the word to the edge after which the hit is on the bus.
-    function automatic void check_latency(string label, event_record record, int last_word = 1, int first = 1);
+    function automatic void check_latency(string label, event_record record, int last_word = 1, int first = 1,
+                                          int bound = REGION_LATENCY + BUILDER_LATENCY);
       longint accepted_at;
       longint worst = 0;
       if (record == null || record.hit_cycles.size() < first + 16 || record.word_cycles.size() <= last_word) begin
@@ -1066,9 +1070,8 @@ package hmd_bench_pkg;
       for (int i = first; i < first + 15; i++)
         if (record.hit_cycles[i] - accepted_at > worst) worst = record.hit_cycles[i] - accepted_at;
       note($sformatf("%s: 15th hit on the bus %0d cycles after the word, bound %0d; 16th after %0d", label, worst,
-                     REGION_LATENCY + BUILDER_LATENCY, record.hit_cycles[first + 15] - accepted_at));
-      if (worst > REGION_LATENCY + BUILDER_LATENCY)
-        fail($sformatf("%s: region hits took %0d cycles, bound %0d", label, worst, REGION_LATENCY + BUILDER_LATENCY));
+                     bound, record.hit_cycles[first + 15] - accepted_at));
+      if (worst > bound) fail($sformatf("%s: region hits took %0d cycles, bound %0d", label, worst, bound));
     endfunction
 
     task automatic run_latency();
@@ -1118,6 +1121,15 @@ package hmd_bench_pkg;
       record = board.streams[0].current;
       wait_drained(3000, "boundary region with timeout");
       check_latency("boundary region with timeout", record);
+
+      note("the region of the first case with its words back to back");
+      boundary_frame(8'd4, 1, words);
+      queue_words(0, words[0:1], 0, SETTLE_GAP);
+      queue_words(0, words[2:2], 0, 100);
+      while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd4)) tick();
+      record = board.streams[0].current;
+      wait_drained(3000, "boundary region in a burst");
+      check_latency("boundary region in a burst", record, 1, 1, BURST_LATENCY + BUILDER_LATENCY);
 
       note("the worked example of the stream code, tag 0x2A");
       write_tag(12'h02A);
