@@ -749,6 +749,9 @@ module boundary_decoder #(
     end
   end
 
+  // Take the bits past the head slice from the next slice's window when it
+  // is queued, because it went out later and can hold words that the head's
+  // window still lacked
   always_ff @(posedge stream_clk) begin
     if (|commit_valid) begin
       item_region <= commit_region;
@@ -759,7 +762,8 @@ module boundary_decoder #(
       item_start  <= commit_start;
       item_finish <= commit_finish;
       item_event  <= commit_event;
-      item_window <= {slot_window[head_slot], slot_window[next_slot][WINDOW_BITS-S:WINDOW_BITS-1]};
+      item_window <= next_valid ? {slot_window[head_slot][0:S-1], slot_window[next_slot]}
+                                : {slot_window[head_slot], slot_window[next_slot][WINDOW_BITS-S:WINDOW_BITS-1]};
     end
   end
 

@@ -183,7 +183,18 @@ module stream_aligner #(
     end
   end
 
-  // Window at the issue position
+  // Slice that goes out in this cycle: the issue position, or the slice
+  // after it once a partial slice went out with new words
+  logic       ahead;
+  logic [8:0] next_position;
+  logic [3:0] next_number;
+  logic [8:0] base;
+  logic [8:0] base_present;
+
+  assign base = ahead ? next_position : issue_position;
+  assign base_present = 9'({word_count[2:0], 6'd0} - base);
+
+  // Window at the slice
   logic [0:255]                 ring;
   logic [0:255+WINDOW_BITS]     doubled;
   logic [7:0]                   ring_start;
@@ -193,47 +204,80 @@ module stream_aligner #(
   end
 
   assign doubled = {ring, ring[0:WINDOW_BITS-1]};
-  assign ring_start = issue_position[7:0] & ~8'((1 << STEP_LOG) - 1);
+  assign ring_start = base[7:0] & ~8'((1 << STEP_LOG) - 1);
   assign issue_window = doubled[ring_start +: WINDOW_BITS];
 
   // Word boundaries inside the window
   logic [5:0] boundary;
   logic [2:0] first_word;
 
-  assign boundary = 6'(7'd64 - {1'b0, issue_position[5:0]});
-  assign first_word = 3'(issue_position[8:6] + (issue_position[5:0] != 0));
+  assign boundary = 6'(7'd64 - {1'b0, base[5:0]});
+  assign first_word = 3'(base[8:6] + (base[5:0] != 0));
 
   for (genvar index = 0; index < 3; index++) begin : g_boundary
     logic [8:0] position;
     logic [1:0] slot;
     assign position = 9'(boundary) + 9'(64 * index);
     assign slot = 2'(first_word + 3'(index));
-    assign issue_frames[index] = (position < 9'(WINDOW_BITS)) && (position < present)
+    assign issue_frames[index] = (position < 9'(WINDOW_BITS)) && (position < base_present)
                                  && slot_frame[slot];
   end
 
   assign issue_boundary = boundary;
   assign issue_tag = slot_data[2'(first_word)][63:56];
-  assign issue_bits = (present > 9'(WINDOW_BITS)) ? 8'(WINDOW_BITS) : present[7:0];
-  assign issue_sequence = slice_number;
-  assign issue_valid = (present != 0) & ~flush;
+  assign issue_bits = (base_present > 9'(WINDOW_BITS)) ? 8'(WINDOW_BITS) : base_present[7:0];
+  assign issue_sequence = ahead ? next_number : slice_number;
+  assign issue_valid = (base_present != 0) & ~flush;
 
   // Advance once a slice went out with its whole window present. Skip to the
   // loop's head slice when the loop has already passed a partial one.
   logic [8:0] loop_lead;
+  logic       jump;
+  logic       issued;
+  logic       advance;
 
   assign loop_lead = 9'(loop_base - issue_position);
+  assign jump = (loop_lead != 0) && !loop_lead[8];
+  assign issued = issue_valid && issue_ready;
+  assign advance = issued && !ahead && (present >= 9'(WINDOW_BITS));
 
   always_ff @(posedge stream_clk) begin
     if (!rst_n || flush) begin
       issue_position <= '0;
-      slice_number       <= '0;
-    end else if (loop_lead != 0 && !loop_lead[8]) begin
+      next_position  <= 9'(SLICE_BITS);
+      slice_number   <= '0;
+      next_number    <= 4'd1;
+    end else if (jump) begin
       issue_position <= loop_base;
-      slice_number       <= loop_sequence;
-    end else if (issue_valid && issue_ready && present >= 9'(WINDOW_BITS)) begin
-      issue_position <= issue_position + 9'(SLICE_BITS);
-      slice_number       <= slice_number + 4'd1;
+      next_position  <= 9'(loop_base + 9'(SLICE_BITS));
+      slice_number   <= loop_sequence;
+      next_number    <= 4'(loop_sequence + 4'd1);
+    end else if (advance) begin
+      issue_position <= next_position;
+      next_position  <= 9'(next_position + 9'(SLICE_BITS));
+      slice_number   <= next_number;
+      next_number    <= 4'(next_number + 4'd1);
+    end
+  end
+
+  // Send the following slice once after a partial one that carried new
+  // words, so that the loop finds it when it runs past the partial one.
+  logic [3:0] ahead_words;
+
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n || flush) begin
+      ahead       <= 1'b0;
+      ahead_words <= '0;
+    end else if (jump) begin
+      ahead <= 1'b0;
+    end else if (ahead) begin
+      if (issued) begin
+        ahead       <= 1'b0;
+        ahead_words <= word_count;
+      end
+    end else begin
+      ahead <= issued && (present < 9'(WINDOW_BITS)) && (present > 9'(SLICE_BITS))
+               && (word_count != ahead_words);
     end
   end
 
