@@ -124,6 +124,12 @@ module stream_decoder_tb;
   longint      accept_cycle[int];
   bit          time_regions = 1'b0;
   int          worst_latency = 0;
+  int          worst_burst = 0;
+  bit          burst_phase = 1'b0;
+
+  // A region whose words arrive back to back may wait for the slices of its
+  // earlier words, up to this many cycles after its last word
+  localparam int BURST_LATENCY = 17;
   int          timed_regions = 0;
 
   function automatic int next_random(int limit);
@@ -358,10 +364,14 @@ module stream_decoder_tb;
     if (expected_last[0] && expected_timed[0]) begin
       int latency;
       latency = int'(cycle + 1 - accept_cycle[expected_word[0]]);
-      if (latency > 15) $display("  region ending in word %0d accepted at %0d, last hit written at %0d",
+      if (latency > (burst_phase ? BURST_LATENCY : 15)) $display("  region ending in word %0d accepted at %0d, last hit written at %0d",
                                  expected_word[0], accept_cycle[expected_word[0]], cycle + 1);
       timed_regions++;
-      if (latency > worst_latency) worst_latency = latency;
+      if (burst_phase) begin
+        if (latency > worst_burst) worst_burst = latency;
+      end else if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
     end
     void'(expected_hits.pop_front());
     void'(expected_word.pop_front());
@@ -692,11 +702,34 @@ module stream_decoder_tb;
         if (words.size() == 1 && head_hits < 16'd17) fail($sformatf("only %0d hits written after the pause", head_hits));
       end
     end
+    // Send the same frames with their words back to back, then pause
+    burst_phase = 1'b1;
+    worst_burst = 0;
+    for (int e = 16; e < 24; e++) begin
+      begin_frame(e);
+      add_column(9);
+      add_region(1'b0, 1'b1, 0, 16'h8000);
+      add_region(e % 2, 1'b0, 77, 16'hffff);
+      if (e % 2 == 0) add_region(1'b1, 1'b1, 0, 16'h8000);
+      end_frame(e, 1'b1, 0, 1'b1);
+      drive_enable = 1'b1;
+      wait (words.size() == 0);
+      #3;
+      drive_enable = 1'b0;
+      repeat (100) @(posedge clk);
+      #3;
+    end
     drive_enable = 1'b1;
     finish_test("latency", 20000);
+    burst_phase = 1'b0;
     $display("FIGURE latency_cycles %0d over %0d regions", worst_latency, timed_regions);
+    $display("FIGURE burst_latency_cycles %0d", worst_burst);
     if (worst_latency > 15) begin
       fail($sformatf("latency %0d above 15", worst_latency));
+      failed_tests++;
+    end
+    if (worst_burst > BURST_LATENCY) begin
+      fail($sformatf("latency %0d above %0d in a burst", worst_burst, BURST_LATENCY));
       failed_tests++;
     end
   endtask
