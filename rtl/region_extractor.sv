@@ -117,7 +117,7 @@ module region_extractor #(
     assign start = item_start[k][START_BITS-1:0];
 
     start_range : assert property (@(posedge clk) item_valid[k] |-> item_start[k] < 8'(2 ** START_BITS));
-    assign head = front_padded[start +: 46];
+    assign head = front_padded[7'(start) +: 46];
     assign region_time[k] = back_padded[item_finish[k] +: 64];
     assign neighbour = head[7];
     assign map = neighbour ? head[8:37] : head[16:45];
