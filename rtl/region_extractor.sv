@@ -101,6 +101,16 @@ module region_extractor #(
   assign front_padded = {6'd0, item_window};
   assign back_padded = {64'd0, item_window};
 
+  // Cut from bit-reversed copies
+  // A netlist writer turns a variable part-select of an ascending range into
+  // one with a negative base, which some simulators misread, so the cuts are
+  // taken from descending copies and turned back.
+  logic [6+UNION_BITS-1:0]  front_reversed;
+  logic [64+UNION_BITS-1:0] back_reversed;
+
+  assign front_reversed = {<<{front_padded}};
+  assign back_reversed = {<<{back_padded}};
+
   logic [1:0][5:0] carried_column;
   logic [1:0][7:0] carried_row;
 
@@ -117,8 +127,13 @@ module region_extractor #(
     assign start = item_start[k][START_BITS-1:0];
 
     start_range : assert property (@(posedge clk) item_valid[k] |-> item_start[k] < 8'(2 ** START_BITS));
-    assign head = front_padded[7'(start) +: 46];
-    assign region_time[k] = back_padded[item_finish[k] +: 64];
+    logic [45:0] head_reversed;
+    logic [63:0] time_reversed;
+
+    assign head_reversed = front_reversed[7'(start) +: 46];
+    assign time_reversed = back_reversed[item_finish[k] +: 64];
+    assign head = {<<{head_reversed}};
+    assign region_time[k] = {<<{time_reversed}};
     assign neighbour = head[7];
     assign map = neighbour ? head[8:37] : head[16:45];
     assign region_mask[k] = map_node(map);

@@ -205,7 +205,15 @@ module stream_aligner #(
 
   assign doubled = {ring, ring[0:WINDOW_BITS-1]};
   assign ring_start = base[7:0] & ~8'((1 << STEP_LOG) - 1);
-  assign issue_window = doubled[ring_start +: WINDOW_BITS];
+
+  // Cut the window from a bit-reversed copy, for the reason given in the
+  // region extractor
+  logic [255+WINDOW_BITS:0] doubled_reversed;
+  logic [WINDOW_BITS-1:0]   window_reversed;
+
+  assign doubled_reversed = {<<{doubled}};
+  assign window_reversed = doubled_reversed[ring_start +: WINDOW_BITS];
+  assign issue_window = {<<{window_reversed}};
 
   // Word boundaries inside the window
   logic [5:0] boundary;
