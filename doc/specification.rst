@@ -315,8 +315,8 @@ holds nothing else:
 There is no margin, so no stage may be added. An assertion in the decoder
 checks the bound on every region whose pipeline was otherwise empty. When the
 region's earlier words arrive just before its last one, their slices go
-first: at a 24-bit slice a 16-hit region whose words arrive back to back has
-its hits written up to 17 cycles after its last word.
+first: a 16-hit region whose words arrive back to back has its hits written
+up to 17 cycles after its last word (16 measured at 24- and 32-bit slices).
 
 Hit buffer
 ~~~~~~~~~~
@@ -414,9 +414,13 @@ hits already in its pipeline are written, so the closed event is delivered
 whole.
 
 An enable acts at the next word whose frame bit is set: an enable marker is
-entered, then the event of that frame. A frame word accepted while ``ENABLE``
-was 0 does not enable the stream, and ``ENABLE`` rising and falling again
-before such a word enters no marker. The enable logic, the ready output and
+entered, then the event of that frame. Each word follows the ``ENABLE`` value
+with which it was accepted. A frame word accepted while ``ENABLE`` was 0 does
+not enable the stream, and ``ENABLE`` rising and falling again before such a
+word enters no marker. A frame word accepted at the edge where a write clears
+``ENABLE``, while an enable waits for a frame, starts its event, which the
+disable then closes with its error flag. A frame that finds the event table
+full waits at the input until an entry frees. The enable logic, the ready output and
 the event table are on the ungated clock.
 
 Status
