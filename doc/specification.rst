@@ -349,6 +349,7 @@ finished with the current tag when one of these holds:
 * its event for the current tag is complete and all its hits are sent;
 * its oldest table entry is an event for a later tag;
 * its view is disabled;
+* its next frame waits on a tag ahead of the window;
 * it is marked missing.
 
 Each stream has a missing timer. It counts the cycles in which the stream's
@@ -397,6 +398,12 @@ two cycles earlier, and enters the event one cycle later:
    * - 128 to 255
      - the tag is passed: the frame is accepted, its hits are dropped, and
        the stream's discard counter counts it
+
+A stream whose next frame waits because its tag is ahead of the window is
+finished with the current tag, and counts as holding an event for the other
+streams' missing timers. When every stream waits so, the builder steps
+through the tags that no stream delivered, one a cycle, until the first
+waiting tag comes inside the window.
 
 An event whose tag is passed while it waits at the head of the table, which
 happens only when a chip sends tags out of order, is read out and dropped in
