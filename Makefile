@@ -127,7 +127,7 @@ bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call conten
 
 # Continuous integration
 ci:
-	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench
+	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,mutants --out build/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early

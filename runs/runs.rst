@@ -39,3 +39,13 @@ global routing runs. DRC counts are blank until the layout is routed.
      -
      - 1,158,435
      - 138,196
+   * - :doc:`r03_decoder_fixes_placement`
+     - 36d2a49
+     - detailed placement
+     - -0.062
+     - -0.166
+     - +0.530
+     - 0.100
+     -
+     - 1,174,534
+     - 140,495
