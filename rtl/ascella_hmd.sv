@@ -71,6 +71,7 @@ module ascella_hmd #(
   logic [3:0][15:0] head_hits;
   logic [3:0]       head_pop;
   logic [3:0]       frame_open;
+  logic [3:0]       ahead_wait;
   logic [3:0]       pending_event;
   logic [3:0][9:0]  discard_count;
   logic [3:0][9:0]  error_count;
@@ -132,6 +133,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[0]),
     .pending_event (pending_event[0]),
     .frame_open    (frame_open[0]),
+    .ahead_wait    (ahead_wait[0]),
     .idle_timeout  (),
     .discard_count (discard_count[0]),
     .error_count   (error_count[0])
@@ -182,6 +184,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[1]),
     .pending_event (pending_event[1]),
     .frame_open    (frame_open[1]),
+    .ahead_wait    (ahead_wait[1]),
     .idle_timeout  (),
     .discard_count (discard_count[1]),
     .error_count   (error_count[1])
@@ -232,6 +235,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[2]),
     .pending_event (pending_event[2]),
     .frame_open    (frame_open[2]),
+    .ahead_wait    (ahead_wait[2]),
     .idle_timeout  (),
     .discard_count (discard_count[2]),
     .error_count   (error_count[2])
@@ -282,6 +286,7 @@ module ascella_hmd #(
     .head_pop      (head_pop[3]),
     .pending_event (pending_event[3]),
     .frame_open    (frame_open[3]),
+    .ahead_wait    (ahead_wait[3]),
     .idle_timeout  (),
     .discard_count (discard_count[3]),
     .error_count   (error_count[3])
@@ -321,6 +326,7 @@ module ascella_hmd #(
     .head_pop       (head_pop),
     .pending_event  (pending_event),
     .frame_open     (frame_open),
+    .ahead_wait     (ahead_wait),
     .discard_count  (discard_count),
     .error_count    (error_count),
     .enable         (enable),

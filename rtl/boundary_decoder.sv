@@ -56,6 +56,7 @@ module boundary_decoder #(
   output logic                     frame_active,
   output logic                     starved,
   output logic                     tag_waiting,
+  output logic                     ahead_wait,
   output logic [8:0]               loop_position,
   output logic [8:0]               loop_base,
   output logic [3:0]               loop_sequence
@@ -768,11 +769,32 @@ module boundary_decoder #(
   end
 
   // Status
+  logic [7:0] waiting_tag;
+
   always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       tag_waiting <= 1'b0;
     end else begin
       tag_waiting <= run_steps && first_step == STEP_TAG && first_stall;
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    waiting_tag <= first_tag;
+  end
+
+  // Judge a waiting tag against the builder's tag itself, not the loop's
+  // copy, so that the flag falls one cycle after the tag comes inside the
+  // window and the builder never steps past it
+  logic [7:0] waiting_distance;
+
+  assign waiting_distance = 8'(waiting_tag - current_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_wait <= 1'b0;
+    end else begin
+      ahead_wait <= tag_waiting && !waiting_distance[7] && waiting_distance >= 8'(window);
     end
   end
 

@@ -22,6 +22,7 @@ module event_builder #(
   output logic [3:0]       head_pop,
   input  logic [3:0]       pending_event,
   input  logic [3:0]       frame_open,
+  input  logic [3:0]       ahead_wait,
   input  logic [3:0][9:0]  discard_count,
   input  logic [3:0][9:0]  error_count,
 
@@ -137,6 +138,11 @@ module event_builder #(
   logic [3:0]       frame_open_seen;
   logic [3:0]       pending_seen;
   logic [3:0][15:0] missing_timer;
+  logic [3:0]       ahead_ready;
+  logic             ahead_any;
+  logic             stepped;
+  logic             tag_written;
+  logic [4:0]       window_before;
 
   // Tag state
   logic             has_event;
@@ -237,18 +243,20 @@ module event_builder #(
     for (int s = 0; s < 4; s++) begin
       other_pending[s] = 1'b0;
       for (int o = 0; o < 4; o++) begin
-        if (o != s && view[o] && ((pending_seen[o] && !head_pop_seen[o]) || holds_event[o])) begin
+        if (o != s && view[o] && ((pending_seen[o] && !head_pop_seen[o]) || holds_event[o] || ahead_ready[o])) begin
           other_pending[s] = 1'b1;
         end
       end
-      waiting[s]     = table_empty[s] && !frame_open_seen[s] && other_pending[s];
+      waiting[s]     = table_empty[s] && !frame_open_seen[s] && other_pending[s] && !ahead_ready[s];
       waited_out[s]  = timeout != 12'd0 && missing_timer[s][15:4] >= timeout;
       missing_now[s] = !missing[s] && !delivered[s] && view[s] && waiting[s] && waited_out[s];
       can_send[s]    = is_current[s] && !missing[s] && !delivered[s];
       sendable[s]    = can_send[s] ? available[s] : 4'd0;
       finished[s]    = delivered[s] || missing[s] || missing_now[s] || is_later[s]
-                    || (!view[s] && table_empty[s]) || (can_send[s] && all_here[s]);
+                    || (!view[s] && table_empty[s]) || (ahead_ready[s] && table_empty[s])
+                    || (can_send[s] && all_here[s]);
     end
+    ahead_any = (ahead_ready & view) != 4'd0;
   end
 
   // Decide the beat: end the tag when every stream is finished, else hold
@@ -259,7 +267,7 @@ module event_builder #(
     output_space  = 3'(output_occupancy) + 3'(beat_valid) < 3'd3;
     status_go     = status_pending && !tag_started && output_space && !tag_write;
     ending        = finished == 4'hf && total <= 6'd8;
-    advance       = ending && (has_event_now || is_later != 4'd0) && !status_go && !tag_write
+    advance       = ending && (has_event_now || is_later != 4'd0 || ahead_any) && !status_go && !tag_write
                  && (output_space || !has_event_now);
     blocked       = !output_space || status_go || tag_write;
 
@@ -468,6 +476,27 @@ module event_builder #(
       head_pop_seen   <= head_pop;
       frame_open_seen <= frame_open;
       pending_seen    <= pending_event;
+    end
+  end
+
+  // Take a decoder's flag of a frame that waits ahead of the window only
+  // while its tag is still ahead. The flag was judged against the tag and
+  // window of the cycle before, and the steps since then must stay below
+  // that window, so that the builder never passes the waiting tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_ready   <= '0;
+      stepped       <= 1'b0;
+      tag_written   <= 1'b0;
+      window_before <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        ahead_ready[s] <= ahead_wait[s] && !tag_write && !tag_written
+                       && 5'(advance) + 5'(stepped) < window_before;
+      end
+      stepped       <= advance;
+      tag_written   <= tag_write;
+      window_before <= window;
     end
   end
 

@@ -35,6 +35,7 @@ module stream_decoder #(
   output logic        pending_event,
   output logic        frame_open,
   output logic        idle_timeout,
+  output logic        ahead_wait,
   output logic [9:0]  discard_count,
   output logic [9:0]  error_count
 );
@@ -304,6 +305,7 @@ module stream_decoder #(
     .frame_active      (frame_active),
     .starved           (starved),
     .tag_waiting       (tag_waiting),
+    .ahead_wait        (ahead_wait),
     .loop_position     (loop_position),
     .loop_base         (loop_base),
     .loop_sequence     (loop_sequence)
@@ -461,8 +463,10 @@ module stream_decoder #(
   logic [15:0] idle_cycles;
   logic        timed_out;
 
+  // Restart the count while the next frame waits on the tag window or the
+  // table, so that a frame held back there is not closed when it resumes
   always_ff @(posedge clk) begin
-    if (!rst_n || stream_valid) begin
+    if (!rst_n || stream_valid || tag_waiting) begin
       idle_cycles <= '0;
     end else if (idle_cycles != 16'hffff) begin
       idle_cycles <= idle_cycles + 16'd1;

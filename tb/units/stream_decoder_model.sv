@@ -30,6 +30,7 @@ module stream_decoder #(
   output logic        pending_event,
   output logic        frame_open,
   output logic        idle_timeout,
+  output logic        ahead_wait,
   output logic [9:0]  discard_count,
   output logic [9:0]  error_count
 );
@@ -98,6 +99,7 @@ module stream_decoder #(
       pending_event <= 1'b0;
       frame_open    <= 1'b0;
       idle_timeout  <= 1'b0;
+      ahead_wait    <= 1'b0;
       hit_write     <= 2'b00;
       discard_count <= '0;
       error_count   <= '0;
@@ -225,6 +227,11 @@ module stream_decoder #(
         end
       end
       frame_open    <= producing || closing || frames.size() != 0;
+      ahead_wait    <= 1'b0;
+      if (!producing && !closing && frames.size() != 0) begin
+        distance = frames[0][63:56] - current_tag;
+        ahead_wait <= distance < 8'd128 && distance >= 8'(window);
+      end
       idle_timeout  <= timeout != 0 && !(producing || closing || frames.size() != 0)
                     && idle_cycles >= 16 * int'(timeout);
     end

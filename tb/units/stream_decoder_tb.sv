@@ -50,6 +50,7 @@ module stream_decoder_tb;
   logic        pending_event;
   logic        frame_open;
   logic        idle_timeout;
+  logic        ahead_wait;
   logic [9:0]  discard_count;
   logic [9:0]  error_count;
 
@@ -83,6 +84,7 @@ module stream_decoder_tb;
     .pending_event (pending_event),
     .frame_open    (frame_open),
     .idle_timeout  (idle_timeout),
+    .ahead_wait    (ahead_wait),
     .discard_count (discard_count),
     .error_count   (error_count)
   );
@@ -787,13 +789,60 @@ module stream_decoder_tb;
     if (pending_event !== 1'b1) fail("no pending event");
     if (dut.u_tracker.count != 5'd2) fail($sformatf("%0d entries in the table, expected 2", dut.u_tracker.count));
     if (words.size() == 0) fail("stream was not stalled by a tag ahead of the window");
+    if (ahead_wait !== 1'b1) fail("ahead_wait low while tag 5 waits at window 2");
     hold_pops = 1'b0;
     repeat (200) @(posedge clk);
     #3;
     current_tag = 8'd5;
+    repeat (2) @(posedge clk);
+    #3;
+    if (ahead_wait !== 1'b0) fail("ahead_wait still high with tag 5 current");
     wait_drained(20000);
     if (discard_count != 10'd1) fail($sformatf("discard count %0d", discard_count));
     finish_test("window", 100);
+  endtask
+
+  // Frame ahead of the window with an empty table: ahead_wait follows the
+  // builder's tag one cycle late, stepping the tag one a cycle while it is
+  // set stops with the frame's tag just inside the window, and the frame,
+  // idle there far past the timeout, is not closed
+  task automatic test_ahead();
+    int steps;
+    $display("test: frame waiting ahead of the window");
+    reset_all();
+    window = 5'd4;
+    timeout = 12'd1;
+    random_event(0, 5, 4, 50);
+    end_frame(0, 1'b1, 0, 1'b1);
+    random_event(40, 5, 4, 50);
+    end_frame(40, 1'b1, 0, 1'b1);
+    repeat (300) @(posedge clk);
+    #3;
+    if (current_tag != 8'd1) fail($sformatf("current tag %0d after event 0, expected 1", current_tag));
+    if (ahead_wait !== 1'b1) fail("ahead_wait low while tag 40 waits at tag 1");
+    if (frame_open !== 1'b1) fail("frame_open low while tag 40 waits");
+    if (head_valid || pending_event) fail("table not empty while tag 40 waits");
+
+    // Step the tag as the builder does when every stream waits ahead
+    steps = 0;
+    while (ahead_wait && steps < 100) begin
+      if (8'(8'd40 - current_tag) < 8'(window)) begin
+        fail($sformatf("ahead_wait high at tag %0d", current_tag));
+      end
+      current_tag = current_tag + 8'd1;
+      steps++;
+      @(posedge clk);
+      #3;
+    end
+    $display("  stepped %0d tags, ahead_wait fell at tag %0d", steps, current_tag);
+    if (current_tag != 8'd37) fail($sformatf("ahead_wait fell at tag %0d, expected 37", current_tag));
+    repeat (20) @(posedge clk);
+    #3;
+    if (ahead_wait !== 1'b0) fail("ahead_wait high after tag 40 entered");
+    wait_drained(2000);
+    if (discard_count != 10'd0) fail($sformatf("discard count %0d", discard_count));
+    if (error_count != 10'd0) fail("the frame that waited past the timeout was closed");
+    finish_test("ahead of the window", 100);
   endtask
 
   // Table full: 16 entries stall the stream until the builder pops
@@ -1132,6 +1181,7 @@ module stream_decoder_tb;
     test_latency();
     test_malformed();
     test_window();
+    test_ahead();
     test_table_full();
     test_flow();
     test_enable();

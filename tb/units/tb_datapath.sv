@@ -405,6 +405,7 @@ module tb_datapath;
       "passed":   run_passed();
       "reset":    run_reset();
       "tag":      run_tag();
+      "ahead":    run_ahead();
       default:    fail({"unknown test ", test});
     endcase
 
@@ -809,6 +810,68 @@ module tb_datapath;
       if (status_seen[32*(s+1) + 20 +: 10] != 10'd1) fail($sformatf("stream %0d discard count", s));
     end
     $display("tag: moved onto waiting events and past them");
+  endtask
+
+  // Every stream waits on a tag ahead of the window: the tag steps forward
+  // without beats until the frames enter, at windows 16, 2 and 1; then three
+  // streams wait ahead while the fourth is silent and counted missing, and
+  // one stream's slow event for the current tag holds the others' steps
+  task automatic run_ahead();
+    int start_cycle;
+    int stop_cycle;
+    for (int s = 0; s < 4; s++) send_event(s, 8'd0, 6);
+    drain(3000);
+    if (tag_count != 1) fail($sformatf("%0d tags before the jump, 1 expected", tag_count));
+
+    $display("ahead: all streams jump to tag 60 at window 16");
+    for (int s = 0; s < 4; s++) send_event(s, 8'd60, 5 + 3 * s);
+    start_cycle = -1;
+    stop_cycle  = -1;
+    for (int c = 0; c < 3000 && stop_cycle < 0; c++) begin
+      @(negedge clk);
+      if (start_cycle < 0 && u_dut.u_builder.current_tag != 8'd1) start_cycle = cycle;
+      if (u_dut.u_builder.current_tag >= 8'd45) stop_cycle = cycle;
+    end
+    if (start_cycle < 0 || stop_cycle < 0) fail("the tag did not step towards tag 60");
+    $display("FIGURE ahead_step_cycles %0d for 44 tags", stop_cycle - start_cycle + 1);
+    if (stop_cycle - start_cycle + 1 > 46) fail("the tag stepped slower than one a cycle");
+    drain(3000);
+    if (tag_count != 2) fail($sformatf("%0d tags after the jump to 60, 2 expected", tag_count));
+
+    $display("ahead: all streams jump to tag 100 at window 2, then to 130 at window 1");
+    configure(4'd5, 12'd2);
+    for (int s = 0; s < 4; s++) send_event(s, 8'd100, 4 + s);
+    drain(3000);
+    configure(4'd5, 12'd1);
+    for (int s = 0; s < 4; s++) send_event(s, 8'd130, 7);
+    drain(3000);
+    if (tag_count != 4) fail($sformatf("%0d tags after the small windows, 4 expected", tag_count));
+
+    $display("ahead: streams 0 to 2 wait on tag 150 while stream 3 is silent");
+    configure(4'd5, 12'd16);
+    configure(4'd6, 12'd2);
+    for (int s = 0; s < 3; s++) send_event(s, 8'd150, 9);
+    drain(3000);
+    if (tag_count != 5) fail($sformatf("%0d tags after tag 150, 5 expected", tag_count));
+
+    $display("ahead: stream 0 sends a slow event for tag 151, then all wait on tag 190");
+    configure(4'd6, 12'd64);
+    send_event(0, 8'd151, 200, 0, 128);
+    for (int s = 0; s < 4; s++) send_event(s, 8'd190, 10);
+    drain(5000);
+
+    configure(4'd7, 12'd0);
+    drain(200);
+    finish(0);
+    if (tag_count != 7) fail($sformatf("%0d tags, 7 expected", tag_count));
+    if (zero_beats != 0) fail($sformatf("%0d empty beats", zero_beats));
+    for (int s = 0; s < 4; s++) begin
+      if (status_seen[32*(s+1) +: 10] != ((s == 3) ? 10'd20 : 10'd0)) begin
+        fail($sformatf("stream %0d missing count %0d", s, status_seen[32*(s+1) +: 10]));
+      end
+      if (status_seen[32*(s+1) + 20 +: 10] != 10'd0) fail($sformatf("stream %0d discard count", s));
+    end
+    $display("ahead: %0d tags, stream 3 missing for %0d", tag_count, status_seen[32*4 +: 10]);
   endtask
 
   // A chip sends a tag that the builder has already passed
