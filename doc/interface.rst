@@ -255,8 +255,8 @@ Where requests meet
      - the stream stalls until the tag is inside the window, and is finished
        with the current tag meanwhile
    * - every stream stalled on tags ahead of the window
-     - the current tag steps forward one a cycle, with no beat, until a
-       waiting tag is inside the window
+     - the current tag steps forward, with no beat, until a waiting tag is
+       inside the window
    * - idle timeout with no open frame and no event pending in any stream
      - nothing happens; the current tag is kept
    * - no table entry and no open frame while another stream holds an event

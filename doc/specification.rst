@@ -402,8 +402,10 @@ two cycles earlier, and enters the event one cycle later:
 A stream whose next frame waits because its tag is ahead of the window is
 finished with the current tag, and counts as holding an event for the other
 streams' missing timers. When every stream waits so, the builder steps
-through the tags that no stream delivered, one a cycle, until the first
-waiting tag comes inside the window.
+through the tags that no stream delivered until the first waiting tag comes
+inside the window. It steps one tag a cycle at windows of 3 and more, and one
+every second or third cycle at windows of 2 and 1, and it may step up to two
+tags past the first point at which the waiting tag is inside the window.
 
 An event whose tag is passed while it waits at the head of the table, which
 happens only when a chip sends tags out of order, is read out and dropped in
