@@ -169,6 +169,7 @@ package hmd_model_pkg;
     int discards;
     longint words_accepted;
     longint hits_decoded;
+    longint hits_sent;
     longint first_accept;
     longint settled_accept;
     longint last_accept;
@@ -190,6 +191,7 @@ package hmd_model_pkg;
       discards = 0;
       words_accepted = 0;
       hits_decoded = 0;
+      hits_sent = 0;
       first_accept = -1;
       settled_accept = -1;
       last_accept = -1;
@@ -457,6 +459,25 @@ package hmd_model_pkg;
         end
       end
     endfunction
+
+    // Single-hit regions of 10 and 22 bits in equal numbers, in random order, in one column run
+    function void make_mixed_regions(int count, ref region_t regions[$]);
+      bit short_region[$];
+      bit [5:0] column = 6'($urandom_range(63, 1));
+      for (int k = 0; k < count; k++) short_region.push_back(k % 2);
+      short_region.shuffle();
+      regions.delete();
+      foreach (short_region[k]) begin
+        region_t region = '0;
+        region.column = column;
+        region.last = (k == count - 1);
+        region.neighbour = short_region[k];
+        region.row = 8'($urandom);
+        region.pixels = short_region[k] ? 16'h8000 : 16'h0001;
+        region.times[3:0] = 4'($urandom);
+        regions.push_back(region);
+      end
+    endfunction
   endclass
 
   // Bus scoreboard
@@ -552,6 +573,7 @@ package hmd_model_pkg;
       end
       found.hit_cycles.push_back(cycle);
       found.consumed++;
+      streams[s].hits_sent++;
       last_hit_cycle = cycle;
     endfunction
 

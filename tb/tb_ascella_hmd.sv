@@ -17,6 +17,14 @@ package hmd_bench_pkg;
 
   localparam int DEFAULT_TIMEOUT = 64;
 
+  // Hit buffer size and the free slots that a decoder keeps beyond its hits in flight
+  localparam int BUFFER_HITS = 1024;
+  localparam int HIT_RESERVE = 100;
+  localparam int FULL_STALL_CYCLES = 64;
+
+  // Slack for the frame's first words and the tag decode, far below one timeout a tag
+  localparam int AHEAD_MARGIN = 64;
+
   // Cycles from a status request to its beat when no tag is being sent
   localparam int QUIET_STATUS_CYCLES = 20;
   localparam int COUNTER_MAX = 1023;
@@ -32,6 +40,8 @@ package hmd_bench_pkg;
     bit [15:0] data;
     bit [31:0] gap;
   } config_item_t;
+
+  typedef stream_word_t word_queue_t[$];
 
   // Stimulus, expectations and directed cases
   class bench_env;
@@ -448,6 +458,31 @@ package hmd_bench_pkg;
       $display("FIGURE decode_rate_pct %0.2f", lowest);
       $display("FIGURE bits_per_hit %0.2f", real'(bits) / real'(hits));
       $display("FIGURE cycles %0d", last_beat_cycle - start);
+
+      // A stream held back by the builder stops only with fewer than the reserve free in its buffer,
+      // so by then it has decoded more hits than the buffer holds less the reserve
+      note("stream 1 fills its buffer while stream 0 sends the next tag slowly");
+      send_event(0, 8'(events), 60, 0, 0, 80);
+      for (int t = 1; t < 13; t++) send_event(0, 8'(events + t), 16);
+      for (int t = 0; t < 13; t++) send_event(1, 8'(events + t), 120);
+      send_tags(4'b1100, events, 13, 16, 48);
+      begin
+        longint fill_start = cycle;
+        longint backlog = -1;
+        while (backlog < 0 && cycle - fill_start < 3000) begin
+          if (ready_low_streak[1] >= FULL_STALL_CYCLES)
+            backlog = board.streams[1].hits_decoded - board.streams[1].hits_sent;
+          tick();
+        end
+        if (backlog < 0) fail("stream 1 never stalled on its full buffer");
+        else begin
+          note($sformatf("stream 1 stalled with %0d hits decoded and not yet sent", backlog));
+          if (backlog < BUFFER_HITS - HIT_RESERVE + 1)
+            fail($sformatf("stream 1 stalled with %0d hits decoded and not yet sent, fewer than %0d", backlog,
+                           BUFFER_HITS - HIT_RESERVE + 1));
+        end
+      end
+      wait_drained(10000, "full buffer after the workload");
     endtask
 
     task automatic run_dense();
@@ -455,7 +490,7 @@ package hmd_bench_pkg;
       stream_word_t words[$];
       real rate;
       real bits_per_hit;
-      watchdog_limit = 30000;
+      watchdog_limit = 50000;
       start_case("one stream at 16 bits a hit, single-hit regions");
       write_enable(4'b0001);
       for (int e = 0; e < 8; e++) begin
@@ -471,6 +506,23 @@ package hmd_bench_pkg;
                      board.streams[0].hits_decoded, bits_per_hit));
       $display("FIGURE dense_decode_rate_pct %0.2f", rate);
       if (rate < 97.0) fail($sformatf("dense stream decoded %0.2f%% of a slice a cycle, below 97%%", rate));
+
+      // Short and long entries mixed, averaging 16 bits, so that the second select often starts in the next slice
+      start_case("one stream of single-hit regions of 10 and 22 bits in random order");
+      write_enable(4'b0001);
+      for (int e = 0; e < 8; e++) begin
+        generator.make_mixed_regions(400, regions);
+        words.delete();
+        encode_checked(8'(e), regions, words);
+        queue_words(0, words);
+      end
+      wait_drained(20000, "mixed entries");
+      rate = stream_rate(0);
+      bits_per_hit = real'(board.streams[0].words_accepted * WORD_BITS) / real'(board.streams[0].hits_decoded);
+      note($sformatf("stream 0: %0d words, %0d hits, %0.2f bits a hit", board.streams[0].words_accepted,
+                     board.streams[0].hits_decoded, bits_per_hit));
+      $display("FIGURE mixed_decode_rate_pct %0.2f", rate);
+      if (rate < 97.0) fail($sformatf("mixed entries decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
     endtask
 
     task automatic run_events();
@@ -668,7 +720,7 @@ package hmd_bench_pkg;
 
     task automatic run_window();
       bit [255:0] status;
-      watchdog_limit = 30000;
+      watchdog_limit = 45000;
       start_case("window 8: stream 1 runs ahead of a long event on stream 0");
       config_write(4'd5, 12'd8);
       write_tag(12'd20);
@@ -681,6 +733,61 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("window stall", status, 29, 4'b0011);
       check_counters("window stall", status);
+
+      // Every stream waits ahead: the tags up to the window step by with no beat and nobody missing
+      start_case("window 8: all four streams send tag 40 while the current tag is 3");
+      config_write(4'd5, 12'd8);
+      send_tags(4'hF, 0, 3, 16, 48);
+      wait_drained(5000, "tags 0 to 2");
+      send_tags(4'hF, 40, 1, 16, 48);
+      check_ahead_step(8'd40, 4'hF, 3, 8, 1, "all streams ahead");
+      request_status(status);
+      check_status("all streams ahead", status, 41, 4'hF);
+      check_counters("all streams ahead", status);
+
+      // Three wait ahead while stream 3 holds the current tag; it is then missing up to the waiting tag
+      start_case("window 8: streams 0 to 2 send tag 40 while stream 3 holds tag 3");
+      config_write(4'd5, 12'd8);
+      config_write(4'd6, 12'd4);
+      send_tags(4'hF, 0, 3, 16, 48);
+      wait_drained(5000, "tags 0 to 2");
+      send_event(3, 8'd3, 20);
+      send_tags(4'b0111, 40, 1, 16, 48);
+      check_ahead_step(8'd40, 4'b0111, 3, 8, 0, "three streams ahead");
+      missing_expected[3] = 37;
+      request_status(status);
+      check_status("three streams ahead", status, 41, 4'hF);
+      check_counters("three streams ahead", status);
+    endtask
+
+    // Deliver a tag that the given streams sent ahead of the window, and time its first beat when
+    // every stream waits, because the missing timer paces the steps otherwise
+    task automatic check_ahead_step(bit [7:0] tag, bit [3:0] streams, int current, int window, bit timed,
+                                    string label);
+      event_record waiting[$];
+      longint start = cycle;
+      longint opened = 0;
+      longint first_beat = -1;
+      int steps = int'(tag) - current - window + 1;
+      while (waiting.size() < $countones(streams) && cycle - start < 2000) begin
+        waiting.delete();
+        for (int s = 0; s < STREAMS; s++)
+          if (streams[s])
+            foreach (board.streams[s].records[i])
+              if (board.streams[s].records[i].tag == tag) waiting.push_back(board.streams[s].records[i]);
+        tick();
+      end
+      foreach (waiting[i]) if (waiting[i].first_word_cycle > opened) opened = waiting[i].first_word_cycle;
+      wait_drained(6000, label);
+      foreach (waiting[i])
+        if (waiting[i].hit_cycles.size() > 0 && (first_beat < 0 || waiting[i].hit_cycles[0] < first_beat))
+          first_beat = waiting[i].hit_cycles[0];
+      if (first_beat < 0) fail($sformatf("%s: no hit of tag %0d reached the bus", label, tag));
+      else note($sformatf("%s: first hit of tag %0d on the bus %0d cycles after the last frame start, %0d tags to step",
+                          label, tag, first_beat - opened, steps));
+      if (first_beat >= 0 && timed && first_beat - opened > steps + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN)
+        fail($sformatf("%s: tag %0d reached the bus %0d cycles after its frames, bound %0d", label, tag,
+                       first_beat - opened, steps + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN));
     endtask
 
     // Let one stream's frame open before the others send the same tag
@@ -945,6 +1052,23 @@ package hmd_bench_pkg;
       check_counters("end", status);
     endtask
 
+    // First 20 words of a frame of 16-hit regions; twelve regions are complete, the thirteenth is cut
+    function automatic word_queue_t stopped_frame(bit [7:0] tag);
+      region_t regions[$];
+      region_t region = '0;
+      stream_word_t words[$];
+      region.column = 6'($urandom_range(63, 1));
+      region.pixels = 16'hFFFF;
+      for (int r = 0; r < 13; r++) begin
+        region.row = 8'($urandom);
+        region.times = {$urandom, $urandom};
+        region.last = (r == 12);
+        regions.push_back(region);
+      end
+      encode_checked(tag, regions, words);
+      return words[0:19];
+    endfunction
+
     task automatic run_malformed();
       bit [255:0] status;
       region_t regions[$];
@@ -1006,6 +1130,24 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("open-frame timeout", status, 9, 4'hF);
       check_counters("open-frame timeout", status);
+
+      // Stop a frame of full regions while they queue for the expander; every region whose
+      // words were taken is delivered, whether the timeout or a disable closes the event
+      note("stream 3 alone stops after 20 words of a frame of 16-hit regions and times out after 16 cycles");
+      config_write(4'd6, 12'd1);
+      write_enable(4'b1000);
+      queue_words(3, stopped_frame(8'd9));
+      wait_drained(3000, "stopped frame at the timeout");
+
+      note("the same frame closed by a disable after its last word, with the timeout off");
+      config_write(4'd6, 12'd0);
+      queue_words(3, stopped_frame(8'd10));
+      while (send_queue[3].size() != 0) tick();
+      config_write(4'd0, 12'h000);
+      wait_drained(3000, "stopped frame at the disable");
+      request_status(status);
+      check_status("stopped frames", status, 11, -1);
+      check_counters("stopped frames", status);
     endtask
 
     // Frame whose 16-hit region ends on the second word's last bit
