@@ -39,7 +39,7 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan bench ci picture
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture
 
 # Run-time SRAM views
 # The LEF gets an antenna gate area on every input pin, which the kit's view
@@ -91,9 +91,9 @@ $(FLOW_DIR)/6_dplace.odb: $(call content,flow/detail_place.tcl) $(call content,$
 	CHECK_DB=$@ CHECK_STAGE=placed $(CHECK)
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(FLOW_DIR)/equivalence/pass
+equivalence: $(FLOW_DIR)/equivalence/pass
 
-$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(call content,$(SOURCES)) $(call content,tools/eqcheck/run.sh)
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/5_stitch.odb $(SYNTH_DIR)/$(TOP).v $(call content,$(SOURCES)) $(call content,$(EQUIV_CHECK))
 	rm -f $@
 	$(EQUIV_CHECK) $(FLOW_DIR)/equivalence $(FLOW_DIR)/5_stitch_functional.v $(SYNTH_DIR)/stages $(SOURCES)
 	touch $@
@@ -129,7 +129,7 @@ bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call conten
 ci:
 	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,mutants --out build/signoff-function
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
