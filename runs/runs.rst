@@ -49,3 +49,13 @@ global routing runs. DRC counts are blank until the layout is routed.
      -
      - 1,174,534
      - 140,495
+   * - :doc:`r04_window_rule_placement`
+     - a5d3a78
+     - detailed placement
+     - -0.203
+     - -0.898
+     - +0.498
+     - 0.099
+     -
+     - 1,178,527
+     - 140,468
