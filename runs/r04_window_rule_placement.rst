@@ -48,10 +48,9 @@ stream 0:
    Endpoint: u_stream0.u_expander.slot_hits[0][2]$_DFFE_PP_
                                     -0.203   slack (VIOLATED)
 
-The cuts from bit-reversed copies leave the cell count unchanged, as
-expected, and the window rule adds a few dozen flops. The slack moved by
-0.14 ns on an unchanged path, which is within what a placement of this size
-varies from run to run; the path stays within 1.5% of the period. The equivalence check of
+The window rule adds a few dozen flops. The worst slack moved by 0.14 ns on
+the same path; the cause was not analysed, and the path stays within 1.6% of
+the period, inside the 5% allowed at placement. The equivalence check of
 the stitched netlist passed, the early sign-off passed its lock, sdc,
 constrained, exceptions and tap checks, and the floorplan check passed and
 rejected the broken case. Clock tree, routing and sign-off were not run.
