@@ -463,10 +463,12 @@ module stream_decoder #(
   logic [15:0] idle_cycles;
   logic        timed_out;
 
-  // Restart the count while the next frame waits on the tag window or the
-  // table, so that a frame held back there is not closed when it resumes
+  // Restart the count whenever the loop still has data of an open frame, or
+  // is held by the buffer or the tag window, because a frame is closed only
+  // once every accepted word is decoded. A single starved cycle does not show
+  // that, since the loop also starves while a dropped slice is issued again.
   always_ff @(posedge clk) begin
-    if (!rst_n || stream_valid || tag_waiting) begin
+    if (!rst_n || stream_valid || tag_waiting || (!starved && (frame_active || !flow_ok))) begin
       idle_cycles <= '0;
     end else if (idle_cycles != 16'hffff) begin
       idle_cycles <= idle_cycles + 16'd1;
@@ -519,7 +521,12 @@ module stream_decoder #(
           if (accepted) begin
             watch_age <= 5'd1;
           end
-          if (region_valid[0] && region_hit[0]) begin
+
+          // Drop the watch when a word comes in behind the one that armed
+          // it, because a region ending there waits for the earlier slices
+          if (accepted && !empty) begin
+            watch_state <= WATCH_IDLE;
+          end else if (region_valid[0] && region_hit[0]) begin
             watch_state <= WATCH_HITS;
             watch_left  <= region_hits[0];
           end else if (region_valid[1] && region_hit[1]) begin

@@ -767,6 +767,66 @@ module stream_decoder_tb;
     finish_test("idle timeout", 20000);
   endtask
 
+  // Frames of 16-hit regions cut after a varying number of words and closed
+  // by a short timeout, with the expander still busy on the regions that
+  // were fully received. Every one of them must be delivered.
+  task automatic test_timeout_cut();
+    int failures_start;
+    $display("test: full regions cut short, closed by the timeout");
+    for (int units = 1; units <= 4; units++) begin
+      failures_start = failures;
+      for (int cut = 2; cut <= 22; cut++) begin
+        reset_all();
+        timeout = 12'(units);
+        begin_frame(cut % 8);
+        add_column(9);
+        for (int r = 0; r < 14; r++) add_region(r == 13, (r + cut) % 4 == 3, 16 * r, 16'hffff);
+        end_frame(cut % 8, 1'b1, cut, 1'b1);
+        wait (words.size() == 0);
+        wait_drained(16 * units + 400);
+        for (int k = 0; k < 16 * units + 100 && !idle_timeout; k++) @(posedge clk);
+        if (frame_open) fail($sformatf("cut after %0d words: frame still open", cut));
+        if (!idle_timeout) fail($sformatf("cut after %0d words: idle_timeout not set", cut));
+        if (error_count != 10'd1) fail($sformatf("cut after %0d words: error count %0d", cut, error_count));
+        if (expected_hits.size() != 0) begin
+          fail($sformatf("cut after %0d words: %0d hits never written", cut, expected_hits.size()));
+          expected_hits = {};
+        end
+        if (entry_kind.size() != 0) begin
+          fail($sformatf("cut after %0d words: event never closed", cut));
+          entry_kind = {};
+        end
+      end
+      failures_before = failures_start;
+      finish_test($sformatf("cut frames, timeout of %0d cycles", 16 * units), 100);
+    end
+  endtask
+
+  // A whole frame held back by a full buffer, with the stream idle far past
+  // the timeout, is not closed and is delivered once the buffer frees
+  task automatic test_timeout_held();
+    $display("test: frame held back by a full buffer");
+    for (int units = 1; units <= 2; units++) begin
+      reset_all();
+      timeout = 12'(units);
+      free_on_write = 1'b0;
+      free_limit = 120;
+      begin_frame(units);
+      add_column(33);
+      for (int r = 0; r < 3; r++) add_region(r == 2, r == 1, 40 + r, 16'hffff);
+      end_frame(units, 1'b1, 0, 1'b1);
+      repeat (40) @(posedge clk);
+      if (words.size() != 0) fail($sformatf("%0d words still offered, stream not idle", words.size()));
+      repeat (16 * units + 300) @(posedge clk);
+      #3;
+      if (buffer_free >= 11'd100) fail($sformatf("buffer not full, %0d free", buffer_free));
+      if (!frame_open) fail("frame_open low while the frame is held back");
+      if (error_count != 10'd0) fail("the frame held back by the buffer was closed");
+      free_limit = 1024;
+      finish_test($sformatf("held by the buffer, timeout of %0d cycles", 16 * units), 5000);
+    end
+  endtask
+
   // Tag window: ahead of the window stalls, passed tags are discarded
   task automatic test_window();
     $display("test: tag window");
@@ -1180,6 +1240,8 @@ module stream_decoder_tb;
     test_rate_workload();
     test_latency();
     test_malformed();
+    test_timeout_cut();
+    test_timeout_held();
     test_window();
     test_ahead();
     test_table_full();
