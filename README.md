@@ -39,13 +39,11 @@ ss_100C_1v60 with ideal clocks, since no clock tree has been built yet.
 
 The block is not signed off. What has been run:
 
-- The RTL is complete at full size. Eleven of the twelve testbench runs
-  pass; the `malformed` run is listed in `signoff/pending` (a frame stopped
-  by the idle timeout loses the last region that it fully received). The
-  mutant check needs every run to pass with no mutant on, so it is listed
-  too. Its last full run, before that case was added, caught 46 of 50
-  mutants, and the testbench has since gained cases for two of the four
-  survivors.
+- The RTL is complete at full size and passes all twelve testbench runs
+  (commit bb9a270, which also fixed a frame stopped by the idle timeout
+  losing the last region that it fully received). The mutant check caught
+  46 of 50 mutants in its last full run before that fix, and the testbench
+  has since gained cases that catch two of the four survivors.
 - The flow runs from synthesis through the floorplan, scan replacement, the
   power grid, global placement, scan stitching, repair and detailed
   placement; the placed slack is within 1% of the period.
@@ -64,9 +62,17 @@ Open items:
 - The 78 MHz revision and its ECO rounds have not started.
 - Coverage has not been measured.
 - The decoder's latency assertion watches only the first region after an
-  empty pipeline; the testbench times the other cases.
-- A frame held back by a full hit buffer is meant never to be closed by the
-  idle timeout; this case has no test yet.
+  empty pipeline, and not a region that ends in the word that armed it when
+  another word follows at once; the testbench's `latency` run times the
+  other cases.
+- Two mutant survivors have no test yet. One changes the error counter only
+  when a disable's flush falls in the very cycle in which an idle-timeout
+  close waits and region credit frees; a sweep of 40 disable offsets did not
+  reach it. The other skips a repeated slice issue after exactly eight
+  words, which costs the loop a cycle of waiting and no data; no difference
+  at the ports was found.
+- At windows of 1 and 2 the builder steps past undelivered tags every second
+  or third cycle, as the specification now states.
 - The sustained workload's figure depends on the random seed: over 13 seeds
   the lowest stream ranged from 98.1% to 99.9%.
 
