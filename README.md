@@ -41,12 +41,11 @@ The block is not signed off. What has been run:
 
 - The RTL is complete at full size and passes all twelve testbench runs
   (commit bb9a270, which also fixed a frame stopped by the idle timeout
-  losing the last region that it fully received). The mutant check caught
-  46 of 50 mutants in its last full run before that fix, and the testbench
-  has since gained cases that catch two of the four survivors.
+  losing the last region that it fully received). The mutant check passes
+  and caught 47 of 50 mutants at that commit.
 - The flow runs from synthesis through the floorplan, scan replacement, the
   power grid, global placement, scan stitching, repair and detailed
-  placement; the placed slack is within 1% of the period.
+  placement; the worst placed slack is 1.5% of the period.
 - The stitched placement is proved equivalent to the RTL, the early
   sign-off passes its constraint, exception and tap checks, and the
   floorplan and scan check passes.
@@ -65,12 +64,14 @@ Open items:
   empty pipeline, and not a region that ends in the word that armed it when
   another word follows at once; the testbench's `latency` run times the
   other cases.
-- Two mutant survivors have no test yet. One changes the error counter only
-  when a disable's flush falls in the very cycle in which an idle-timeout
-  close waits and region credit frees; a sweep of 40 disable offsets did not
-  reach it. The other skips a repeated slice issue after exactly eight
-  words, which costs the loop a cycle of waiting and no data; no difference
-  at the ports was found.
+- Three mutant survivors have no test yet. One changes the error counter
+  only when a disable's flush falls in the very cycle in which an
+  idle-timeout close waits and region credit frees; a sweep of 40 disable
+  offsets did not reach it. One skips a repeated slice issue after exactly
+  eight words, which costs the loop a cycle of waiting and no data; no
+  difference at the ports was found. The third sticks a bit of the tag that
+  a stream waits on ahead of the window, in the distance that tells the
+  builder to step; it has not been analysed yet.
 - At windows of 1 and 2 the builder steps past undelivered tags every second
   or third cycle, as the specification now states.
 - The sustained workload's figure depends on the random seed: over 13 seeds
