@@ -1,6 +1,13 @@
 # Functional mode, 75 MHz
 
-set period 13.333
+# Period
+# The 78 MHz timing of the routed layout sets func_period before reading this
+# file.
+if {[info exists func_period]} {
+  set period $func_period
+} else {
+  set period 13.333
+}
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -45,10 +52,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
 # rst_n is asserted asynchronously and only reaches the two stages of the
-# reset synchronizer. It is anchored to the clock with no delay, and its path
-# gets a bound of half a period to their reset pins instead of a clocked
-# budget.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# reset synchronizer. It is anchored to the clock's source edge with no
+# delay, not to the mean arrival, because its path gets a bound of half a
+# period to their reset pins instead of a clocked budget, and the tree's
+# latency is no part of that bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {0.50 * $period}] -from [get_ports rst_n]
 # The synchronizer releases the reset, so the raw input has no hold relation
 # to the clock.
