@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 TOP := ascella_hmd
 DESIGN_FILES = python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
@@ -39,7 +40,7 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture route gds signoff timing-78mhz
 
 # Run-time SRAM views
 # The LEF gets an antenna gate area on every input pin, which the kit's view
@@ -83,12 +84,48 @@ $(FLOW_DIR)/4_gplace.odb: $(call content,flow/place.tcl) $(call content,$(SETTIN
 $(FLOW_DIR)/5_stitch.odb: $(call content,flow/scan_stitch.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/4_gplace.odb
 	$(PNR) -log $(FLOW_DIR)/5_stitch.log $(call source,$<)
 
+$(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def: $(FLOW_DIR)/5_stitch.odb ;
+
 # Repair and detailed placement
 place: $(FLOW_DIR)/6_dplace.odb
 
 $(FLOW_DIR)/6_dplace.odb: $(call content,flow/detail_place.tcl) $(call content,$(SETTINGS)) $(FLOW_DIR)/5_stitch.odb $(call content,$(SDC)) $(call content,scripts/check_floorplan.tcl)
 	$(PNR) -log $(FLOW_DIR)/6_dplace.log $(call source,$<)
 	CHECK_DB=$@ CHECK_STAGE=placed $(CHECK)
+
+# Clock tree, repair and routing
+# The stages after placement time both modes at both corners.
+CLOSURE := $(call content,flow/load_stage.tcl flow/settings_closure.tcl flow/report_stage.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_DIR)/7_cts.odb: $(call content,flow/clock_tree.tcl) $(CLOSURE) $(FLOW_DIR)/6_dplace.odb
+	$(PNR) -log $(FLOW_DIR)/7_cts.log $(call source,$<)
+
+$(FLOW_DIR)/8_resize.odb: $(call content,flow/resize.tcl) $(CLOSURE) $(FLOW_DIR)/7_cts.odb
+	$(PNR) -log $(FLOW_DIR)/8_resize.log $(call source,$<)
+
+$(FLOW_DIR)/9_groute.odb: $(call content,flow/global_route.tcl) $(CLOSURE) $(FLOW_DIR)/8_resize.odb
+	$(PNR) -log $(FLOW_DIR)/9_groute.log $(call source,$<)
+
+$(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FLOW_DIR)/9_groute.odb
+	$(PNR) -log $(FLOW_DIR)/10_droute.log $(call source,$<)
+
+route: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.odb: $(call content,flow/finish.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
+	$(PNR) -log $(FLOW_DIR)/final.log $(call source,$<)
+
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+# GDS of the final layout, merged with the drawn cells and SRAMs
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call content,scripts/def_to_gds.py)
+	GDS_TECH=$(PLATFORM)/sky130hd.lyt \
+	GDS_LEFS="$(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" \
+	GDS_CELLS="$(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds" \
+	  $(PYTHON_EXE) $(call source,$(word 2,$^)) $(FLOW_DIR)/final.def $@ $(TOP) > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
+	tail -n 1 $(FLOW_DIR)/gds.log
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/pass
@@ -125,6 +162,66 @@ bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call conten
 	  grep -q '^BENCH PASS' build/bench/run.log && ! grep -q '^BENCH FAIL' build/bench/run.log || exit 1; \
 	done
 
+# Own checks on the netlist and the clock tree
+CHECKS := build/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/5_stitch.v
+CLOCK_DB ?= $(FLOW_DIR)/7_cts.odb
+CLOCK_SPEF ?=
+RESET_X = $(SIMULATE) --top reset_x_tb --timescale 1ns/1ps -DFUNCTIONAL $(BENCH_CELLS) tb/$(SRAM).sv
+
+.PHONY: scan-sim scan-sim-bad reset-x reset-x-bad clock-report clock-report-bad
+
+# Scan shift through every chain of a gate-level netlist
+scan-sim: $(CHECK_NETLIST)
+	SIMULATE="$(SIMULATE)" SCAN_NETLIST=$(CHECK_NETLIST) SCAN_DIR=$(CHECKS)/scan scripts/scan_shift.sh
+
+# A netlist with one chain cut, which the scan check must reject
+scan-sim-bad: $(CHECK_NETLIST) tests/cases/scan_broken_chain.sed
+	mkdir -p $(CHECKS)/scan_bad
+	sed -f tests/cases/scan_broken_chain.sed $(CHECK_NETLIST) > $(CHECKS)/scan_bad/netlist.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS)/scan_bad/netlist.v
+	! SIMULATE="$(SIMULATE)" SCAN_NETLIST=$(CHECKS)/scan_bad/netlist.v SCAN_DIR=$(CHECKS)/scan_bad scripts/scan_shift.sh
+	grep -q '^chain .* FAIL$$' $(CHECKS)/scan_bad/scan_shift.log
+	@echo "scan-sim-bad: the cut chain was rejected, as expected"
+
+# Reset from an unknown state, on the netlist and on the RTL
+# The netlist's flops get a unit clock-to-output delay, so that a flop behind
+# a clock gate never takes its neighbour's new value in the same edge.
+reset-x: $(CHECK_NETLIST) $(SOURCES)
+	mkdir -p $(CHECKS)/reset_x
+	$(RESET_X) '-DUNIT_DELAY=#1' $(CHECK_NETLIST) tb/reset_x_tb.sv 2>&1 | tee $(CHECKS)/reset_x/netlist.log
+	grep -q '^RESET_X PASS' $(CHECKS)/reset_x/netlist.log
+	$(RESET_X) -DUNIT_DELAY= $(SOURCES) tb/reset_x_tb.sv 2>&1 | tee $(CHECKS)/reset_x/rtl.log
+	grep -q '^RESET_X PASS' $(CHECKS)/reset_x/rtl.log
+
+# A netlist and an RTL copy without the reset of one tag bit, which the
+# reset check must reject
+reset-x-bad: $(CHECK_NETLIST) $(SOURCES) tests/cases/reset_x_no_tag_reset.sed tests/cases/reset_x_no_tag_reset_rtl.sed
+	mkdir -p $(CHECKS)/reset_x_bad
+	sed -f tests/cases/reset_x_no_tag_reset.sed $(CHECK_NETLIST) > $(CHECKS)/reset_x_bad/netlist.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS)/reset_x_bad/netlist.v
+	! $(RESET_X) '-DUNIT_DELAY=#1' $(CHECKS)/reset_x_bad/netlist.v tb/reset_x_tb.sv 2>&1 | tee $(CHECKS)/reset_x_bad/netlist.log
+	grep -q 'reset_x: FAIL .* hit_tag' $(CHECKS)/reset_x_bad/netlist.log
+	sed -f tests/cases/reset_x_no_tag_reset_rtl.sed rtl/hit_output.sv > $(CHECKS)/reset_x_bad/hit_output.sv
+	! cmp -s rtl/hit_output.sv $(CHECKS)/reset_x_bad/hit_output.sv
+	! $(RESET_X) -DUNIT_DELAY= $(patsubst rtl/hit_output.sv,$(CHECKS)/reset_x_bad/hit_output.sv,$(SOURCES)) tb/reset_x_tb.sv \
+	  2>&1 | tee $(CHECKS)/reset_x_bad/rtl.log
+	grep -q 'reset_x: FAIL .* hit_tag' $(CHECKS)/reset_x_bad/rtl.log
+	@echo "reset-x-bad: the missing reset was found, as expected"
+
+# Clock tree latency and skew at both corners, and utilization
+clock-report: $(CLOCK_DB)
+	mkdir -p $(CHECKS)/clock
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(PNR) -log $(CHECKS)/clock/report.log scripts/clock_report.tcl
+
+# The same database with its tree taken out, which the report must reject
+clock-report-bad: $(CLOCK_DB) tests/cases/clock_no_tree.tcl
+	mkdir -p $(CHECKS)/clock_bad
+	CLOCK_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CHECKS)/clock_bad/no_tree.odb $(PNR) tests/cases/clock_no_tree.tcl
+	! CLOCK_DB=$(CHECKS)/clock_bad/no_tree.odb $(PNR) -log $(CHECKS)/clock_bad/report.log scripts/clock_report.tcl
+	grep -q 'clock_report: FAIL no clock tree' $(CHECKS)/clock_bad/report.log
+	@echo "clock-report-bad: the database without a tree was rejected, as expected"
+
 # Continuous integration
 ci:
 	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,mutants --out build/signoff-function
@@ -132,6 +229,23 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# Routed layout timed at 78 MHz, on the sign-off extraction
+SIGNOFF_OUT := build/signoff/$(TOP)
+timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constraints/func_78mhz.sdc $(SDC))
+	TIME_DB=$(FLOW_DIR)/final.odb TIME_DIR=build/timing_78mhz \
+	TIME_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/slow.spef) TIME_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/fast.spef) \
+	  $(PNR) -log build/timing_78mhz.log scripts/time_78mhz.tcl
+
+# Every level from the sources to GDS, the sign-off command on it, and the
+# project's own checks on the final layout, outside CI
+signoff: gds
+	signoff run signoff/$(TOP).toml -j 4 | tee build/signoff.log
+	$(MAKE) timing-78mhz
+	$(MAKE) scan-sim reset-x CHECK_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK)
+	tail -n 1 build/signoff.log
 
 # Layout picture of the detailed placement, drawn large and scaled down so
 # that the cells show

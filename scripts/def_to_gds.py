@@ -1,0 +1,50 @@
+# GDS of the routed layout
+
+import os
+import sys
+
+import klayout.db as db
+
+def_file, gds_file, top = sys.argv[1:4]
+lef_files = os.environ["GDS_LEFS"].split()
+cell_gds = os.environ["GDS_CELLS"].split()
+tech_file = os.environ["GDS_TECH"]
+
+# Read the DEF with the technology's layer map
+# The LEF paths are given in full, because the technology's own list counts
+# from the DEF's folder.
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(def_file, options)
+top_cell = layout.cell(top)
+if top_cell is None:
+    sys.exit(f"def_to_gds: no cell {top} in {def_file}")
+print(f"def_to_gds: read {def_file}, {layout.cells()} cells")
+
+# Empty the LEF abstracts, so that the drawn cells take their place
+abstracts = set()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+        abstracts.add(cell.name)
+
+# Merge the drawn cells
+for path in cell_gds:
+    layout.read(path)
+    print(f"def_to_gds: merged {path}")
+
+# Stop on a cell that has no drawing
+empty = sorted(name for name in abstracts if layout.cell(name).is_empty())
+if empty:
+    sys.exit(f"def_to_gds: {len(empty)} cells have no layout, first {empty[:5]}")
+
+# Keep only the design's tree
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top_cell.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+layout.write(gds_file)
+print(f"def_to_gds: wrote {gds_file}")
