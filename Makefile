@@ -109,9 +109,13 @@ $(FLOW_DIR)/9_groute.odb: $(call content,flow/global_route.tcl) $(CLOSURE) $(FLO
 $(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FLOW_DIR)/9_groute.odb
 	$(PNR) -log $(FLOW_DIR)/10_droute.log $(call source,$<)
 
+# Timing repair on the routed layout, as an ECO on extracted wires
+$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
+	$(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
+
 route: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(call content,flow/finish.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
+$(FLOW_DIR)/final.odb: $(call content,flow/finish.tcl) $(CLOSURE) $(FLOW_DIR)/11_eco.odb
 	$(PNR) -log $(FLOW_DIR)/final.log $(call source,$<)
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
@@ -224,11 +228,12 @@ clock-report-bad: $(CLOCK_DB) tests/cases/clock_no_tree.tcl
 
 # Continuous integration
 ci:
-	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/$(TOP).toml -j 12 --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) scan-sim scan-sim-bad reset-x reset-x-bad
 
 # Routed layout timed at 78 MHz, on the sign-off extraction
 SIGNOFF_OUT := build/signoff/$(TOP)

@@ -1,6 +1,6 @@
 # Filler and final views
 
-set stage_input 10_droute
+set stage_input 11_eco
 set stage_output final
 set clock_tree_built 1
 source flow/load_stage.tcl

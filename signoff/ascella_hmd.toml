@@ -1,6 +1,9 @@
 include = "signoff/ascella_hmd.limits.toml"
 design = "design.json"
 
+# About 160,000 cells after routing: every tool gets twice its time-out
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

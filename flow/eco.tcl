@@ -1,0 +1,20 @@
+# Timing repair on the routed layout
+
+set stage_input 10_droute
+set stage_output 11_eco
+set clock_tree_built 1
+source flow/load_stage.tcl
+
+# Repair on extracted wires, reroute and extract again
+# Each round keeps the setup margin at the slow corner and the hold margin at
+# the fast one, and a round that loses is taken back.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args $extraction -route_args [list -output_drc $flow_dir/${stage_output}_drc.rpt]
+
+check_placement -verbose
+global_connect
+check_antennas -report_file $flow_dir/${stage_output}_antenna.rpt
+source flow/report_stage.tcl
+
+write_db $flow_dir/$stage_output.odb
