@@ -252,6 +252,39 @@ package hmd_bench_pkg;
       foreach (frame_words[i]) words.push_back(frame_words[i]);
     endfunction
 
+    // Pick regions of one or two hits in one column run, so that the region with the given last
+    // flag ends exactly at the given bit of the frame. A closing region follows when it is not last.
+    function automatic void regions_ending_at(int target, bit last, ref region_t regions[$]);
+      bit [5:0] column = 6'($urandom_range(63, 1));
+      for (int attempt = 0; attempt < 5000; attempt++) begin
+        int length = 14;
+        regions.delete();
+        while (length < target) begin
+          region_t region = '0;
+          region.column = column;
+          region.neighbour = 1'($urandom_range(1));
+          region.row = 8'($urandom);
+          region.pixels = generator.pick_pixels($urandom_range(2, 1));
+          region.times = {$urandom, $urandom};
+          encoder.bits.delete();
+          encoder.put_region(region);
+          length += encoder.bits.size();
+          regions.push_back(region);
+        end
+        if (length == target) begin
+          regions[$].last = last;
+          if (!last) begin
+            region_t region = regions[$];
+            region.last = 1;
+            region.neighbour = 1;
+            regions.push_back(region);
+          end
+          return;
+        end
+      end
+      fail($sformatf("stimulus: no regions found that end at bit %0d", target));
+    endfunction
+
     task automatic send_event(int s, bit [7:0] tag, int hits, bit discard = 0, int first_gap = 0, int word_gap = 0);
       region_t regions[$];
       stream_word_t words[$];
@@ -758,6 +791,28 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("three streams ahead", status, 41, 4'hF);
       check_counters("three streams ahead", status);
+
+      // Tag 129 is 126 ahead, near the end of the range that waits
+      start_case("window 8: all four streams send tag 129 while the current tag is 3");
+      config_write(4'd5, 12'd8);
+      send_tags(4'hF, 0, 3, 16, 48);
+      wait_drained(5000, "tags 0 to 2");
+      send_tags(4'hF, 129, 1, 16, 48);
+      check_ahead_step(8'd129, 4'hF, 3, 8, 1, "all streams far ahead");
+      request_status(status);
+      check_status("all streams far ahead", status, 130, 4'hF);
+      check_counters("all streams far ahead", status);
+
+      // At a window of 2 the builder steps every second or third cycle
+      start_case("window 2: all four streams send tag 20 while the current tag is 3");
+      config_write(4'd5, 12'd2);
+      send_tags(4'hF, 0, 3, 16, 48);
+      wait_drained(5000, "tags 0 to 2");
+      send_tags(4'hF, 20, 1, 16, 48);
+      check_ahead_step(8'd20, 4'hF, 3, 2, 1, "all streams ahead at window 2");
+      request_status(status);
+      check_status("all streams ahead at window 2", status, 21, 4'hF);
+      check_counters("all streams ahead at window 2", status);
     endtask
 
     // Deliver a tag that the given streams sent ahead of the window, and time its first beat when
@@ -769,6 +824,7 @@ package hmd_bench_pkg;
       longint opened = 0;
       longint first_beat = -1;
       int steps = int'(tag) - current - window + 1;
+      int step_cycles = (window >= 3) ? 1 : 3;
       while (waiting.size() < $countones(streams) && cycle - start < 2000) begin
         waiting.delete();
         for (int s = 0; s < STREAMS; s++)
@@ -785,9 +841,10 @@ package hmd_bench_pkg;
       if (first_beat < 0) fail($sformatf("%s: no hit of tag %0d reached the bus", label, tag));
       else note($sformatf("%s: first hit of tag %0d on the bus %0d cycles after the last frame start, %0d tags to step",
                           label, tag, first_beat - opened, steps));
-      if (first_beat >= 0 && timed && first_beat - opened > steps + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN)
+      if (first_beat >= 0 && timed
+          && first_beat - opened > steps * step_cycles + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN)
         fail($sformatf("%s: tag %0d reached the bus %0d cycles after its frames, bound %0d", label, tag,
-                       first_beat - opened, steps + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN));
+                       first_beat - opened, steps * step_cycles + REGION_LATENCY + BUILDER_LATENCY + AHEAD_MARGIN));
     endtask
 
     // Let one stream's frame open before the others send the same tag
@@ -899,6 +956,37 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("same-cycle enable", status, 4, 4'hF);
       check_counters("same-cycle enable", status);
+
+      // Disable on every cycle from the last word to past the timeout. Each open frame must be
+      // closed and counted once, whichever comes first. The frames have the same regions, so
+      // that only the disable moves from one frame to the next.
+      start_case("disable on each cycle around the idle timeout of an open frame on every stream");
+      config_write(4'd6, 12'd1);
+      generator.make_regions(40, regions);
+      for (int offset = 0; offset < 40; offset++) begin
+        longint last_word = 0;
+        config_item_t item;
+        words.delete();
+        encode_checked(8'(offset), regions, words);
+        for (int s = 0; s < STREAMS; s++) queue_words(s, words[0:1]);
+        while (send_queue[0].size() != 0 || send_queue[1].size() != 0 || send_queue[2].size() != 0
+               || send_queue[3].size() != 0)
+          tick();
+        for (int s = 0; s < STREAMS; s++)
+          if (board.streams[s].last_accept > last_word) last_word = board.streams[s].last_accept;
+        while (cycle < last_word + offset) tick();
+        item.data = {4'd0, 12'h000};
+        item.gap = 0;
+        config_queue.push_back(item);
+        while (config_queue.size() != 0) tick();
+        tick(40);
+        config_write(4'd0, 12'h00F);
+      end
+      send_tags(4'hF, 40, 1, 16, 48);
+      wait_drained(5000, "disable around the timeout");
+      request_status(status);
+      check_status("disable around the timeout", status, 41, 4'hF);
+      check_counters("disable around the timeout", status);
     endtask
 
     // Offer stream s a frame and ENABLE in the same cycle
@@ -1050,10 +1138,19 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("window 20", status, 67, 4'hF);
       check_counters("end", status);
+
+      // Words 3 cycles apart come a little faster than their hits are written, two a cycle
+      note("frames of 16-hit regions on every stream, words 3 cycles apart");
+      for (int t = 67; t < 70; t++)
+        for (int s = 0; s < STREAMS; s++) queue_words(s, full_frame(8'(t)), 0, 0, 3);
+      wait_drained(5000, "full regions with gaps");
+      request_status(status);
+      check_status("full regions with gaps", status, 70, 4'hF);
+      check_counters("full regions with gaps", status);
     endtask
 
-    // First 20 words of a frame of 16-hit regions; twelve regions are complete, the thirteenth is cut
-    function automatic word_queue_t stopped_frame(bit [7:0] tag);
+    // Frame of thirteen 16-hit regions in one column run, 22 words
+    function automatic word_queue_t full_frame(bit [7:0] tag);
       region_t regions[$];
       region_t region = '0;
       stream_word_t words[$];
@@ -1066,6 +1163,12 @@ package hmd_bench_pkg;
         regions.push_back(region);
       end
       encode_checked(tag, regions, words);
+      return words;
+    endfunction
+
+    // First 20 words of a full frame; twelve regions are complete, the thirteenth is cut
+    function automatic word_queue_t stopped_frame(bit [7:0] tag);
+      stream_word_t words[$] = full_frame(tag);
       return words[0:19];
     endfunction
 
@@ -1148,6 +1251,25 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("stopped frames", status, 11, -1);
       check_counters("stopped frames", status);
+
+      // Start the next frame right at the end of a region, or inside the column field that
+      // would follow a last region
+      start_case("frames cut where a region ends on, or 1 to 5 bits before, a word boundary");
+      for (int t = 0; t < 12; t++) begin
+        int cut_words = (t < 6) ? 2 : 1;
+        int target = 64 * cut_words - (t % 6);
+        for (int s = 0; s < STREAMS; s++) begin
+          words.delete();
+          regions_ending_at(target, (t % 6) != 0 || s[0], regions);
+          encode_checked(8'(t), regions, words);
+          queue_words(s, words[0:cut_words - 1]);
+        end
+      end
+      send_tags(4'hF, 12, 1, 16, 48);
+      wait_drained(5000, "frames cut at a word boundary");
+      request_status(status);
+      check_status("frames cut at a word boundary", status, 13, 4'hF);
+      check_counters("frames cut at a word boundary", status);
     endtask
 
     // Frame whose 16-hit region ends on the second word's last bit
@@ -1287,6 +1409,23 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("latency", status, 8'h2B, 4'b0001);
       check_counters("latency", status);
+
+      // Split the end field across two words and hold back the second, whose rest is padding
+      start_case("end fields across a word boundary, the word that completes them 12 cycles late");
+      write_enable(4'b0001);
+      for (int t = 0; t < 10; t++) begin
+        int split_word = (t < 5) ? 0 : 1;
+        region_t regions[$];
+        regions_ending_at(64 * (split_word + 1) - (t % 5) - 1, 1, regions);
+        words.delete();
+        encode_checked(8'(t), regions, words);
+        queue_words(0, words[0:split_word]);
+        queue_words(0, words[split_word + 1:$], 0, 12);
+      end
+      wait_drained(3000, "split end fields");
+      request_status(status);
+      check_status("split end fields", status, 10, 4'b0001);
+      check_counters("split end fields", status);
     endtask
 
     // Drive every status counter past its ceiling with one-word frames
@@ -1330,6 +1469,16 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("passed frames", status, frames % 256, 4'hF);
       check_counters("passed frames", status);
+
+      // Restore the reset timeout, so that no stream is marked missing while the passed event drains
+      note("stream 2 sends the current tag twice: its second event is passed, beyond the saturated count");
+      config_write(4'd6, 12'(DEFAULT_TIMEOUT));
+      send_tags(4'hF, frames % 256, 1, 16, 48);
+      send_event(2, 8'(frames % 256), 20, 1);
+      wait_drained(5000, "repeated tag after the ceiling");
+      request_status(status);
+      check_status("repeated tag after the ceiling", status, (frames + 1) % 256, 4'hF);
+      check_counters("repeated tag after the ceiling", status);
     endtask
 
     task automatic run();
