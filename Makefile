@@ -170,7 +170,8 @@ bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call conten
 CHECKS := build/checks
 CHECK_NETLIST ?= $(FLOW_DIR)/5_stitch.v
 CLOCK_DB ?= $(FLOW_DIR)/7_cts.odb
-CLOCK_SPEF ?=
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
 RESET_X = $(SIMULATE) --top reset_x_tb --timescale 1ns/1ps -DFUNCTIONAL $(BENCH_CELLS) tb/$(SRAM).sv
 
 .PHONY: scan-sim scan-sim-bad reset-x reset-x-bad clock-report clock-report-bad
@@ -216,7 +217,7 @@ reset-x-bad: $(CHECK_NETLIST) $(SOURCES) tests/cases/reset_x_no_tag_reset.sed te
 # Clock tree latency and skew at both corners, and utilization
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CHECKS)/clock
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(PNR) -log $(CHECKS)/clock/report.log scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) $(PNR) -log $(CHECKS)/clock/report.log scripts/clock_report.tcl
 
 # The same database with its tree taken out, which the report must reject
 clock-report-bad: $(CLOCK_DB) tests/cases/clock_no_tree.tcl
@@ -235,29 +236,37 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-sim scan-sim-bad reset-x reset-x-bad
 
-# Routed layout timed at 78 MHz, on the sign-off extraction
+# Routed layout timed at 78 MHz, on the sign-off extraction where it exists
 SIGNOFF_OUT := build/signoff/$(TOP)
+SPEF_SLOW = $(wildcard $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef)
+SPEF_FAST = $(wildcard $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef)
 timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constraints/func_78mhz.sdc $(SDC))
-	TIME_DB=$(FLOW_DIR)/final.odb TIME_DIR=build/timing_78mhz \
-	TIME_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/slow.spef) TIME_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/fast.spef) \
+	TIME_DB=$(FLOW_DIR)/final.odb TIME_DIR=build/timing_78mhz TIME_SPEF_SLOW=$(SPEF_SLOW) TIME_SPEF_FAST=$(SPEF_FAST) \
 	  $(PNR) -log build/timing_78mhz.log scripts/time_78mhz.tcl
 
 # Every level from the sources to GDS, the sign-off command on it, and the
 # project's own checks on the final layout, outside CI
+# Every own check runs even when an earlier one fails, and the target fails
+# at the end if any did.
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 4 | tee build/signoff.log
-	$(MAKE) timing-78mhz
-	$(MAKE) scan-sim reset-x CHECK_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb
-	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK)
-	tail -n 1 build/signoff.log
+	failed=""; \
+	$(MAKE) timing-78mhz || failed="$$failed timing-78mhz"; \
+	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
+	$(MAKE) reset-x CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed reset-x"; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) \
+	  || failed="$$failed clock-report"; \
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
+	tail -n 1 build/signoff.log; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi
 
-# Layout picture of the detailed placement, drawn large and scaled down so
-# that the cells show
-picture: doc/images/placement.png
+# Layout picture of the routed layout, drawn large and scaled down so that
+# the cells and wires show
+picture: doc/images/layout.png
 
-doc/images/placement.png: $(FLOW_DIR)/6_dplace.odb $(call content,scripts/layout_picture.tcl)
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=3000 PICTURE_DEF=$(FLOW_DIR)/6_dplace.def \
-	  PICTURE_PNG=$(FLOW_DIR)/6_dplace.png openroad -no_splash -exit scripts/layout_picture.tcl \
+doc/images/layout.png: $(FLOW_DIR)/final.odb $(call content,scripts/layout_picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=3000 PICTURE_DEF=$(FLOW_DIR)/final.def \
+	  PICTURE_PNG=$(FLOW_DIR)/final.png openroad -no_splash -exit scripts/layout_picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1
-	convert $(FLOW_DIR)/6_dplace.png -resize 800x -colors 32 $@
+	mkdir -p $(@D)
+	convert $(FLOW_DIR)/final.png -resize 800x -colors 32 $@

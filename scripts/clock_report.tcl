@@ -23,10 +23,12 @@ define_scene fast -liberty [list $fast_lib $sram_lib]
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# Take parasitics from a SPEF when one is given, else from the placement
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "SPEF $::env(CLOCK_SPEF)"
+# Take parasitics from the sign-off SPEF of each corner when given, else
+# from the placement
+if {[info exists ::env(CLOCK_SPEF_SLOW)] && $::env(CLOCK_SPEF_SLOW) ne ""} {
+  read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
+  read_spef -corner fast $::env(CLOCK_SPEF_FAST)
+  set parasitics "SPEF $::env(CLOCK_SPEF_SLOW) and $::env(CLOCK_SPEF_FAST)"
 } else {
   source $rc_settings
   estimate_parasitics -placement
