@@ -12,7 +12,8 @@ source flow/load_stage.tcl
 # gains little.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -rounds 3 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args $extraction -route_args [list -output_drc $flow_dir/${stage_output}_drc.rpt]
+  -extract_args $extraction -route_args [list -output_drc $flow_dir/${stage_output}_drc.rpt] \
+  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
 
 check_placement -verbose
 global_connect

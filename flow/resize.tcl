@@ -9,7 +9,7 @@ source flow/load_stage.tcl
 # The constraints were read with the tree built, so the port budgets follow
 # its mean arrival.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -12,6 +12,13 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_max_skew 0.25
 
 # Timing repair
+# The slew and load margins cover the sign-off extraction's slow corner,
+# which takes the maximum wire values, about 11% above nominal. The scan
+# enable is held by case analysis in both modes, and its buffer tree is
+# repaired all the same.
+set slew_margin 20
+set cap_margin 20
+
 # The setup margin at the slow corner covers the 0.512 ns step from 75 MHz to
 # 78 MHz, so that the faster revision needs no new registers.
 set setup_margin 0.60
