@@ -19,6 +19,9 @@ read_lef $views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # Keep probe and low-power cells out
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
+# Keep and2_0 out, whose n-implant breaks rule npc.2 beside some neighbours
+set_dont_use {sky130_fd_sc_hd__and2_0}
+
 # Allow only flops with a scan twin of the same pins, so that every flop
 # can be swapped after the floorplan; latches come only from the clock gates.
 set_dont_use {sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf*
