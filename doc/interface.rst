@@ -113,9 +113,9 @@ room, whether or not the stream is enabled.
 Reset
 -----
 
-While ``rst_n`` is 0, and for two rising edges after it rises, the block is in
-reset: ``streamN_ready``, ``cfg_ready`` and ``hit_valid`` are 0 and no
-transfer takes place. From the third rising edge after ``rst_n`` rises the
+While ``rst_n`` is 0, and for three rising edges after it rises, the block is
+in reset: ``streamN_ready``, ``cfg_ready`` and ``hit_valid`` are 0 and no
+transfer takes place. From the fourth rising edge after ``rst_n`` rises the
 ports work normally, and a word offered in that first cycle is accepted. A
 reset in mid-traffic drops every word, hit and event in flight; no beat is
 sent for them afterwards. Registers return to their reset values.

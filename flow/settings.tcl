@@ -53,9 +53,9 @@ set scan_twins {dfrtp sdfrtp dfxtp sdfxtp dfstp sdfstp}
 
 # Placement
 # Repair keeps to the cells that synthesis was allowed, so that every flop
-# keeps its scan twin.
+# keeps its scan twin and no and2_0 breaks the n-implant rule npc.2.
 set place_density 0.60
-set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf*
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__edf*
   sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp*
   sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt*
   sky130_fd_sc_hd__dlclkp*}

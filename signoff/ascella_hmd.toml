@@ -36,12 +36,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that scan controls the reset, and shift holds rst_n at 1"
-
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell of the library drives; the SDC's limit of 0.50 ns holds there"

@@ -15,6 +15,9 @@ package hmd_bench_pkg;
   // Pause before a region's last word, so that the stream's pipeline holds nothing else
   localparam int SETTLE_GAP = 20;
 
+  // Edges from the reset's release to the edge where the block leaves reset
+  localparam int RELEASE_EDGES = 3;
+
   localparam int DEFAULT_TIMEOUT = 64;
 
   // Hit buffer size and the free slots that a decoder keeps beyond its hits in flight
@@ -124,7 +127,7 @@ package hmd_bench_pkg;
     endfunction
 
     function automatic bit in_reset();
-      return !rst_n_value || (!test_mode_value && release_edges < 2);
+      return !rst_n_value || (!test_mode_value && release_edges < RELEASE_EDGES);
     endfunction
 
     function automatic int window_effective(bit [4:0] value);
@@ -229,7 +232,7 @@ package hmd_bench_pkg;
     task automatic start_case(string label);
       $display("[%0d] %s: %s", cycle, test_name, label);
       apply_reset();
-      while (release_edges < 2) tick();
+      while (release_edges < RELEASE_EDGES) tick();
     endtask
 
     // Stimulus
@@ -1019,7 +1022,7 @@ package hmd_bench_pkg;
       send_event(0, 8'd0, 24);
       send_event(1, 8'd0, 24);
       tick();
-      first_edge = cycle + 2;
+      first_edge = cycle + RELEASE_EDGES;
       note("words and a configuration word offered in the first cycle after reset on every port");
       send_event(2, 8'd0, 24);
       send_event(3, 8'd0, 24);
@@ -1030,10 +1033,10 @@ package hmd_bench_pkg;
         config_queue.push_back(item);
       end
       hit_ready_pct = 100;
-      tick(2);
+      tick(RELEASE_EDGES);
       for (int s = 0; s < STREAMS; s++)
         if (frame_accept_cycle[s] != first_edge)
-          fail($sformatf("stream %0d: first word accepted at edge %0d, expected %0d (third edge after reset)",
+          fail($sformatf("stream %0d: first word accepted at edge %0d, expected %0d (first edge after the block leaves reset)",
                          s, frame_accept_cycle[s], first_edge));
       if (config_accept_cycle != first_edge)
         fail($sformatf("configuration word accepted at edge %0d, expected %0d", config_accept_cycle, first_edge));
@@ -1623,7 +1626,7 @@ module tb_ascella_hmd;
     if (env.armed && !reset_now) begin
       if ($isunknown(stream_ready) || $isunknown(cfg_ready) || $isunknown(hit_valid))
         fail("ready or hit_valid unknown after reset");
-      else if (cfg_ready !== 1'b1 && env.release_edges >= 2) fail("cfg_ready low outside reset");
+      else if (cfg_ready !== 1'b1 && env.release_edges >= RELEASE_EDGES) fail("cfg_ready low outside reset");
     end
 
     // Configuration port

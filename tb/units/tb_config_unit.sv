@@ -78,16 +78,16 @@ module tb_config_unit;
   endtask
 
   initial begin
-    // Reset release: ready rises after the second edge, so the third edge takes a word
+    // Reset release: ready rises after the third edge, so the fourth edge takes a word
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #1;
+    if (cfg_ready) fail("ready after two edges");
     @(posedge clk);
     #1;
-    if (cfg_ready) fail("ready after one edge");
-    @(posedge clk);
-    #1;
-    if (!cfg_ready) fail("not ready after two edges");
+    if (!cfg_ready) fail("not ready after three edges");
     check_reset_values("after reset");
 
     // Registers
