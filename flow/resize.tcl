@@ -5,10 +5,13 @@ set stage_output 8_resize
 set clock_tree_built 1
 source flow/load_stage.tcl
 
-# Repair limits, then setup with the margin and hold at the fast corner
-# The constraints were read with the tree built, so the port budgets follow
-# its mean arrival.
+# Buffer every switching port, then repair limits, setup with the margin and
+# hold at the fast corner
+# A port must meet a buffer before its logic, which repair alone does not
+# give every port. The constraints were read with the tree built, so the
+# port budgets follow its mean arrival.
 estimate_parasitics -placement
+buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
