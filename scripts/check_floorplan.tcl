@@ -196,23 +196,29 @@ if {$stage ne "floorplan"} {
   }
 }
 
-# Scan chains, traced from scan_in to scan_out through repair buffers
+# Scan chains, traced from scan_in to scan_out through repair buffers and
+# inverters
+# A load reached through an odd number of inverters is returned as inverted.
 proc scan_loads {net} {
   set found {}
-  set queue [list $net]
+  set queue [list $net 0]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net inverted]
     foreach bterm [$net getBTerms] {
-      if {[string match {scan_out*} [$bterm getName]]} { lappend found $bterm }
+      if {[string match {scan_out*} [$bterm getName]]} { lappend found [list $bterm $inverted] }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $inst
-      } elseif {[regexp {__(buf|clkbuf|dlygate\w+|dlymetal\w+)_\d+$} [[$inst getMaster] getName]]} {
+        lappend found [list $inst $inverted]
+      } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$} $master]} {
         set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} { lappend queue $out }
+        if {$out ne "NULL"} { lappend queue $out $inverted }
+      } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out [expr {!$inverted}] }
       }
     }
   }
@@ -236,7 +242,11 @@ if {$stage ne "floorplan"} {
         fault "chain $chain splits or stops after $length flops"
         break
       }
-      set load [lindex $loads 0]
+      lassign [lindex $loads 0] load inverted
+      if {$inverted} {
+        fault "chain $chain inverts after $length flops"
+        break
+      }
       if {[string match *dbBTerm* $load]} {
         set end [$load getName]
         break
