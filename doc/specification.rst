@@ -470,7 +470,10 @@ domain.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so a reset resets the whole block. While the block is in reset
-every ready output and ``hit_valid`` are 0. When ``test_mode`` is 1 the
+every ready output and ``hit_valid`` are 0. Only the synchronizer's second
+stage fans out: it releases the ready flags, and one more register releases
+the rest of the logic an edge later, so that a port takes its first transfer
+at the edge where the logic leaves reset. When ``test_mode`` is 1 the
 synchronizer is bypassed and ``rst_n`` drives the reset directly, so that
 scan controls it.
 
@@ -512,3 +515,13 @@ met4. The power grid has met1 rails, met4 straps in the logic areas and met5
 straps across the core, which also join the macros' rings; the supply pins
 are the met5 straps. Static IR drop is held to 3% per rail with 6 mW for each
 SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 977c452. From then on an RTL change needs a
+reason from a report, a review or a failing test, and is named with that
+reason in its commit message. The outline is frozen with it: the die is
+3259.10 x 2450.72 um (7.987 mm2), the core 3238.86 x 2428.96 um, and the
+utilization 44.01% at the floorplan and 51.24% in the routed layout (cells,
+taps and macros over the core).
