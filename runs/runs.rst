@@ -2,9 +2,13 @@ Runs
 ====
 
 Each row is a run of the flow that decided something; its record is beside
-this table. Timing is at ss_100C_1v60 (setup) with ideal clocks until a clock
-tree is built. Overflow is the global placer's final density overflow until
-global routing runs. DRC counts are blank until the layout is routed.
+this table, with the sign-off command's own figures where it ran. Setup timing is at ss_100C_1v60 and hold at ff_n40C_1v95, with
+ideal clocks until a clock tree is built, and on the router's extraction
+once the layout is routed. Overflow is the global placer's final density
+overflow for placement runs, and the global router's tracks over the reduced
+capacity for routed runs. DRC is the router's marker count. Cell area is
+synthesis's standard-cell area for placement runs, and the placed cells'
+area by the sign-off command (fill and taps aside) for routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +63,23 @@ global routing runs. DRC counts are blank until the layout is routed.
      -
      - 1,178,527
      - 140,468
+   * - :doc:`r05_first_pass_to_gds`
+     - bb9a270
+     - GDS
+     - +0.319
+     - 0.000
+     - +0.108
+     - 3,631 tracks
+     - 0
+     - 1,662,577
+     - 140,178
+   * - :doc:`r06_freeze_signoff`
+     - 977c452
+     - GDS, full sign-off run
+     - +0.347
+     - 0.000
+     - +0.111
+     - 6,369 tracks
+     - 0
+     - 1,667,064
+     - 139,933
