@@ -123,7 +123,9 @@ also run on an input that it must reject.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command in full and then the project's own checks on the final
 layout. It takes about 25 minutes to GDS and two hours for the sign-off
-command, and is not part of CI.
+command, and is not part of CI. It has not yet been run end to end as one
+command: for R06 its stages, the sign-off command and each own check were
+run one by one.
 
 | Target | What it does |
 | --- | --- |
