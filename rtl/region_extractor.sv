@@ -6,6 +6,7 @@ module region_extractor #(
   localparam int UNION_BITS = WINDOW_BITS + SLICE_BITS
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
 
   input  logic [1:0]            item_valid,
   input  logic [1:0]            item_region,
@@ -126,7 +127,8 @@ module region_extractor #(
 
     assign start = item_start[k][START_BITS-1:0];
 
-    start_range : assert property (@(posedge clk) item_valid[k] |-> item_start[k] < 8'(2 ** START_BITS));
+    start_range : assert property (@(posedge clk) disable iff (!rst_n)
+                                   item_valid[k] |-> item_start[k] < 8'(2 ** START_BITS));
     logic [45:0] head_reversed;
     logic [63:0] time_reversed;
 

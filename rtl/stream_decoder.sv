@@ -325,6 +325,7 @@ module stream_decoder #(
 
   region_extractor #(.SLICE_BITS(SLICE_BITS)) u_extractor (
     .clk           (stream_clk),
+    .rst_n         (rst_n),
     .item_valid    (item_valid),
     .item_region   (item_region),
     .item_close    (item_close),
