@@ -3,8 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# ceiling: twice the planned 38,000 cells
-cells = 76000
+# ceiling: twice the planned size, which trial synthesis at the smallest
+# slice corrected from about 38,000 to about 140,000 cells
+cells = 280000
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +69,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_decode_rate_pct"
 min = 97
+
+# outline frozen with the RTL: 3259.10 x 2450.72 um, a 4:3 core at 44%
+[[goal]]
+figure = "die_area_um2"
+min = 7986000
+max = 7988000
