@@ -280,8 +280,19 @@ regions in 64 bits) keep one slice per cycle.
 
 ``SLICE_BITS`` is 24 to 32. A stream decodes ``SLICE_BITS`` payload bits per
 cycle at most, so its rate is ``SLICE_BITS`` times the clock, 2.4 Gbit/s at 32
-bits and 75 MHz. The value is set after the first synthesis to bring the block
-nearest 38,000 cells; the run record in runs/ gives both counts.
+bits and 75 MHz. The value was set after the first synthesis to bring the
+block nearest its planned size.
+
+The first estimate of that size was about 38,000 cells. Trial synthesis gave
+167,748 logic cells at a ``SLICE_BITS`` of 32 (run R01) and about 140,000 at
+24 (run R02), so ``SLICE_BITS`` is 24 and the planned size is corrected to
+about 140,000 cells. The estimate left out the length speculator's cost. Each
+stream decoder takes about 28,400 cells, and 12,000 of them are the
+speculator's tree levels, which decode an entry's length at every look-ahead
+position of the slice. A speculator that decodes each bit position once is
+smaller, but it needs one more pipeline stage, and the 15-cycle latency
+budget below has no cycle to spare for it. The size limit is twice the
+corrected figure, 280,000 logic cells.
 
 Latency
 ~~~~~~~
@@ -495,7 +506,31 @@ Floorplan
 ---------
 
 The outline is a 4:3 rectangle at 44% starting utilization, which is the
-synthesized standard-cell area plus the macro area over the core area. The
+synthesized standard-cell area plus the macro area over the core area. It was
+sized once, from the frozen RTL's synthesis (run R06), and is fixed from then
+on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after synthesis
+     - 1,185,910 um2
+   * - eight macros
+     - 2,276,308 um2
+   * - core area at 44%
+     - 7,868,677 um2
+   * - core width, 4:3, on the 0.46 um site grid
+     - 3238.86 um (7,041 sites)
+   * - core height, on the 2.72 um row grid
+     - 2428.96 um (893 rows)
+   * - die, with margins of 10.12 um and 10.88 um
+     - 3259.10 x 2450.72 um (7.987 mm2)
+
+The floorplan takes the core as these numbers, so a later synthesis cannot
+move the outline. It still prints the utilization, and the floorplan check
+holds it within two points of 44%. The
 eight macros (683.1 x 416.5 um each, 2.28 mm2 together) stand in two columns
 of four along the west edge (streams 0 and 1) and the east edge (streams 2
 and 3), about 40 um in from the core edge. Within a column the orientations

@@ -48,17 +48,15 @@ if {[llength $macros] != 8} {
   error "expected eight SRAMs, found [llength $macros]"
 }
 
-# Size a 4:3 core at the starting utilization
+# Find the row site
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} break
 }
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# Place the frozen core inside the die margins
+lassign $core_size core_width core_height
 lassign $core_margin margin_x margin_y
 set core_x0 $margin_x
 set core_y0 $margin_y

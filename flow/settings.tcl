@@ -14,9 +14,13 @@ set func_sdc constraints/func.sdc
 set netlist build/synth/ascella_hmd.v
 
 # Floorplan
+# The core was frozen with the RTL. It is the 4:3 core that holds the
+# synthesized cells and the eight SRAMs at 44% utilization, rounded to the
+# site and row grid, so that no later synthesis can move the outline.
 set utilization 0.44
 set aspect_ratio [expr {3.0 / 4.0}]
 set site unithd
+set core_size {3238.86 2428.96}
 set core_margin {10.12 10.88}
 # Macros stand 40 um in from the core edge rather than flush with it. The
 # row left between the edge and the 20 um halo is 20 um long, above the 14 um
