@@ -110,8 +110,8 @@ $(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FL
 	$(PNR) -log $(FLOW_DIR)/10_droute.log $(call source,$<)
 
 # Timing repair on the routed layout, as an ECO on extracted wires
-$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
-	$(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
+$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(call content,$(ROUTED_REPAIR_HOOK)) $(FLOW_DIR)/10_droute.odb
+	ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
 
 route: $(FLOW_DIR)/final.odb
 
