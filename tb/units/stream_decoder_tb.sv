@@ -736,6 +736,76 @@ module stream_decoder_tb;
     end
   endtask
 
+  // Send the queued words one at a time, each after a pause that empties the pipeline
+  task automatic send_apart(int pause);
+    while (words.size() != 0) begin
+      repeat (pause) @(posedge clk);
+      #3;
+      drive_enable = 1'b1;
+      @(posedge clk);
+      #3;
+      drive_enable = 1'b0;
+      wait (!stream_valid);
+    end
+  endtask
+
+  // Isolated regions after bursts of 1 to 17 words. The aligner counts
+  // stored words modulo 16 and compares the count with the one at its last
+  // look-ahead slice, so bursts of 8 and 16 words bring the count back to
+  // values that it has held before.
+  task automatic test_latency_bursts();
+    int tag;
+    $display("test: latency of isolated regions after bursts of 1 to 17 words");
+    reset_all();
+    drive_enable = 1'b0;
+    worst_latency = 0;
+    timed_regions = 0;
+    tag = 0;
+    for (int burst = 1; burst <= 17; burst++) begin
+      // One-word frame on its own
+      time_regions = 1'b1;
+      begin_frame(tag);
+      add_column(1 + next_random(63));
+      add_region(1'b1, 1'b0, next_random(256), random_mask(1 + next_random(2)));
+      end_frame(tag, 1'b1, 0, 1'b1);
+      tag = (tag + 1) % 256;
+      send_apart(40);
+
+      // Burst of one-word frames, untimed
+      time_regions = 1'b0;
+      for (int w = 0; w < burst; w++) begin
+        begin_frame(tag);
+        add_column(1 + next_random(63));
+        add_region(1'b1, next_random(2), next_random(256), random_mask(1 + next_random(2)));
+        end_frame(tag, 1'b1, 0, 1'b1);
+        tag = (tag + 1) % 256;
+      end
+      drive_enable = 1'b1;
+      wait (words.size() == 0);
+      #3;
+      drive_enable = 1'b0;
+
+      // Full region across a word boundary, one word at a time
+      time_regions = 1'b1;
+      begin_frame(tag);
+      add_column(1 + next_random(63));
+      add_region(1'b0, 1'b0, next_random(256), random_mask(1 + next_random(3)));
+      add_region(1'b0, 1'b1, 0, 16'hffff);
+      add_region(1'b1, next_random(2), next_random(256), random_mask(1 + next_random(16)));
+      end_frame(tag, 1'b1, 0, 1'b1);
+      tag = (tag + 1) % 256;
+      send_apart(40);
+    end
+    time_regions = 1'b0;
+    drive_enable = 1'b1;
+    finish_test("latency after bursts", 20000);
+    $display("FIGURE latency_after_bursts_cycles %0d over %0d regions", worst_latency, timed_regions);
+    if (worst_latency > 15) begin
+      fail($sformatf("latency %0d above 15", worst_latency));
+      failed_tests++;
+    end
+  endtask
+
   // Malformed input: cut frames, stray words and an idle timeout
   task automatic test_malformed();
     $display("test: cut frames, stray words, idle timeout");
@@ -1239,6 +1309,7 @@ module stream_decoder_tb;
     test_rate_single();
     test_rate_workload();
     test_latency();
+    test_latency_bursts();
     test_malformed();
     test_timeout_cut();
     test_timeout_held();
