@@ -551,6 +551,102 @@ straps across the core, which also join the macros' rings; the supply pins
 are the met5 straps. Static IR drop is held to 3% per rail with 6 mW for each
 SRAM.
 
+Test plan
+---------
+
+The testbench checks the block against this specification and its reference
+model. The decoder's unit testbench (``tb/units/stream_decoder_tb.sv``) drives
+one ``stream_decoder`` with the RTL of its units, at the slice width given by
+the ``SLICE`` define (32 by default), and checks every hit, table entry and
+latency that it expects.
+
+Assertions under reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every concurrent assertion in the RTL is disabled while its module's reset is
+asserted, because registers hold arbitrary values until the reset has acted.
+The region extractor has no reset of its own, so the decoder passes its reset
+to the extractor for the ``start_range`` assertion alone. To check this, run
+the decoder's unit testbench or the testbench's ``reset`` run with the
+simulator in two-state mode from a random start state. Without the qualifier both fail
+at the first clock edge, while the block is still in reset. With it the unit
+testbench passes every test from three random starts, and so does the
+``reset`` run from two.
+
+Latency checks
+~~~~~~~~~~~~~~
+
+The assertion ``latency_bound`` in ``stream_decoder`` arms when a word is
+accepted while the stream's pipeline is empty. It follows the first region
+that the boundary loop commits after that word and checks that the region's
+last hit is written at most 15 cycles after the word was accepted. It is
+dropped when another word arrives before the region is committed, because the
+pipeline then holds more than that region. The assertion runs in every
+simulation of the RTL, including the random and sustained runs, and it is
+the check of the 15-cycle bound on a region whose pipeline holds nothing else.
+
+The other latency cases are timed from the acceptance of the region's last
+word by the testbench's ``latency`` run and by the decoder's unit testbench.
+The ``latency`` run measures at the hit bus, so its bounds add the builder's
+6 cycles, and it times the first 15 hits of a region because the builder keeps
+back the tag's last hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound
+     - Checked by
+   * - 16-hit region ending on a word boundary or inside a word, its last word
+       after a pause
+     - 15 cycles
+     - the assertion, the ``latency`` run and the unit testbench
+   * - 16-hit region whose words arrive back to back
+     - 17 cycles
+     - the ``latency`` run and the unit testbench
+   * - isolated regions after bursts of 1 to 17 words
+     - 15 cycles
+     - the unit testbench
+   * - a later region completed by the same word
+     - none, it waits behind the first region
+     - the hits and their order only
+
+Aligner word count mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check leaves one survivor in control logic, bit 3 of the aligner's
+count of stored words (``word_count``) stuck at 1. That bit is read only by
+the look-ahead rule, which sends the slice after a partial slice once when
+words were stored since the last look-ahead slice. With the bit stuck the
+count is compared modulo 8 instead of modulo 16, so the look-ahead slice is
+skipped when exactly 8 words, modulo 16, were stored since the previous one.
+
+A word that reaches an empty pipeline always gives a partial slice with new
+words and therefore a look-ahead slice. So does the tail of every burst,
+except a burst of 16 words after the last look-ahead slice, where the count
+has wrapped and the design itself skips it. The count starts again at each
+look-ahead slice, so the mutant's skip can fall only at the tail of a
+back-to-back burst of 8 words after the last one. The last regions of that
+burst then reach the buffer up to 3 cycles later. These regions wait behind
+the words of other regions, and this specification gives no cycle bound for
+them. The 15- and 17-cycle bounds apply only to a pipeline that holds nothing
+but the region. The sustained rates do not change, because with every valid
+held high the bit buffer stays full and no partial slice is sent. The hits,
+their order and the table entries are the same.
+
+The specification therefore cannot tell the mutant from the design, and no
+test written from it can catch it. A copy of the aligner without the
+look-ahead rule at all, run by hand, also passes every test of the unit
+testbench and the testbench's ``latency``, ``dense`` and ``workload`` runs.
+Its back-to-back 16-hit regions take up to 2 cycles longer than the design's
+and stay within the 17-cycle bound.
+
+The unit testbench's test of isolated regions after bursts of 1 to 17 words
+reaches the state in which the mutant skips a slice, an isolated word
+followed by a burst of 8 words. It passes with and without the mutant at
+slices of 24 and 32 bits, and with the mutant 2 of its 704 hits are written
+3 cycles late, both at the tail of that burst.
+
 RTL freeze
 ----------
 

@@ -90,19 +90,19 @@ Other open items and weaknesses:
 - The ECO stage on the routed layout keeps one round; its round was taken
   back here for too little gain, so the routed layout is that of detailed
   routing.
-- One mutant of 50 survives (the aligner's `word_count[3]` stuck at 1). By
-  analysis and by runs over eight preceding histories it only delays some
-  hits by 1 to 3 cycles after bursts of nine or more words, inside the
-  bounds that the specification gives, so no test from the specification
-  has caught it.
+- One mutant of 50 survives (the aligner's `word_count[3]` stuck at 1). It
+  skips a look-ahead slice only at the tail of a burst of 8 words after the
+  previous one, and the last regions of that burst then reach the buffer up
+  to 3 cycles later. The specification gives no bound for regions queued
+  behind other words, so no test written from it can catch the mutant. The
+  specification's test plan gives the analysis, and the decoder's unit
+  testbench drives that case without a failure.
 - Coverage leaves three branch points: two arms of the boundary loop's
   retire count that no input reaches, and the idle counter's hold at
   0xFFFF, which needs 65,535 idle cycles.
-- The extractor's `start_range` assertion has no reset qualifier, so an RTL
-  simulation from a random start fails at the first edge while still in
-  reset. Sign-off runs the RTL from zeros and is not affected.
 - The decoder's latency assertion watches only the first region after an
-  empty pipeline; the testbench's `latency` run times the other cases.
+  empty pipeline. The testbench's `latency` run and the decoder's unit
+  testbench time the other cases, which the specification's test plan lists.
 - At windows of 1 and 2 the builder steps past undelivered tags every second
   or third cycle, as the specification states.
 - The sustained workload's figure depends on the random seed: over 13 seeds
