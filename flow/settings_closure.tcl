@@ -10,6 +10,10 @@ set shift_sdc constraints/shift.sdc
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
+# Each clock gate gets a copy for every group of 32 of its registers, about
+# one leaf of the tree, placed at the group's centre. Its clock pin then
+# sits near the leaves, like the registers that launch its enable.
+set clock_gate_group_size 32
 
 # Timing repair
 # The slew and load margins cover the sign-off extraction's slow corner,
