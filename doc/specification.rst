@@ -502,6 +502,55 @@ typical view only. Port budgets count from the mean clock arrival at the
 registers: streams 40% of the period, configuration 50%, hit bus 45%, in both
 directions.
 
+Clock tree
+~~~~~~~~~~
+
+After detailed placement, every clock gate is copied once for each group of
+32 of its registers, and each copy is placed at the centre of its group. The
+copies take the gate's own clock, enable and scan enable, so the logic is
+unchanged. The tree is then built from the root at the west edge to the
+registers, the gate copies and the 16 SRAM clock pins in one tree, so that
+each SRAM is balanced against the registers that launch into it and capture
+its read data. A copy that drives one leaf's registers sits near the leaves,
+close to the arrival of the registers that launch its enable.
+
+The tree is frozen at 75 MHz and serves the 78 MHz revision too, so its
+bounds are derived from the 12.821 ns budget at both corners. The slack
+figures are those of the placed layout that the flow builds at commit
+75542c0, with ideal clocks and placement parasitics. The clock report
+(``make clock-report``) holds the built tree to these bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Corner
+     - Budget
+     - Value
+   * - skew between any two clock pins
+     - ss_100C_1v60 and ff_n40C_1v95
+     - The sign-off command holds the registers on port paths within 2% of
+       the period (0.256 ns) of the mean arrival. It also names 300 ps, and
+       more for a block with macros, and the tighter figure is taken. A
+       spread no wider than the window keeps every register inside it
+       wherever the mean falls.
+     - 0.256 ns
+   * - insertion delay
+     - ff_n40C_1v95
+     - The tightest register path has 0.174 ns of hold slack, after the
+       50 ps uncertainty. The 5% early and late derates charge 10% of the
+       latency that two registers do not share to each hold check, and two
+       registers may share only the root.
+     - 1.74 ns
+   * - insertion delay
+     - ss_100C_1v60
+     - The tightest clock-gate enable has 0.644 ns of setup slack, which is
+       also the clock-gating check's budget. A gate that drives its
+       registers directly leads them by its own delay, 0.373 ns at a 24 fF
+       load (0.354 ns with the early derate), and the derates take 10% of
+       the latency.
+     - 2.90 ns
+
 Floorplan
 ---------
 

@@ -169,17 +169,22 @@ set misses {}
 foreach row $rows {
   lassign $row scene group pins low mean high skew
   set result pass
-  if {$high > $clock_latency_max} {
+  set latency_max [dict get $clock_latency_max $scene]
+  set skew_max [dict get $clock_skew_max $scene]
+  if {$high > $latency_max} {
     set result FAIL
-    lappend misses [format "%s %s: latency %.3f ns above %.2f ns" $scene $group $high $clock_latency_max]
+    lappend misses [format "%s %s: latency %.3f ns above %.2f ns" $scene $group $high $latency_max]
   }
-  if {$skew > $clock_skew_max} {
+  if {$skew > $skew_max} {
     set result FAIL
-    lappend misses [format "%s %s: skew %.3f ns above %.2f ns" $scene $group $skew $clock_skew_max]
+    lappend misses [format "%s %s: skew %.3f ns above %.3f ns" $scene $group $skew $skew_max]
   }
   puts [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f  %s" $scene $group $pins $low $mean $high $skew $result]
 }
-puts [format "limits: latency %.2f ns, skew %.2f ns" $clock_latency_max $clock_skew_max]
+foreach scene {slow fast} {
+  puts [format "limits %s: latency %.2f ns, skew %.3f ns" $scene \
+    [dict get $clock_latency_max $scene] [dict get $clock_skew_max $scene]]
+}
 puts ""
 
 set result pass
