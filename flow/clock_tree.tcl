@@ -92,7 +92,7 @@ puts "clock gates: [llength $gates], copies added: $copies"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_connect
 

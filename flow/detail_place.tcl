@@ -12,8 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # Repair slew, load and fanout, the scan enable and chains included
+# The scan enable is freed for the repair alone, since sign-off judges the
+# slew of its tree although the constraints hold it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $test_controls]
 repair_design
+set_case_analysis 0 [get_ports $test_controls]
 
 # Legalize
 # Tie cells keep a site free on each side, because some neighbours break the

@@ -16,9 +16,10 @@ global_route -congestion_report_file $flow_dir/${stage_output}_congestion.rpt -v
 # Repair timing on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -24,5 +24,20 @@ define_scene shift_fast -mode shift -liberty [list $fast_lib $sram_lib]
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 
+# Repair limits with the scan enable switching
+# Sign-off holds scan_en by case analysis but judges the slew of its tree, so
+# repair frees it in shift mode. Timing repair keeps it held, because a free
+# scan enable adds functional hold checks that never apply during shift.
+proc repair_limits {args} {
+  global test_controls
+  set_mode shift
+  unset_case_analysis [get_ports $test_controls]
+  set_mode func
+  repair_design {*}$args
+  set_mode shift
+  set_case_analysis 1 [get_ports $test_controls]
+  set_mode func
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -6,8 +6,9 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     > $flow_dir/${stage_output}_setup_$scene.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 5 -digits 3 \
     > $flow_dir/${stage_output}_hold_$scene.rpt
+  report_check_types -scene $scene -max_slew -max_capacitance -max_fanout -violators \
+    > $flow_dir/${stage_output}_limits_$scene.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/${stage_output}_limits.rpt
 
 # Print the summary that the run records quote
 puts "stage $stage_output"

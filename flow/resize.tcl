@@ -12,9 +12,14 @@ source flow/load_stage.tcl
 # port budgets follow its mean arrival.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair limits again after timing repair
+# Timing repair sizes down cells that it does not time, such as those of the
+# scan enable's tree, and its hold buffers add load.
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -93,6 +93,69 @@ foreach order $chains {
   incr chain
 }
 
+# Follow a net back through buffers and inverter pairs to another net
+proc buffered_from {net source} {
+  set inverted 0
+  while {$net ne $source} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(clk)?inv(lp)?_} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {__(clk)?buf(buf)?_} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {!$inverted}]
+}
+
+# Give each chain's stripe its own scan-enable buffer at the stripe's centre
+# The scan enable reaches every flop, so its tree follows the chains. The
+# port drives one buffer a stripe, and repair later splits each stripe's net
+# into local leaves.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_master [[ord::get_db] findMaster $scan_enable_buffer]
+set old_nets {}
+set chain 0
+foreach order $chains {
+  set buffer [odb::dbInst_create $block $enable_master "scan_enable_buffer_$chain"]
+  set stripe_net [odb::dbNet_create $block "scan_enable_$chain"]
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm X] connect $stripe_net
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach flop $order {
+    set enable_pin [$flop findITerm SCE]
+    set old_net [$enable_pin getNet]
+    if {![buffered_from $old_net $enable_net]} {
+      error "[$flop getName] has its scan enable on [$old_net getName], which scan_en does not drive"
+    }
+    lappend old_nets [$old_net getName]
+    $enable_pin disconnect
+    $enable_pin connect $stripe_net
+    set box [$flop getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $order]
+  $buffer setLocation [expr {round($x_sum / $count)}] [expr {round($y_sum / $count)}]
+  $buffer setPlacementStatus PLACED
+  incr chain
+}
+
+# Remove the placement's scan-enable buffers, which now drive nothing
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne $enable_net} { remove_dead $net }
+}
+puts "Scan: $chain scan-enable buffers, one for each chain's stripe"
+
 write_db $flow_dir/5_stitch.odb
 write_def $flow_dir/5_stitch.def
 write_verilog $flow_dir/5_stitch.v

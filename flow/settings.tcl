@@ -54,6 +54,8 @@ set core_strap {met5 1.60 27.20 13.60}
 set scan_chains 16
 set sync_first_stage {*u_reset.stage1*}
 set scan_twins {dfrtp sdfrtp dfxtp sdfxtp dfstp sdfstp}
+set scan_enable_buffer sky130_fd_sc_hd__buf_16
+set test_controls {scan_en}
 
 # Placement
 # Repair keeps to the cells that synthesis was allowed, so that every flop

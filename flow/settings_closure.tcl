@@ -17,9 +17,7 @@ set clock_gate_group_size 32
 
 # Timing repair
 # The slew and load margins cover the sign-off extraction's slow corner,
-# which takes the maximum wire values, about 11% above nominal. The scan
-# enable is held by case analysis in both modes, and its buffer tree is
-# repaired all the same.
+# which takes the maximum wire values, about 11% above nominal.
 set slew_margin 20
 set cap_margin 20
 
