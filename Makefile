@@ -110,8 +110,8 @@ $(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FL
 	$(PNR) -log $(FLOW_DIR)/10_droute.log $(call source,$<)
 
 # Timing repair on the routed layout, as an ECO on extracted wires
-$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(call content,$(ROUTED_REPAIR_HOOK)) $(FLOW_DIR)/10_droute.odb
-	ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
+$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
+	$(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
 
 route: $(FLOW_DIR)/final.odb
 
@@ -249,16 +249,19 @@ timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constr
 # Every own check runs even when an earlier one fails, and the target fails
 # at the end if any did.
 signoff: gds
-	signoff run signoff/$(TOP).toml -j 4 | tee build/signoff.log
+	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v | tee build/final.sha256
 	failed=""; \
-	$(MAKE) timing-78mhz || failed="$$failed timing-78mhz"; \
+	signoff run signoff/$(TOP).toml -j 6 --record | tee build/signoff.log || failed=" signoff"; \
+	$(MAKE) timing-78mhz SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+	  || failed="$$failed timing-78mhz"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) reset-x CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed reset-x"; \
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed clock-report"; \
 	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
 	tail -n 1 build/signoff.log; \
-	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Layout picture of the routed layout, drawn large and scaled down so that
 # the cells and wires show
