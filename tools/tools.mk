@@ -11,6 +11,3 @@ EQUIV_CHECK = tools/eqcheck/run.sh
 
 # Simulator
 SIMULATE = poppy sim --threads 8
-
-# Repair loop on the routed layout, sourced by the ECO stage
-ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
