@@ -701,7 +701,11 @@ RTL freeze
 
 The RTL is frozen at commit 977c452. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is named with that
-reason in its commit message. The outline is frozen with it: the die is
+reason in its commit message. One change has been made since. Commit c45c69f
+qualifies the extractor's ``start_range`` assertion by reset, which needs the
+reset at the extractor's ports, because a run from a random state failed the
+assertion while in reset. Synthesis gives the same netlist, byte for byte,
+before and after it. The outline is frozen with it: the die is
 3259.10 x 2450.72 um (7.987 mm2), the core 3238.86 x 2428.96 um, and the
 utilization 44.01% at the floorplan and 51.24% in the routed layout (cells,
 taps and macros over the core).
