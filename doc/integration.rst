@@ -1,0 +1,584 @@
+Ascella-HMD integration
+=======================
+
+Ascella-HMD is delivered as one flat sky130hd hard block, ``ascella_hmd``, of
+3259.10 x 2450.72 um. It has one clock, ``clk``, and one supply pair, ``VDD``
+and ``VSS``, on met5 straps across the block. Its 562 stream, configuration
+and hit pins lie on the south edge and its 36 clock, reset and scan pins on
+the west edge. The block is delivered in two revisions with the same pins,
+outline, SRAMs and clock tree. The 75 MHz revision is the routed layout of
+the flow. The 78 MHz revision is derived from it by timing ECO
+rounds, which resize, buffer or move cells only.
+
+What the block does at its ports is specified in :doc:`interface`. This page
+tells you how to place, supply, clock and time the block in the chip.
+
+The block is not signed off yet. The last full sign-off run, R06, failed the
+slew limit at ss_100C_1v60 on 66 pins, most of them scan-enable pins, and the
+cell count. The Status section of the Ascella-HMD overview lists the open
+items.
+
+Views
+-----
+
+Each revision's views are written into a folder of its own under
+``build/views/`` by ``scripts/write_views.tcl``. Every view is made from the
+revision's routed database, final netlist, GDS and constraints, so the same
+scripts serve both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Make target
+     - Folder
+     - Layout
+     - Constraints
+   * - 75 MHz
+     - ``make views``
+     - ``build/views/75mhz``
+     - ``build/flow/final.odb``, ``.v`` and ``.gds`` (``make route`` and
+       ``make gds``)
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - 78 MHz
+     - ``make views-78mhz``
+     - ``build/views/78mhz``
+     - ``eco.odb`` and ``eco.v`` of the last ECO round under ``build/eco/``
+       (``VIEWS_78MHZ_ROUND``), and ``build/eco/final.gds``
+     - ``constraints/func_78mhz.sdc`` and ``constraints/shift.sdc``
+
+The variables ``VIEWS_75MHZ_*`` and ``VIEWS_78MHZ_*`` in ``scripts/views.mk``
+name each revision's inputs, and you can set any of them on the make command
+line. A revision folder holds the files below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``ascella_hmd.gds``
+     - a copy of the revision's GDS
+   * - Netlist
+     - ``ascella_hmd.v``
+     - a copy of the revision's final netlist
+   * - Abstract
+     - ``ascella_hmd.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with met5 left to the
+       supply pins
+   * - Pin order
+     - ``pin_order.csv``
+     - the pins of the routed database, in the order along the edges
+   * - Parasitics
+     - ``spef/ascella_hmd_<corner>.spef``
+     - the sign-off extraction of the corner, copied, or else the flow's
+       extraction with the platform's rules, which ``spef/sources.txt``
+       names
+   * - Timing models
+     - ``lib/ascella_hmd_ss_100C_1v60.lib`` and
+       ``lib/ascella_hmd_ff_n40C_1v95.lib``
+     - ``write_timing_model`` in the functional mode, one session for each
+       corner
+   * - Constraints
+     - ``sdc/func.sdc`` and ``sdc/shift.sdc``
+     - ``write_sdc`` of each mode as the timer read it at ss_100C_1v60
+   * - Timing reports
+     - ``timing/<mode>_<corner>/``
+     - one session for each mode and corner, on the parasitics above
+   * - Model comparison
+     - ``model_check.txt``
+     - ``scripts/views_check.tcl``, which fails unless the fast model is
+       faster than the slow one on every arc it compares
+
+The timing models are written from a copy of the functional constraints
+without ``set_driving_cell``, so that no driving cell of the block's own
+constraints is counted into the model's arcs. Give the block's inputs the
+drive of your own cells instead. Each model is written in a session that has
+only its own corner loaded, because with both corners loaded the fast model
+can take the slow corner's clock delays. The SRAMs have a typical view
+only, which both corners take with a 10% derate, so every timing figure
+through an SRAM is an estimate.
+
+The files in ``sdc/`` are plain SDC, written by the timer. The port delays
+count from the clock arrival at one register of the block, the one whose
+arrival is nearest the mean of all registers at ss_100C_1v60, named with
+``-reference_pin``. Use them to time the block on its own from its netlist
+and SPEF, as its reports do. The model and the reports of each corner are in the folder beside
+them, with the constraints as read at that corner in
+``timing/<mode>_<corner>/constraints.sdc``.
+
+Until the sign-off extraction of a revision exists, both corners carry the
+same nominal extraction. Timing from such views is an estimate.
+
+Pins
+----
+
+The pins on the south edge follow the hub's order: streams 0 to 3 from the
+west, then the configuration channel, then the hit bus. Their layers
+alternate between met2 and met4 at an average pitch of 5.06 um. The clock,
+reset and scan pins are on the west edge on met3 at a pitch of 5.44 um,
+below the west SRAM column, in the order clock, reset, scan enable, test
+mode, scan inputs and scan outputs from the north. Every pin is a single
+rectangle at the die edge, and its centre is given in ``pin_order.csv``.
+
+In the GDS each pin rectangle is drawn on its layer's pin datatype (16)
+only. The drawn metal (datatype 20) that leads to it does not cover the
+whole rectangle and stops short of the die edge. Your wire must overlap the
+drawn metal, or you must copy the pin shapes to datatype 20 before you merge
+the block, or the merged layout has an open at the pin.
+
+The table below is generated from ``pin_order.csv`` of the 75 MHz views by
+``scripts/views_pin_table.tcl`` (``make views-doc``). Each row is one port or
+one run of neighbouring bus bits. Positions are x on the south edge and y on
+the west edge, at the pin centre, in the order of the rows. Where a row names
+two layers, the first pin of the run is on the first of them.
+
+.. Pin table, generated from pin_order.csv by scripts/views_pin_table.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - First (um)
+     - Last (um)
+   * - ``stream0_data[0]`` to ``stream0_data[63]``
+     - south
+     - met2, met4
+     - 64
+     - 210.45
+     - 529.46
+   * - ``stream0_frame``
+     - south
+     - met2
+     - 1
+     - 534.29
+     -
+   * - ``stream0_ready``
+     - south
+     - met4
+     - 1
+     - 539.58
+     -
+   * - ``stream0_valid``
+     - south
+     - met2
+     - 1
+     - 544.41
+     -
+   * - ``stream1_data[0]`` to ``stream1_data[63]``
+     - south
+     - met4, met2
+     - 64
+     - 549.70
+     - 868.25
+   * - ``stream1_frame``
+     - south
+     - met4
+     - 1
+     - 873.54
+     -
+   * - ``stream1_ready``
+     - south
+     - met2
+     - 1
+     - 878.37
+     -
+   * - ``stream1_valid``
+     - south
+     - met4
+     - 1
+     - 883.66
+     -
+   * - ``stream2_data[0]`` to ``stream2_data[63]``
+     - south
+     - met2, met4
+     - 64
+     - 888.49
+     - 1207.50
+   * - ``stream2_frame``
+     - south
+     - met2
+     - 1
+     - 1212.33
+     -
+   * - ``stream2_ready``
+     - south
+     - met4
+     - 1
+     - 1217.62
+     -
+   * - ``stream2_valid``
+     - south
+     - met2
+     - 1
+     - 1222.45
+     -
+   * - ``stream3_data[0]`` to ``stream3_data[63]``
+     - south
+     - met4, met2
+     - 64
+     - 1227.74
+     - 1546.29
+   * - ``stream3_frame``
+     - south
+     - met4
+     - 1
+     - 1551.58
+     -
+   * - ``stream3_ready``
+     - south
+     - met2
+     - 1
+     - 1556.41
+     -
+   * - ``stream3_valid``
+     - south
+     - met4
+     - 1
+     - 1561.70
+     -
+   * - ``cfg_data[0]`` to ``cfg_data[15]``
+     - south
+     - met2, met4
+     - 16
+     - 1566.53
+     - 1642.66
+   * - ``cfg_ready``
+     - south
+     - met2
+     - 1
+     - 1647.49
+     -
+   * - ``cfg_valid``
+     - south
+     - met4
+     - 1
+     - 1652.78
+     -
+   * - ``hit_data[0]`` to ``hit_data[255]``
+     - south
+     - met2, met4
+     - 256
+     - 1657.61
+     - 2948.14
+   * - ``hit_lanes[0]`` to ``hit_lanes[7]``
+     - south
+     - met2, met4
+     - 8
+     - 2952.97
+     - 2988.62
+   * - ``hit_last``
+     - south
+     - met2
+     - 1
+     - 2993.45
+     -
+   * - ``hit_ready``
+     - south
+     - met4
+     - 1
+     - 2998.74
+     -
+   * - ``hit_status``
+     - south
+     - met2
+     - 1
+     - 3003.57
+     -
+   * - ``hit_tag[0]`` to ``hit_tag[7]``
+     - south
+     - met4, met2
+     - 8
+     - 3008.86
+     - 3044.05
+   * - ``hit_valid``
+     - south
+     - met4
+     - 1
+     - 3049.34
+     -
+   * - ``clk``
+     - west
+     - met3
+     - 1
+     - 334.90
+     -
+   * - ``rst_n``
+     - west
+     - met3
+     - 1
+     - 329.46
+     -
+   * - ``scan_en``
+     - west
+     - met3
+     - 1
+     - 324.02
+     -
+   * - ``test_mode``
+     - west
+     - met3
+     - 1
+     - 318.58
+     -
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - west
+     - met3
+     - 16
+     - 313.14
+     - 231.54
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - west
+     - met3
+     - 16
+     - 226.10
+     - 144.50
+
+.. End of the pin table
+
+Clock
+-----
+
+The clock root is the pin ``clk`` on the west edge, the northernmost of the
+west pins. It drives a tree of 1,318 buffers in 14 levels (run R06)
+that reaches every register and both clock pins of each SRAM. The table gives
+the insertion delay from ``clk`` to the register and SRAM clock pins and its
+spread at both corners, midway between the early and late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - 75 MHz
+     - R06
+     - ss_100C_1v60
+     - 4.56 to 5.03
+     - 0.47
+   * - 75 MHz
+     - R06
+     - ff_n40C_1v95
+     - 1.69 to 1.84
+     - 0.15
+   * - 75 MHz
+     - closing run
+     - ss_100C_1v60 and ff_n40C_1v95
+     - pending the closing run
+     - pending the closing run
+   * - 78 MHz
+     - last ECO round
+     - ss_100C_1v60 and ff_n40C_1v95
+     - pending the ECO rounds
+     - pending the ECO rounds
+
+The R06 figures come from the project's clock report on the sign-off
+extraction of R06. The skew at ss_100C_1v60 exceeds the project's own bound
+of 0.25 ns.
+
+The timing models carry the insertion delay as the clock tree path of
+``clk``. Your clock tree must deliver the edge to ``clk`` that much earlier
+than to the registers that talk to the block, so that the block's registers
+are clocked together with yours. A block clocked late by its insertion delay
+fails hold on its inputs.
+
+Port budgets
+------------
+
+Each interface's budget is a share of the period, counted from the mean clock
+arrival at the block's registers, in both directions. An input budget is the
+time that your logic may take from that edge until the input is stable at
+the pin. An output budget is the time that the block leaves you from the
+output to the next edge. The minimum delays are 0 in both directions, so an
+input must not change before the mean clock arrival, and an output does not
+change before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Share
+     - 75 MHz (ns)
+     - 78 MHz (ns)
+   * - streams
+     - ``streamN_data``, ``streamN_frame``, ``streamN_valid``,
+       ``streamN_ready``
+     - 40%
+     - 5.33
+     - 5.13
+   * - configuration
+     - ``cfg_data``, ``cfg_valid``, ``cfg_ready``
+     - 50%
+     - 6.67
+     - 6.41
+   * - hit bus
+     - ``hit_data``, ``hit_lanes``, ``hit_tag``, ``hit_last``,
+       ``hit_status``, ``hit_valid``, ``hit_ready``
+     - 45%
+     - 6.00
+     - 5.77
+   * - scan, in the functional mode
+     - ``scan_in``, ``scan_out``
+     - 50%
+     - 6.67
+     - 6.41
+
+The periods are 13.333 ns and 12.821 ns, and the setup uncertainty is
+0.40 ns in both revisions. Every input lands in a register and every output
+leaves one, through a buffer at the pin. The constraints load each output
+with 20 fF.
+
+The mean clock arrival that the budgets count from is written for each
+corner into ``timing/func_<corner>/summary.txt`` of the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Mean clock arrival, ss_100C_1v60 (ns)
+     - Mean clock arrival, ff_n40C_1v95 (ns)
+   * - 75 MHz
+     - closing run
+     - pending the closing run
+     - pending the closing run
+   * - 78 MHz
+     - last ECO round
+     - pending the ECO rounds
+     - pending the ECO rounds
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released through
+a two-stage synchronizer, and it reaches nothing else in the functional mode.
+While ``rst_n`` is 0, and for three rising edges of ``clk`` after it rises,
+the block is in reset. ``streamN_ready``, ``cfg_ready`` and ``hit_valid``
+are then 0 and no transfer takes place. From the fourth rising edge after
+``rst_n`` rises the ports work normally, and a word that you offer in that
+first cycle is accepted. A reset in mid-traffic drops every word, hit and
+event in flight.
+
+The constraints time ``rst_n`` from the clock's source edge, with a bound of
+half a period (6.67 ns at 75 MHz, 6.41 ns at 78 MHz) to the synchronizer and
+no hold check. The count of three edges holds when ``rst_n`` comes from a
+register on ``clk`` and meets that bound. When you release it from another
+source, the synchronizer may take one edge more, so wait for the ready
+outputs rather than count edges.
+
+Scan and test mode
+------------------
+
+Every flop is a scan flop, stitched by location into 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,107 to 1,108 flops,
+17,727 in all, and every one shifts in the scan shift simulation of the
+final netlist of run R06. The order of the flops in each chain is that of the
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``rst_n``
+     - Clock
+   * - functional
+     - 0
+     - 0
+     - reset
+     - 13.333 ns (75 MHz) or 12.821 ns (78 MHz)
+   * - scan shift
+     - 1
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+
+You must hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+When ``test_mode`` is 1 the reset synchronizer is bypassed, so that ``rst_n``
+acts at once, and the clock gates are opened to the scan enable. In the
+shift mode the scan ports have half the period each way and the functional
+ports keep their functional shares of the 40 ns period. Only these two modes
+are timed. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
+constraints of its own.
+
+Supply
+------
+
+The block's supply pins are its met5 straps, which run across the core from
+west to east. VDD and VSS straps alternate. The block's met1 rails and met4
+straps, and the SRAMs' met4 rings, are joined to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Extent in x (um)
+   * - ``VDD``
+     - power
+     - met5
+     - 89
+     - 1.60
+     - 27.20
+     - 10.12 to 3248.98
+   * - ``VSS``
+     - ground
+     - met5
+     - 89
+     - 1.60
+     - 27.20
+     - 10.12 to 3248.98
+
+Feed every strap from the chip's grid at both its west and its east end. The
+straps end 10.12 um inside the block's outline, and the abstract leaves met5
+free outside the straps, so your met5 can reach their ends.
+
+The last measured power is 255.0 mW (run R06, the sign-off workload at
+tt_025C_1v80). At 1.80 V that is 141.7 mA in each rail, or 1.6 mA in each
+strap. The static IR drop of run R06 is 0.05% of the supply, with 6 mW taken
+for each SRAM. That is 1.7% of the specification's limit of 3% per rail. The
+chip's grid and the block share that limit, because their drops add.
+
+The R06 figure takes each strap as fed over its whole length. Fed only at
+its ends, a strap also drops along its own length. The technology's met5
+sheet resistance of 0.0285 ohm per square gives a strap a resistance of
+57.7 ohm, and an even load of 1.6 mA fed at both ends then drops about
+11 mV (0.6%) at its middle. This is an estimate from the technology file,
+not a run. The block has not been analysed with its feed at the strap ends
+alone, and the chip's analysis must count this drop.
+
+Routing layers and keep-outs
+----------------------------
+
+The block routes its signals on met1 to met4 and its supplies on met1, met4
+and met5. The abstract blocks the wells, li1 and met1 to met4 over the whole
+outline, so you can route nothing across the block on these layers. Met5 is
+free between the straps in the abstract, but the block's timing views do not
+count any coupling to your wires there, so keep chip signals off the block
+on met5 as well.
+
+The south pins are reached from below the block on met2 and met4, and the
+west pins from its west on met3. The 562 south pins need a routing channel
+along the whole south edge between x = 210 um and x = 3050 um.
+
+Pending and unverified
+----------------------
+
+* The figures of the closing run and of the 78 MHz revision are pending
+  that run and the ECO rounds.
+* The timing models cover the functional mode. Shift timing is given by the
+  reports in ``timing/shift_<corner>/`` only.
+* The models' headers give a nominal 1.80 V and 25 C at both corners. Only
+  their names and arcs tell the corners apart.
