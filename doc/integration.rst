@@ -7,8 +7,8 @@ and ``VSS``, on met5 straps across the block. Its 562 stream, configuration
 and hit pins lie on the south edge and its 36 clock, reset and scan pins on
 the west edge. The block is delivered in two revisions with the same pins,
 outline, SRAMs and clock tree. The 75 MHz revision is the routed layout of
-the flow. The 78 MHz revision is derived from it by timing ECO
-rounds, which resize, buffer or move cells only.
+the flow. The 78 MHz revision is derived from it by timing ECO rounds, which
+resize, buffer or move cells only.
 
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
@@ -72,9 +72,9 @@ line. A revision folder holds the files below.
      - the pins of the routed database, in the order along the edges
    * - Parasitics
      - ``spef/ascella_hmd_<corner>.spef``
-     - the sign-off extraction of the corner, copied, or else the flow's
-       extraction with the platform's rules, which ``spef/sources.txt``
-       names
+     - a copy of the sign-off extraction of the corner where it is newer
+       than the layout, or else the flow's extraction with the platform's
+       rules, as ``spef/sources.txt`` says
    * - Timing models
      - ``lib/ascella_hmd_ss_100C_1v60.lib`` and
        ``lib/ascella_hmd_ff_n40C_1v95.lib``
@@ -104,9 +104,8 @@ The files in ``sdc/`` are plain SDC, written by the timer. The port delays
 count from the clock arrival at one register of the block, the one whose
 arrival is nearest the mean of all registers at ss_100C_1v60, named with
 ``-reference_pin``. Use them to time the block on its own from its netlist
-and SPEF, as its reports do. The model and the reports of each corner are in the folder beside
-them, with the constraints as read at that corner in
-``timing/<mode>_<corner>/constraints.sdc``.
+and SPEF, as its reports do. The constraints as read at each corner are in
+``timing/<mode>_<corner>/constraints.sdc``, beside that corner's reports.
 
 Until the sign-off extraction of a revision exists, both corners carry the
 same nominal extraction. Timing from such views is an estimate.
