@@ -1,0 +1,95 @@
+# Timing ECO rounds for the 78 MHz revision
+
+# The rules below name the flow's folders, views and stamps, so this file
+# must be included after them, at the end of the Makefile.
+ifndef CLOSURE
+$(error eco/eco.mk needs the flow's variables: include it at the end of the Makefile)
+endif
+
+.PHONY: eco eco-equivalence eco-bad
+
+ECO_DIR := build/eco
+ECO_ROUNDS ?= 1
+ECO_START ?= $(FLOW_DIR)/final.odb
+ECO_LIST := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4)
+ECO_LAST := $(ECO_DIR)/round$(lastword $(ECO_LIST))
+ECO_INPUTS := $(call content,eco/round.tcl eco/settings.tcl constraints/func_78mhz.sdc) $(CLOSURE)
+
+ifneq ($(words $(ECO_LIST)),$(ECO_ROUNDS))
+$(error ECO_ROUNDS must lie between 1 and 4, not $(ECO_ROUNDS))
+endif
+
+# Start parasitics of the first round
+# The 75 MHz sign-off extraction serves when it is newer than the start
+# database. Otherwise the platform's rules extract the start database, and
+# that one file serves both corners.
+ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+
+$(ECO_DIR)/round1/eco.odb: $(ECO_START) $(ECO_INPUTS) $(call content,eco/extract.tcl)
+	mkdir -p $(@D)
+	if [ $(ECO_SPEF_SLOW) -nt $< ] && [ $(ECO_SPEF_FAST) -nt $< ]; then \
+	  slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); \
+	else \
+	  EXTRACT_DB=$< EXTRACT_SPEF=$(@D)/start.spef $(PNR) -log $(@D)/extract.log eco/extract.tcl || exit 1; \
+	  slow=$(@D)/start.spef; fast=$(@D)/start.spef; \
+	fi; \
+	ECO_START_DB=$< ECO_OUT=$(@D) ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast $(PNR) -log $(@D)/round.log eco/round.tcl
+
+# Later rounds start from the round before, with its own extraction
+define eco_later_round
+$(ECO_DIR)/round$(1)/eco.odb: $(ECO_DIR)/round$(2)/eco.odb $(ECO_INPUTS)
+	mkdir -p $$(@D)
+	ECO_START_DB=$$< ECO_OUT=$$(@D) ECO_SPEF_SLOW=$$(<D)/eco.spef ECO_SPEF_FAST=$$(<D)/eco.spef \
+	  $$(PNR) -log $$(@D)/round.log eco/round.tcl
+endef
+$(foreach round,$(wordlist 2,4,$(ECO_LIST)),$(eval $(call eco_later_round,$(round),$(word $(round),0 1 2 3))))
+
+$(ECO_DIR)/round%/eco.def $(ECO_DIR)/round%/eco.v $(ECO_DIR)/round%/eco_functional.v: $(ECO_DIR)/round%/eco.odb ;
+
+# Views of the last round
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.def: $(ECO_LAST)/eco.odb
+	cp $(ECO_LAST)/eco.def $@
+	cp $(ECO_LAST)/eco.v $(ECO_DIR)/final.v
+
+# GDS of the last round, merged with the drawn cells and SRAMs
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call content,scripts/def_to_gds.py)
+	GDS_TECH=$(PLATFORM)/sky130hd.lyt \
+	GDS_LEFS="$(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" \
+	GDS_CELLS="$(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds" \
+	  $(PYTHON_EXE) $(call source,$(word 2,$^)) $< $@ $(TOP) > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
+	tail -n 1 $(ECO_DIR)/gds.log
+
+# Equivalence of each round's netlist with the RTL
+# The round writes its netlist without the scan outputs, which the RTL ties
+# low, as the flow does for the stitched netlist.
+eco-equivalence: $(foreach round,$(ECO_LIST),eco-equivalence-$(round))
+
+define eco_equivalence
+.PHONY: eco-equivalence-$(1)
+eco-equivalence-$(1): $(ECO_DIR)/round$(1)/equivalence/pass
+
+$(ECO_DIR)/round$(1)/equivalence/pass: $(ECO_DIR)/round$(1)/eco.odb $(SYNTH_DIR)/$(TOP).v $(call content,$(SOURCES)) $(call content,$(EQUIV_CHECK))
+	rm -f $$@
+	$(EQUIV_CHECK) $$(@D) $(ECO_DIR)/round$(1)/eco_functional.v $(SYNTH_DIR)/stages $(SOURCES)
+	touch $$@
+endef
+$(foreach round,$(ECO_LIST),$(eval $(call eco_equivalence,$(round))))
+
+# Rounds that the round's own checks must reject, from the first round's
+# output: a share limit below the repair's changes, and a moved register
+ECO_BAD := $(ECO_DIR)/bad
+ECO_BAD_ROUND = ECO_START_DB=$(ECO_DIR)/round1/eco.odb ECO_SPEF_SLOW=$(ECO_DIR)/round1/eco.spef \
+  ECO_SPEF_FAST=$(ECO_DIR)/round1/eco.spef
+eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,eco/cases/tight_share.tcl eco/cases/move_register.tcl eco/cases/move_register_edit.tcl)
+	mkdir -p $(ECO_BAD)
+	! $(ECO_BAD_ROUND) ECO_SETTINGS=eco/cases/tight_share.tcl ECO_OUT=$(ECO_BAD)/tight_share \
+	  $(PNR) -log $(ECO_BAD)/tight_share.log eco/round.tcl > /dev/null 2>&1
+	grep -q '^eco: FAIL the round touched more than' $(ECO_BAD)/tight_share.log
+	! $(ECO_BAD_ROUND) ECO_SETTINGS=eco/cases/move_register.tcl ECO_OUT=$(ECO_BAD)/move_register \
+	  $(PNR) -log $(ECO_BAD)/move_register.log eco/round.tcl > /dev/null 2>&1
+	grep -q '^eco: FAIL register .* changed' $(ECO_BAD)/move_register.log
+	test ! -e $(ECO_BAD)/tight_share/eco.odb -a ! -e $(ECO_BAD)/move_register/eco.odb
+	@echo "eco-bad: both rounds were rejected, as expected"
