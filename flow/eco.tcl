@@ -6,7 +6,10 @@ set clock_tree_built 1
 source flow/load_stage.tcl
 set block [ord::get_db_block]
 
-# Time the routed wires
+# Extract the routed wires
+# The extraction does not reach the timer, which would need write_spef and
+# read_spef, so the repair below times the wires on the global routes'
+# estimates. The database frozen for the 78 MHz revision was built so.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Describe a net by its pins, with each cell's master and place
@@ -79,7 +82,7 @@ detailed_route -output_drc $flow_dir/${stage_output}_drc.rpt -verbose 1
 check_antennas -report_file $flow_dir/${stage_output}_antenna.rpt
 global_connect
 
-# Time the result on extracted wires
+# Report the result on the global routes' estimates
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 source flow/report_stage.tcl
 

@@ -21,7 +21,9 @@ write_def $flow_dir/$stage_output.def
 write_verilog $flow_dir/$stage_output.v
 
 # Time the routed layout on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/$stage_output.spef
+read_spef $flow_dir/$stage_output.spef
 source flow/report_stage.tcl
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3

@@ -4,9 +4,11 @@ R07 Closure development: scan enable, clock gates and the ECO stage
 The frozen RTL (commit 977c452, with the assertion-only change c45c69f) on
 the fixed outline, built four times while three classes of R06's misses were
 worked down. The last build is the flow of commit 0d67b27, which R08 rebuilt
-from a clean checkout with the same result. Figures are the flow's own, on
-placement, global-route and router extraction, at ss_100C_1v60 for setup
-and slew and ff_n40C_1v95 for hold.
+from a clean checkout with the same result. Figures are the flow's own, at
+ss_100C_1v60 for setup and slew and ff_n40C_1v95 for hold. The flow's stages
+time on placement and global-route estimates; only the filler stage reads
+the router's extraction. The ECO stage's extraction did not reach the timer,
+so that stage repaired and reported on the global routes' estimates.
 
 Scan-enable slew
 ----------------
@@ -101,19 +103,24 @@ other:
 After repair, the slowest gate enable has +0.580 ns at 12.821 ns with the
 copies, against +0.372 ns with the stock tree. On the routed layout of the
 last build the clock report gives latency 4.83 to 5.04 ns and skew 0.219 ns
-at ss, and 1.91 to 2.02 ns and 0.110 ns at ff (router extraction). Skew
-meets its derived bound of 0.256 ns; latency misses the derived bounds of
-2.90 ns at ss and 1.74 ns at ff.
+at ss, and 1.91 to 2.02 ns and 0.110 ns at ff, on wires estimated from the
+placement. Skew meets its derived bound of 0.256 ns there; latency misses the
+derived bounds of 2.90 ns at ss and 1.74 ns at ff. R08 gives the figures on
+the sign-off extraction.
 
 ECO stage
 ---------
 
 The ECO stage called the router's own repair loop, which kept a round with
-21 pins over the slew limit. It now uses OpenROAD's commands: extraction,
-limit, setup and hold repair under incremental global routing, legalization
-of the changed cells with the others locked, and detailed routing of the nets
-whose pins changed or moved. On the last build it added 12 cells and routed
-71 nets again, with no router marker.
+21 pins over the slew limit. It now uses OpenROAD's commands: limit, setup
+and hold repair under incremental global routing, legalization of the
+changed cells with the others locked, and detailed routing of the nets whose
+pins changed or moved. On the last build it added 12 cells and routed 71
+nets again, with no router marker. Its extraction does not reach the timer
+without ``write_spef`` and ``read_spef``, so the repair timed the routed
+nets on the global routes' estimates. This is left as built, because the
+database is frozen for the 78 MHz revision, and the 78 MHz rounds repair on
+the sign-off extraction.
 
 Last build
 ----------
@@ -130,10 +137,10 @@ Last build
    * - global routing
      - +0.541
      - +0.113
-   * - ECO stage
+   * - ECO stage (global-route estimates)
      - +0.734
      - +0.102
-   * - filler and final extraction
+   * - filler, router's extraction
      - +0.569
      - +0.108
 

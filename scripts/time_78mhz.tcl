@@ -26,7 +26,10 @@ if {[info exists ::env(TIME_SPEF_SLOW)] && $::env(TIME_SPEF_SLOW) ne ""} {
   set parasitics "sign-off SPEF"
 } else {
   source $rc_settings
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file mkdir $::env(TIME_DIR)
+  write_spef $::env(TIME_DIR)/router.spef
+  read_spef $::env(TIME_DIR)/router.spef
   set parasitics "router extraction"
 }
 set clock_tree_built 1
