@@ -40,7 +40,7 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture route gds signoff timing-78mhz
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture route gds signoff signoff-75mhz signoff-78mhz timing-78mhz
 
 # Run-time SRAM views
 # The LEF gets an antenna gate area on every input pin, which the kit's view
@@ -244,11 +244,20 @@ timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constr
 	TIME_DB=$(FLOW_DIR)/final.odb TIME_DIR=build/timing_78mhz TIME_SPEF_SLOW=$(SPEF_SLOW) TIME_SPEF_FAST=$(SPEF_FAST) \
 	  $(PNR) -log build/timing_78mhz.log scripts/time_78mhz.tcl
 
-# Every level from the sources to GDS, the sign-off command on it, and the
-# project's own checks on the final layout, outside CI
-# Every own check runs even when an earlier one fails, and the target fails
-# at the end if any did.
-signoff: gds
+# Both revisions from the sources: the 75 MHz layout to GDS, the ECO rounds to
+# the 78 MHz GDS, the sign-off command on each and the project's own checks
+# on each, outside CI
+# Every step runs even when an earlier one fails, and the target fails at
+# the end if any did.
+SIGNOFF_78MHZ_OUT := build/signoff/$(TOP)_78mhz
+
+signoff:
+	failed=""; \
+	$(MAKE) signoff-75mhz || failed="$$failed signoff-75mhz"; \
+	$(MAKE) signoff-78mhz || failed="$$failed signoff-78mhz"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-75mhz: gds
 	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v | tee build/final.sha256
 	failed=""; \
 	signoff run signoff/$(TOP).toml -j 6 --record | tee build/signoff.log || failed=" signoff"; \
@@ -261,7 +270,20 @@ signoff: gds
 	  || failed="$$failed clock-report"; \
 	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
 	tail -n 1 build/signoff.log; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-75mhz: failed:$$failed"; exit 1; fi
+
+signoff-78mhz: eco
+	failed=""; \
+	signoff run signoff/$(TOP)_78mhz.toml -j 6 --record | tee build/signoff_78mhz.log || failed=" signoff"; \
+	$(MAKE) eco-equivalence || failed="$$failed eco-equivalence"; \
+	$(MAKE) scan-sim CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed scan-sim"; \
+	$(MAKE) reset-x CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed reset-x"; \
+	$(MAKE) clock-report CLOCK_DB=$(ECO_LAST)/eco.odb CHECKS=build/checks_78mhz \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_78MHZ_OUT)/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(SIGNOFF_78MHZ_OUT)/parasitics/ff_n40C_1v95.spef \
+	  || failed="$$failed clock-report"; \
+	CHECK_DB=$(ECO_LAST)/eco.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
+	tail -n 1 build/signoff_78mhz.log; \
+	if [ -n "$$failed" ]; then echo "signoff-78mhz: failed:$$failed"; exit 1; fi
 
 # Layout picture of the routed layout, drawn large and scaled down so that
 # the cells and wires show
@@ -273,3 +295,8 @@ doc/images/layout.png: $(FLOW_DIR)/final.odb $(call content,scripts/layout_pictu
 	  > $(FLOW_DIR)/picture.log 2>&1
 	mkdir -p $(@D)
 	convert $(FLOW_DIR)/final.png -resize 800x -colors 32 $@
+
+# Hand-off views of both revisions, and the ECO rounds
+# These rules name the flow's folders and stamps, so they come last.
+include scripts/views.mk
+include eco/eco.mk
