@@ -226,14 +226,22 @@ proc worst_setup {} {
   get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack
 }
 
-# Repair limits, then setup with the margin
+# Repair limits, then setup with the margin where an endpoint fails
 # The limits are repaired by the flow's own step, which frees the scan enable
-# for it. Pin swapping stays off, because the router's repair then also
-# rebuilds cones of logic, which the frozen netlist does not allow.
+# for it. Setup is left alone when every endpoint meets it on the round's
+# parasitics, because the repair works on estimated wires, which came out
+# more hopeful than the same paths once routed. Pin swapping stays off,
+# because the router's repair then also rebuilds cones of logic, which the
+# frozen netlist does not allow.
 repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 step "repaired slew, load and fanout"
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-step "repaired setup to [worst_setup] ns on estimated wires"
+set setup_worst [worst_setup]
+if {$setup_worst < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  step "repaired setup to [worst_setup] ns on estimated wires"
+} else {
+  step "left setup alone at a worst slack of $setup_worst ns"
+}
 
 # Repair hold only where it misses the margin, and limits again
 # Hold repair pads every endpoint near the margin as well, which would spend
