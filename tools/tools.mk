@@ -11,3 +11,6 @@ EQUIV_CHECK = tools/eqcheck/run.sh
 
 # Simulator
 SIMULATE = poppy sim --threads 8
+
+# Equivalence check of an ECO netlist against its start netlist
+EQUIV_COMPARE = tools/eqcheck/compare.sh
