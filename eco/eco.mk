@@ -13,7 +13,7 @@ ECO_ROUNDS ?= 1
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_LIST := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4)
 ECO_LAST := $(ECO_DIR)/round$(lastword $(ECO_LIST))
-ECO_INPUTS := $(call content,eco/round.tcl eco/settings.tcl constraints/func_78mhz.sdc) $(CLOSURE)
+ECO_INPUTS := $(call content,eco/round.tcl eco/settings.tcl $(wildcard eco/edits/*.tcl) constraints/func_78mhz.sdc) $(CLOSURE)
 
 ifneq ($(words $(ECO_LIST)),$(ECO_ROUNDS))
 $(error ECO_ROUNDS must lie between 1 and 4, not $(ECO_ROUNDS))
@@ -62,21 +62,36 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call content,scripts/def_to_gds.py)
 	  $(PYTHON_EXE) $(call source,$(word 2,$^)) $< $@ $(TOP) > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
 	tail -n 1 $(ECO_DIR)/gds.log
 
-# Equivalence of each round's netlist with the RTL
-# The round writes its netlist without the scan outputs, which the RTL ties
-# low, as the flow does for the stitched netlist.
+# Equivalence of each round's netlist with the netlist it started from
+# The routed netlists hold copies of the clock gates, which have no partner
+# in the RTL, so a round is proved against its start instead. The 75 MHz
+# layout's netlist is proved against the RTL by the sign-off command, which
+# closes the chain.
 eco-equivalence: $(foreach round,$(ECO_LIST),eco-equivalence-$(round))
+
+ECO_START_NETLIST = $(if $(filter 1,$(1)),$(FLOW_DIR)/final.v,$(ECO_DIR)/round$(word $(1),0 1 2 3)/eco.v)
 
 define eco_equivalence
 .PHONY: eco-equivalence-$(1)
 eco-equivalence-$(1): $(ECO_DIR)/round$(1)/equivalence/pass
 
-$(ECO_DIR)/round$(1)/equivalence/pass: $(ECO_DIR)/round$(1)/eco.odb $(SYNTH_DIR)/$(TOP).v $(call content,$(SOURCES)) $(call content,$(EQUIV_CHECK))
+$(ECO_DIR)/round$(1)/equivalence/pass: $(ECO_DIR)/round$(1)/eco.odb $(call content,$(SOURCES)) $(call content,$(EQUIV_COMPARE))
 	rm -f $$@
-	$(EQUIV_CHECK) $$(@D) $(ECO_DIR)/round$(1)/eco_functional.v $(SYNTH_DIR)/stages $(SOURCES)
+	$(EQUIV_COMPARE) $$(@D) $(call ECO_START_NETLIST,$(1)) $(ECO_DIR)/round$(1)/eco.v $(SOURCES)
 	touch $$@
 endef
 $(foreach round,$(ECO_LIST),$(eval $(call eco_equivalence,$(round))))
+
+# A round's netlist with one gate changed, which the comparison must reject
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: $(ECO_DIR)/round1/eco.odb tests/cases/eco_changed_gate.sed
+	mkdir -p $(ECO_DIR)/bad_equivalence
+	sed -f tests/cases/eco_changed_gate.sed $(ECO_DIR)/round1/eco.v > $(ECO_DIR)/bad_equivalence/eco.v
+	! cmp -s $(ECO_DIR)/round1/eco.v $(ECO_DIR)/bad_equivalence/eco.v
+	! $(EQUIV_COMPARE) $(ECO_DIR)/bad_equivalence/work $(FLOW_DIR)/final.v $(ECO_DIR)/bad_equivalence/eco.v $(SOURCES) \
+	  > $(ECO_DIR)/bad_equivalence/compare.log 2>&1
+	grep -q '^eqcheck: FAIL' $(ECO_DIR)/bad_equivalence/compare.log
+	@echo "eco-equivalence-bad: the changed gate was found, as expected"
 
 # Rounds that the round's own checks must reject, from the first round's
 # output: a share limit below the repair's changes, and a moved register

@@ -13,7 +13,7 @@ set eco_setup_margin 0.50
 set eco_hold_margin 0.05
 
 # Hand edits, a script sourced after the repair and before legalization
-set eco_edits ""
+set eco_edits eco/edits/slew_pins.tcl
 
 # Share of the cells that one round may add, resize, move or remove
 set eco_max_touched_pct 3.0
