@@ -13,10 +13,10 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-The block is not signed off yet. The last full sign-off run, R06, failed the
-slew limit at ss_100C_1v60 on 66 pins, most of them scan-enable pins, and the
-cell count. The Status section of the Ascella-HMD overview lists the open
-items.
+The block is not signed off yet. The last full sign-off run, R08, left the
+slew limit at ss_100C_1v60 open on two flop inputs, 2.4 ps over, which the
+78 MHz revision's first ECO round buffers. The Status section of the
+Ascella-HMD overview lists the open items.
 
 Views
 -----
@@ -343,8 +343,9 @@ Clock
 -----
 
 The clock root is the pin ``clk`` on the west edge, the northernmost of the
-west pins. It drives a tree of 1,318 buffers in 14 levels (run R06)
-that reaches every register and both clock pins of each SRAM. The table gives
+west pins. It drives a tree of 1,626 buffers in 15 levels below copies of
+the 99 clock gates, 528 gates in all (run R08), that reaches every register
+and both clock pins of each SRAM. The table gives
 the insertion delay from ``clk`` to the register and SRAM clock pins and its
 spread at both corners, midway between the early and late arrivals.
 
@@ -357,29 +358,25 @@ spread at both corners, midway between the early and late arrivals.
      - Insertion delay (ns)
      - Skew (ns)
    * - 75 MHz
-     - R06
+     - R08
      - ss_100C_1v60
-     - 4.56 to 5.03
-     - 0.47
+     - 4.97 to 5.32
+     - 0.35
    * - 75 MHz
-     - R06
+     - R08
      - ff_n40C_1v95
-     - 1.69 to 1.84
-     - 0.15
-   * - 75 MHz
-     - closing run
-     - ss_100C_1v60 and ff_n40C_1v95
-     - pending the closing run
-     - pending the closing run
+     - 1.82 to 1.96
+     - 0.14
    * - 78 MHz
      - last ECO round
      - ss_100C_1v60 and ff_n40C_1v95
-     - pending the ECO rounds
-     - pending the ECO rounds
+     - pending the 78 MHz sign-off run
+     - pending the 78 MHz sign-off run
 
-The R06 figures come from the project's clock report on the sign-off
-extraction of R06. The skew at ss_100C_1v60 exceeds the project's own bound
-of 0.25 ns.
+The figures come from the project's clock report on the sign-off extraction
+of each run. R08 misses the latency bounds that the specification derives
+(2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and its skew bound of
+0.256 ns at ss_100C_1v60.
 
 The timing models carry the insertion delay as the clock tree path of
 ``clk``. Your clock tree must deliver the edge to ``clk`` that much earlier
@@ -445,13 +442,13 @@ corner into ``timing/func_<corner>/summary.txt`` of the views.
      - Mean clock arrival, ss_100C_1v60 (ns)
      - Mean clock arrival, ff_n40C_1v95 (ns)
    * - 75 MHz
-     - closing run
-     - pending the closing run
-     - pending the closing run
+     - R08
+     - 5.121
+     - 1.881
    * - 78 MHz
      - last ECO round
-     - pending the ECO rounds
-     - pending the ECO rounds
+     - pending the 78 MHz sign-off run
+     - pending the 78 MHz sign-off run
 
 Reset
 -----
@@ -478,7 +475,7 @@ Scan and test mode
 Every flop is a scan flop, stitched by location into 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,107 to 1,108 flops,
 17,727 in all, and every one shifts in the scan shift simulation of the
-final netlist of run R06. The order of the flops in each chain is that of the
+final netlist of run R08. The order of the flops in each chain is that of the
 final netlist.
 
 .. list-table::
@@ -544,13 +541,14 @@ Feed every strap from the chip's grid at both its west and its east end. The
 straps end 10.12 um inside the block's outline, and the abstract leaves met5
 free outside the straps, so your met5 can reach their ends.
 
-The last measured power is 255.0 mW (run R06, the sign-off workload at
-tt_025C_1v80). At 1.80 V that is 141.7 mA in each rail, or 1.6 mA in each
-strap. The static IR drop of run R06 is 0.05% of the supply, with 6 mW taken
-for each SRAM. That is 1.7% of the specification's limit of 3% per rail. The
+The last measured power is 262.9 mW (run R08, the sign-off workload at
+tt_025C_1v80). At 1.80 V that is 146.1 mA in each rail, or 1.6 mA in each
+strap. The static IR drop of run R08 is 0.051% of the supply at most (VSS),
+with 6 mW taken for each SRAM. That is 1.7% of the specification's limit of
+3% per rail. The
 chip's grid and the block share that limit, because their drops add.
 
-The R06 figure takes each strap as fed over its whole length. Fed only at
+The R08 figure takes each strap as fed over its whole length. Fed only at
 its ends, a strap also drops along its own length. The technology's met5
 sheet resistance of 0.0285 ohm per square gives a strap a resistance of
 57.7 ohm, and an even load of 1.6 mA fed at both ends then drops about

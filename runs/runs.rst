@@ -83,3 +83,33 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 1,667,064
      - 139,933
+   * - :doc:`r07_closure_development`
+     - 977c452, c45c69f
+     - GDS (four builds)
+     - +0.569
+     - 0.000
+     - +0.108
+     - 6,254 tracks
+     - 0
+     - 1,685,210 (as R08)
+     - 139,933
+   * - :doc:`r08_closure_signoff`
+     - 977c452, c45c69f
+     - GDS, full sign-off run
+     - +0.569
+     - 0.000
+     - +0.108
+     - 6,254 tracks
+     - 0
+     - 1,685,210
+     - 139,933
+   * - :doc:`r09_eco_round1_78mhz`
+     - 977c452, c45c69f
+     - ECO round 1 at 12.821 ns, GDS
+     - 0.000 (12.821 ns, own extraction)
+     - 0.000
+     - +0.108
+     -
+     - 0
+     - R08 with 98 cells changed
+     - 139,933

@@ -4,16 +4,16 @@ ascella_hmd,bench_cycles,20377
 ascella_hmd,bench_decode_rate_pct,99.99
 ascella_hmd,bench_dense_decode_rate_pct,99.97
 ascella_hmd,bench_mixed_decode_rate_pct,99.98
-ascella_hmd,cell_area_um2,1.66706e+06
+ascella_hmd,cell_area_um2,1.68521e+06
 ascella_hmd,core_area_um2,7.86706e+06
 ascella_hmd,die_area_um2,7.98714e+06
 ascella_hmd,excepted_endpoints,10
 ascella_hmd,exceptions,7
-ascella_hmd,hold_slack_ns,0.107027
+ascella_hmd,hold_slack_ns,0.099551
 ascella_hmd,max_delays_ns,6.6665
 ascella_hmd,period_ns,13.333
-ascella_hmd,power_mw,255.014
-ascella_hmd,setup_slack_ns,0.362881
+ascella_hmd,power_mw,262.926
+ascella_hmd,setup_slack_ns,0.544496
 ascella_hmd,synth_cells,142663
-ascella_hmd,timed_endpoints,73539
-ascella_hmd,wire_length_um,8.87319e+06
+ascella_hmd,timed_endpoints,74397
+ascella_hmd,wire_length_um,9.02094e+06
