@@ -19,6 +19,10 @@ The RTL is frozen (see the specification's section on the RTL freeze). From
 now on an RTL change needs a reason from a report, a review or a failing
 test.
 
+To place, supply, clock and time the block in a chip, read the integration
+guide, [doc/integration.rst](doc/integration.rst), and build the hand-off
+views with `make views`.
+
 ## Targets
 
 The 75 MHz figures come from run R08: `make signoff-75mhz`, the first half
