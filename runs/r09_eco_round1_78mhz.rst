@@ -79,7 +79,29 @@ now repairs setup only where an endpoint fails. The next try repaired limits
 alone and left the two slew pins' net untouched, which the hand edit now
 mends.
 
-Not run yet: the sign-off command on the 78 MHz configuration
-(``signoff/ascella_hmd_78mhz.toml``), so the round has no sign-off verdict,
-no [frozen] comparison by the sign-off command and no clock report on its
-extraction.
+Sign-off on the round's layout
+------------------------------
+
+The sign-off command ran on ``signoff/ascella_hmd_78mhz.toml`` with
+``--only slack,electrical,frozen`` (36 minutes with 4 jobs). Timing and the
+frozen netlist, macros, pins and tree pass at 12.821 ns; electrical fails:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 439 s
+   FAIL  electrical   15 of 19 items passed, 2169 s
+           fail slew/func/ss_100C_1v60: 7 pins over; worst load_slew177308/A 1.187 ns (at most 0.5), load_slew177307/X 1.124 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst load_slew177308/A 0.6958 ns (at most 0.5), load_slew177307/X 0.6332 ns (at most 0.5)
+   PASS  slack        42 of 42 items passed, 2170 s
+   figures: period_ns=12.821 setup_slack_ns=0.021352 hold_slack_ns=0.10003
+
+The two pins that failed at 75 MHz are no longer over the limit, so the
+hand edit mended them. The seven pins now over it lie on the round's own
+limit buffers (``load_slew1773*``) and on two older repeaters whose nets the
+round changed. The round repairs limits on estimated wires, and the new
+buffers' routed wires came out far longer, up to 1.19 ns of slew at ss. The
+next round must time the changed nets on their extraction before it keeps
+them, or place its limit buffers along the nets' routes.
+
+Not run yet: the rest of the sign-off command on the 78 MHz configuration,
+and the clock report on its extraction.

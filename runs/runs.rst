@@ -105,10 +105,10 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 139,933
    * - :doc:`r09_eco_round1_78mhz`
      - 977c452, c45c69f
-     - ECO round 1 at 12.821 ns, GDS
-     - 0.000 (12.821 ns, own extraction)
+     - ECO round 1 at 12.821 ns, GDS, partial sign-off
+     - +0.021 (12.821 ns, sign-off)
      - 0.000
-     - +0.108
+     - +0.100 (sign-off)
      -
      - 0
      - R08 with 98 cells changed

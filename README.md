@@ -37,7 +37,7 @@ sign-off run yet.
 | Main clock | 75 MHz (13.333 ns) at ss_100C_1v60 with OCV | setup slack +0.544 ns | R08 sign-off |
 | Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.100 ns at ff_n40C_1v95 | R08 sign-off |
 | Clock raise | 78 MHz by ECO, repair margin 0.6 ns at ss | 75 MHz layout at 12.821 ns: 0 failing endpoints, 0 instances to change (worst +0.001 ns in the ECO round's timing of the same extraction); the setup slack of +0.544 ns at 75 MHz is 0.056 ns short of the 0.6 ns margin | R08, `make timing-78mhz` on the sign-off extraction |
-| 78 MHz revision | SIGNOFF PASS within four ECO rounds of 3% each | round 1 touched 98 of 202,772 cells (0.048%), 0 failing endpoints on the round's extraction; not signed off yet | R09 |
+| 78 MHz revision | SIGNOFF PASS within four ECO rounds of 3% each | round 1 touched 98 of 202,772 cells (0.048%); sign-off's slack and frozen checks pass at 12.821 ns (setup +0.021 ns, hold +0.100 ns), electrical fails on 7 pins of the round's own limit buffers (worst 1.19 ns); the full sign-off run is to come | R09 |
 | Size | about 140,000 cells, corrected from a first estimate of 38,000 (sign-off allows 280,000 logic cells) | 139,933 logic cells, 1.19 mm2 of cells after synthesis | R08 |
 | Outline | frozen: die 3259.10 x 2450.72 um, 4:3 core at 44% | die 3259.10 x 2450.72 um, core 3238.86 x 2428.96 um; 44.01% at the floorplan, 51.5% routed | R08 |
 | Electrical | every pin within its slew, load and fanout limits | 2 pins over the 0.50 ns slew limit at ss, by 2.4 ps (R06: 66 pins, worst 0.78 ns); no load or fanout fault | R08 sign-off |
@@ -86,9 +86,13 @@ The project's own checks on the R08 layout:
 | 78 MHz timing on the sign-off extraction | 0 failing endpoints at 12.821 ns, 0 instances to change |
 
 The 78 MHz revision has one ECO round (R09) on the R08 layout: 98 of 202,772
-cells touched (0.048%), every endpoint met at 12.821 ns on the round's own
-extraction, hold +0.108 ns, the netlist proved equal to R08's, and the scan,
-reset and floorplan checks passed. Its sign-off run, the release bars
+cells touched (0.048%), the netlist proved equal to R08's, and the scan,
+reset and floorplan checks passed. The sign-off command's slack, electrical
+and frozen checks ran on it. Slack passes at 12.821 ns (setup +0.021 ns,
+hold +0.100 ns) and the frozen netlist, macros, pins and tree are unchanged,
+but 7 pins on the round's own limit buffers are over the slew limit, worst
+1.19 ns at ss, because the round repairs limits on estimated wires. The next
+round must mend them. The full 78 MHz sign-off run, the release bars
 (`signoff run --release`) on both configurations and release 1.0 are still
 to come.
 
