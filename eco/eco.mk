@@ -40,7 +40,7 @@ $(ECO_DIR)/round1/eco.odb: $(ECO_START) $(ECO_INPUTS) $(call content,eco/extract
 define eco_later_round
 $(ECO_DIR)/round$(1)/eco.odb: $(ECO_DIR)/round$(2)/eco.odb $(ECO_INPUTS)
 	mkdir -p $$(@D)
-	ECO_START_DB=$$< ECO_OUT=$$(@D) ECO_SPEF_SLOW=$$(<D)/eco.spef ECO_SPEF_FAST=$$(<D)/eco.spef \
+	ECO_START_DB=$$< ECO_OUT=$$(@D) ECO_SPEF_SLOW=$$(<D)/eco_ss.spef ECO_SPEF_FAST=$$(<D)/eco_ff.spef \
 	  $$(PNR) -log $$(@D)/round.log eco/round.tcl
 endef
 $(foreach round,$(wordlist 2,4,$(ECO_LIST)),$(eval $(call eco_later_round,$(round),$(word $(round),0 1 2 3))))
@@ -93,13 +93,21 @@ eco-equivalence-bad: $(ECO_DIR)/round1/eco.odb tests/cases/eco_changed_gate.sed
 	grep -q '^eqcheck: FAIL' $(ECO_DIR)/bad_equivalence/compare.log
 	@echo "eco-equivalence-bad: the changed gate was found, as expected"
 
-# Rounds that the round's own checks must reject, from the first round's
-# output: a share limit below the repair's changes, and a moved register
+# Rounds that the round's own checks must reject: from the first round's
+# output, a share limit below the repair's changes and a moved register; from
+# the first round's start, the first version of the round, whose limit
+# buffers break the slew limit once routed
 ECO_BAD := $(ECO_DIR)/bad
-ECO_BAD_ROUND = ECO_START_DB=$(ECO_DIR)/round1/eco.odb ECO_SPEF_SLOW=$(ECO_DIR)/round1/eco.spef \
-  ECO_SPEF_FAST=$(ECO_DIR)/round1/eco.spef
-eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,eco/cases/tight_share.tcl eco/cases/move_register.tcl eco/cases/move_register_edit.tcl)
+ECO_BAD_ROUND = ECO_START_DB=$(ECO_DIR)/round1/eco.odb ECO_SPEF_SLOW=$(ECO_DIR)/round1/eco_ss.spef \
+  ECO_SPEF_FAST=$(ECO_DIR)/round1/eco_ff.spef
+eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,eco/cases/tight_share.tcl eco/cases/move_register.tcl eco/cases/move_register_edit.tcl eco/cases/limit_margin.tcl)
 	mkdir -p $(ECO_BAD)
+	test -e $(ECO_SPEF_SLOW) -a -e $(ECO_SPEF_FAST) || { echo "eco-bad: no sign-off extraction of the start"; exit 1; }
+	! ECO_START_DB=$(ECO_START) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  ECO_SETTINGS=eco/cases/limit_margin.tcl ECO_OUT=$(ECO_BAD)/limit_margin \
+	  $(PNR) -log $(ECO_BAD)/limit_margin.log eco/round.tcl > /dev/null 2>&1
+	grep -q '^eco: FAIL func_slow limit missed at ' $(ECO_BAD)/limit_margin.log
+	test ! -e $(ECO_BAD)/limit_margin/eco.odb
 	! $(ECO_BAD_ROUND) ECO_SETTINGS=eco/cases/tight_share.tcl ECO_OUT=$(ECO_BAD)/tight_share \
 	  $(PNR) -log $(ECO_BAD)/tight_share.log eco/round.tcl > /dev/null 2>&1
 	grep -q '^eco: FAIL the round touched more than' $(ECO_BAD)/tight_share.log
@@ -107,4 +115,4 @@ eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,eco/cases/tight_
 	  $(PNR) -log $(ECO_BAD)/move_register.log eco/round.tcl > /dev/null 2>&1
 	grep -q '^eco: FAIL register .* changed' $(ECO_BAD)/move_register.log
 	test ! -e $(ECO_BAD)/tight_share/eco.odb -a ! -e $(ECO_BAD)/move_register/eco.odb
-	@echo "eco-bad: both rounds were rejected, as expected"
+	@echo "eco-bad: the three rounds were rejected, as expected"

@@ -90,11 +90,12 @@ proc report_endpoints {label file} {
   set hold [find_timing_paths -path_delay min -scenes func_fast -slack_max 0 \
     -group_path_count 1000000 -endpoint_path_count 1]
   set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes func_fast -sort_by_slack] 0] slack]
-  puts [format "eco: %s setup at func_slow: WNS %.3f ns, TNS %.3f ns, %d failing endpoints" \
-    $label $worst $total [llength $paths]]
+  set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack]
+  puts [format "eco: %s setup at func_slow: worst slack %.3f ns, WNS %.3f ns, TNS %.3f ns, %d failing endpoints" \
+    $label $setup_worst $worst $total [llength $paths]]
   puts [format "eco: %s hold at func_fast: worst slack %.3f ns, %d failing endpoints" \
     $label $hold_worst [llength $hold]]
-  return [list [llength $paths] $worst $total $hold_worst [llength $hold]]
+  return [list [llength $paths] $worst $total $hold_worst [llength $hold] $setup_worst]
 }
 set before [report_endpoints before $out_dir/endpoints_before.tsv]
 
@@ -226,6 +227,14 @@ proc worst_setup {} {
   get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack
 }
 
+# Apply the hand edits
+# They come ahead of the repairs, so that the repairs see the nets that the
+# edits mend as mended.
+if {$eco_edits ne ""} {
+  source $eco_edits
+  step "applied the edits of $eco_edits"
+}
+
 # Repair limits, then setup with the margin where an endpoint fails
 # The limits are repaired by the flow's own step, which frees the scan enable
 # for it. Setup is left alone when every endpoint meets it on the round's
@@ -233,7 +242,7 @@ proc worst_setup {} {
 # more hopeful than the same paths once routed. Pin swapping stays off,
 # because the router's repair then also rebuilds cones of logic, which the
 # frozen netlist does not allow.
-repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 step "repaired slew, load and fanout"
 set setup_worst [worst_setup]
 if {$setup_worst < 0} {
@@ -254,14 +263,8 @@ if {$hold_worst < $eco_hold_margin} {
 } else {
   step "left hold alone at a worst slack of $hold_worst ns"
 }
-repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 step "repaired slew, load and fanout again"
-
-# Apply the hand edits
-if {$eco_edits ne ""} {
-  source $eco_edits
-  step "applied the edits of $eco_edits"
-}
 
 # Legalize the new and changed cells only
 # Every other cell is locked for the legalizer and set free again after it.
@@ -300,12 +303,13 @@ foreach net [$block getNets] {
     if {$touched} break
     set touched [dict exists $changed_cells [string range $pin 0 [string last / $pin]-1]]
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {!$touched} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
+  incr rerouted
 }
-step "removed the wires of $rerouted nets"
+step "removed the wires of $rerouted nets, or found them removed by the edits"
 
 # Route the edits
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
@@ -328,6 +332,18 @@ set antenna_faults [check_antennas -report_file $out_dir/antenna.rpt]
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+
+# Find signal nets left without wires
+# Every net with two pins or more must have its wires once routed.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "eco: FAIL net [$net getName] has no wires after routing"
+  }
+}
 
 # Count the router's markers
 # A report that the router did not write, or one with lines but no marker
@@ -461,6 +477,9 @@ if {$share > $eco_max_touched_pct} {
   lappend faults "share of touched cells over the limit"
   puts "eco: FAIL the round touched more than $eco_max_touched_pct% of the cells"
 }
+if {$unrouted != 0} {
+  lappend faults "$unrouted nets without wires"
+}
 if {$drc_markers != 0 || $antenna_faults != 0} {
   lappend faults "router markers or antenna faults"
   puts "eco: FAIL the router left $drc_markers markers and $antenna_faults antenna faults"
@@ -477,30 +496,69 @@ write_verilog $out_dir/eco.v
 write_db $out_dir/eco.odb
 step "wrote $out_dir/eco.odb"
 
-# Time the round on its own extraction
-# Its SPEF serves as the next round's start parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-read_spef $out_dir/eco.spef
+# Time the round on its own extraction, with the settings' rules by corner
+# Its files serve as the next round's start parasitics. One rule set for
+# both corners is extracted once.
+set spef_files [dict create slow $out_dir/eco_ss.spef fast $out_dir/eco_ff.spef]
+set rule_files [dict create slow $eco_rules_slow fast $eco_rules_fast]
+foreach corner {slow fast} {
+  if {$corner eq "fast" && $eco_rules_fast eq $eco_rules_slow} {
+    file copy -force [dict get $spef_files slow] [dict get $spef_files fast]
+    continue
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [dict get $rule_files $corner]
+  write_spef [dict get $spef_files $corner]
+}
+foreach {scene corner} {func_slow slow shift_slow slow func_fast fast shift_fast fast} {
+  read_spef -corner $scene [dict get $spef_files $corner]
+}
 read_constraints
 set after [report_endpoints after $out_dir/endpoints_after.tsv]
-step "timed the round"
+
+# Check slew, load and fanout on the round's extraction
+# The repair saw its new nets on estimated wires only. Every pin over a limit
+# in either mode at the slow corner fails the round.
+set limit_faults 0
+set limit_file [open $out_dir/limits_after.txt w]
+foreach scene {func_slow shift_slow} {
+  set mode [lindex [split $scene _] 0]
+  set_mode $mode
+  report_check_types -scene $scene -max_slew -max_capacitance -max_fanout -violators \
+    > $out_dir/limits_$scene.rpt
+  set channel [open $out_dir/limits_$scene.rpt]
+  set report [read $channel]
+  close $channel
+  puts $limit_file "$scene\n$report"
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      incr limit_faults
+      puts "eco: FAIL $scene limit missed at $pin by [string trimleft $slack -] on the round's extraction"
+    } elseif {[string match *VIOLATED* $line]} {
+      incr limit_faults
+      puts "eco: FAIL $scene unread line of the limit report: $line"
+    }
+  }
+}
+set_mode func
+close $limit_file
+step "timed the round and checked its limits, $limit_faults pins over"
 
 # Write the summary
 set summary [open $out_dir/summary.txt w]
 foreach channel [list stdout $summary] {
   puts $channel "start database: $start_db"
-  puts $channel "start parasitics: $spef_slow (slow), $spef_fast (fast); round: own extraction"
+  puts $channel "start parasitics: $spef_slow (slow), $spef_fast (fast); round: own extraction with $eco_rules_slow (slow), $eco_rules_fast (fast)"
   puts $channel "settings $eco_settings, period $eco_period ns, setup margin $eco_setup_margin ns, hold margin $eco_hold_margin ns"
   foreach label {before after} figures [list $before $after] {
-    lassign $figures count worst total hold_worst hold_count
-    puts $channel [format "%-6s setup func_slow: %d failing, WNS %.3f ns, TNS %.3f ns; hold func_fast: worst %.3f ns, %d failing" \
-      $label $count $worst $total $hold_worst $hold_count]
+    lassign $figures count worst total hold_worst hold_count setup_worst
+    puts $channel [format "%-6s setup func_slow: worst %.3f ns, %d failing, WNS %.3f ns, TNS %.3f ns; hold func_fast: worst %.3f ns, %d failing" \
+      $label $setup_worst $count $worst $total $hold_worst $hold_count]
   }
   puts $channel [format "cells added %d, resized %d, moved %d, removed %d: %d of %d (%.3f%%)" \
     $added $resized $moved $removed $touched $start_count $share]
   puts $channel "nets rerouted $rerouted, router markers $drc_markers, antenna faults $antenna_faults"
+  puts $channel "pins over the slew, load or fanout limit at the slow corner on the round's extraction: $limit_faults"
   puts $channel "run time [expr {[clock seconds] - $round_start}] s"
 }
 close $summary
@@ -513,3 +571,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 write_verilog $out_dir/eco_functional.v
+
+# Reject the round when a pin misses a limit on its own extraction
+if {$limit_faults > 0} {
+  file rename -force $out_dir/eco.odb $out_dir/rejected.odb
+  puts "eco: FAIL $limit_faults pins over a limit on the round's extraction, the round is written to $out_dir/rejected.odb only"
+  exit 1
+}

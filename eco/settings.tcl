@@ -12,8 +12,27 @@ set eco_period 12.821
 set eco_setup_margin 0.50
 set eco_hold_margin 0.05
 
-# Hand edits, a script sourced after the repair and before legalization
+# Limit margins, in percent
+# The round reads the sign-off extraction, so the slew and load of every net
+# that it leaves alone are the sign-off's own figures and need no margin. A
+# margin also buffers nets that meet the limit: in the first version of the
+# round (20%, the flow's margin on estimated wires) such buffers stood in a
+# congested column, and their nets, routed again around it, ran up to six
+# times the buffers' distance and broke the limit by up to 0.69 ns.
+set eco_slew_margin 0
+set eco_cap_margin 0
+
+# Hand edits, a script sourced before the repairs
 set eco_edits eco/edits/slew_pins.tcl
+
+# Extraction rules of the round's own parasitics, by corner
+# The platform's rule set serves both corners. On the 75 MHz layout it gave
+# 0.9% more total capacitance than the sign-off's slow-corner extraction,
+# while the kit's largest-interconnect rules, read into the flow's database
+# here, gave 6.7% more and put 23 endpoints at up to -0.073 ns that the
+# sign-off extraction passes.
+set eco_rules_slow $platform_dir/rcx_patterns.rules
+set eco_rules_fast $platform_dir/rcx_patterns.rules
 
 # Share of the cells that one round may add, resize, move or remove
 set eco_max_touched_pct 3.0
