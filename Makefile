@@ -40,7 +40,7 @@ $(STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture route gds signoff signoff-75mhz signoff-78mhz timing-78mhz
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan bench ci picture route gds signoff signoff-75mhz signoff-78mhz timing-78mhz release
 
 # Run-time SRAM views
 # The LEF gets an antenna gate area on every input pin, which the kit's view
@@ -284,6 +284,18 @@ signoff-78mhz: eco
 	CHECK_DB=$(ECO_LAST)/eco.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
 	tail -n 1 build/signoff_78mhz.log; \
 	if [ -n "$$failed" ]; then echo "signoff-78mhz: failed:$$failed"; exit 1; fi
+
+# Release bars on both revisions, once both are built and signed off
+# Every open item fails a release run. Each run has a folder of its own, so
+# that the sign-off runs' folders stay as they are.
+release:
+	failed=""; \
+	for name in $(TOP) $(TOP)_78mhz; do \
+	  signoff run signoff/$$name.toml -j 6 --release --out build/release/$$name | tee build/release_$$name.log \
+	    || failed="$$failed $$name"; \
+	  tail -n 1 build/release_$$name.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
 
 # Layout picture of the routed layout, drawn large and scaled down so that
 # the cells and wires show
