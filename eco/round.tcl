@@ -467,7 +467,7 @@ foreach object $kept {
 }
 
 # Print the round's changes
-puts [format "eco: added %d, resized %d, moved %d, removed %d cells: %d of %d, %.3f%% (at most %g%%)" \
+puts [format "eco: added %d, resized %d, moved %d, removed %d cells: %d of %d, %.4f%% (at most %g%%)" \
   $added $resized $moved $removed $touched $start_count $share $eco_max_touched_pct]
 puts "eco: $rerouted nets rerouted, $drc_markers router markers, $antenna_faults antenna faults"
 foreach fault [lrange $faults 0 19] {
@@ -555,7 +555,7 @@ foreach channel [list stdout $summary] {
     puts $channel [format "%-6s setup func_slow: worst %.3f ns, %d failing, WNS %.3f ns, TNS %.3f ns; hold func_fast: worst %.3f ns, %d failing" \
       $label $setup_worst $count $worst $total $hold_worst $hold_count]
   }
-  puts $channel [format "cells added %d, resized %d, moved %d, removed %d: %d of %d (%.3f%%)" \
+  puts $channel [format "cells added %d, resized %d, moved %d, removed %d: %d of %d (%.4f%%)" \
     $added $resized $moved $removed $touched $start_count $share]
   puts $channel "nets rerouted $rerouted, router markers $drc_markers, antenna faults $antenna_faults"
   puts $channel "pins over the slew, load or fanout limit at the slow corner on the round's extraction: $limit_faults"
