@@ -251,6 +251,10 @@ timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constr
 # the end if any did.
 SIGNOFF_78MHZ_OUT := build/signoff/$(TOP)_78mhz
 
+# More options of the sign-off runs, for example --release to apply the
+# release bars in the same run
+SIGNOFF_ARGS ?=
+
 signoff:
 	failed=""; \
 	$(MAKE) signoff-75mhz || failed="$$failed signoff-75mhz"; \
@@ -260,7 +264,7 @@ signoff:
 signoff-75mhz: gds
 	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v | tee build/final.sha256
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j 6 --record | tee build/signoff.log || failed=" signoff"; \
+	signoff run signoff/$(TOP).toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff.log || failed=" signoff"; \
 	$(MAKE) timing-78mhz SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed timing-78mhz"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
@@ -274,7 +278,7 @@ signoff-75mhz: gds
 
 signoff-78mhz: eco
 	failed=""; \
-	signoff run signoff/$(TOP)_78mhz.toml -j 6 --record | tee build/signoff_78mhz.log || failed=" signoff"; \
+	signoff run signoff/$(TOP)_78mhz.toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff_78mhz.log || failed=" signoff"; \
 	$(MAKE) eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed scan-sim"; \
 	$(MAKE) reset-x CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed reset-x"; \
