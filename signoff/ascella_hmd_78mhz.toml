@@ -83,3 +83,7 @@ max = 12.821
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# The workload runs the clock at this revision's period
+[power]
+workload = "test=workload +period_ns=12.821"
