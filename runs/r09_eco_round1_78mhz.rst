@@ -105,3 +105,6 @@ them, or place its limit buffers along the nets' routes.
 
 Not run yet: the rest of the sign-off command on the 78 MHz configuration,
 and the clock report on its extraction.
+
+The round's second version, which repairs the limits without a margin and
+checks them on its own extraction, replaces this one: see R10.
