@@ -13,10 +13,11 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-The block is not signed off yet. The last full sign-off run, R08, left the
-slew limit at ss_100C_1v60 open on two flop inputs, 2.4 ps over, which the
-78 MHz revision's first ECO round buffers. The Status section of the
-Ascella-HMD overview lists the open items.
+The 78 MHz revision is signed off (run R10). The 75 MHz revision is not signed off: its sign-off
+run, R08, left the slew limit at ss_100C_1v60 open on two flop inputs,
+2.4 ps over, which the 78 MHz revision's ECO round buffers. The Status
+section of the Ascella-HMD overview and the release notes
+(:doc:`release_notes`) list the open items.
 
 Views
 -----
@@ -368,15 +369,21 @@ spread at both corners, midway between the early and late arrivals.
      - 1.82 to 1.96
      - 0.14
    * - 78 MHz
-     - last ECO round
-     - ss_100C_1v60 and ff_n40C_1v95
-     - pending the 78 MHz sign-off run
-     - pending the 78 MHz sign-off run
+     - R10
+     - ss_100C_1v60
+     - 4.97 to 5.32
+     - 0.35
+   * - 78 MHz
+     - R10
+     - ff_n40C_1v95
+     - 1.82 to 1.96
+     - 0.14
 
 The figures come from the project's clock report on the sign-off extraction
-of each run. R08 misses the latency bounds that the specification derives
-(2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and its skew bound of
-0.256 ns at ss_100C_1v60.
+of each run. The ECO round leaves the tree as it is, so both revisions have
+the same insertion delay and skew. Both miss the latency bounds that the
+specification derives (2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and
+its skew bound of 0.256 ns at ss_100C_1v60.
 
 The timing models carry the insertion delay as the clock tree path of
 ``clk``. Your clock tree must deliver the edge to ``clk`` that much earlier
@@ -446,9 +453,9 @@ corner into ``timing/func_<corner>/summary.txt`` of the views.
      - 5.121
      - 1.881
    * - 78 MHz
-     - last ECO round
-     - pending the 78 MHz sign-off run
-     - pending the 78 MHz sign-off run
+     - R10
+     - 5.121
+     - 1.881
 
 Reset
 -----
@@ -475,7 +482,7 @@ Scan and test mode
 Every flop is a scan flop, stitched by location into 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,107 to 1,108 flops,
 17,727 in all, and every one shifts in the scan shift simulation of the
-final netlist of run R08. The order of the flops in each chain is that of the
+final netlists of runs R08 and R10. The order of the flops in each chain is that of the
 final netlist.
 
 .. list-table::
@@ -541,12 +548,13 @@ Feed every strap from the chip's grid at both its west and its east end. The
 straps end 10.12 um inside the block's outline, and the abstract leaves met5
 free outside the straps, so your met5 can reach their ends.
 
-The last measured power is 262.9 mW (run R08, the sign-off workload at
-tt_025C_1v80). At 1.80 V that is 146.1 mA in each rail, or 1.6 mA in each
-strap. The static IR drop of run R08 is 0.051% of the supply at most (VSS),
-with 6 mW taken for each SRAM. That is 1.7% of the specification's limit of
-3% per rail. The
-chip's grid and the block share that limit, because their drops add.
+The measured power of the 75 MHz revision is 262.9 mW (run R08, the
+sign-off workload at tt_025C_1v80). At 1.80 V that is 146.1 mA in each rail,
+or 1.6 mA in each strap. The static IR drop of run R08 is 0.051% of the
+supply at most (VSS), with 6 mW taken for each SRAM. That is 1.7% of the
+specification's limit of 3% per rail. The 78 MHz revision draws 271.5 mW (run R10, the same workload at its
+own period), and its static IR drop is 0.051% of the supply at most. The chip's grid and the
+block share that limit, because their drops add.
 
 The R08 figure takes each strap as fed over its whole length. Fed only at
 its ends, a strap also drops along its own length. The technology's met5
@@ -573,8 +581,10 @@ along the whole south edge between x = 210 um and x = 3050 um.
 Pending and unverified
 ----------------------
 
-* The figures of the closing run and of the 78 MHz revision are pending
-  that run and the ECO rounds.
+* The 75 MHz revision is not signed off (two pins 2.4 ps over the slew
+  limit), and its release run fails on them. The 78 MHz revision has not run the release bars.
+* Both revisions' clock trees miss the latency and skew bounds that the
+  specification derives; the clock section gives the figures.
 * The timing models cover the functional mode. Shift timing is given by the
   reports in ``timing/shift_<corner>/`` only.
 * The models' headers give a nominal 1.80 V and 25 C at both corners. Only

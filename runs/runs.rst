@@ -105,11 +105,31 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 139,933
    * - :doc:`r09_eco_round1_78mhz`
      - 977c452, c45c69f
-     - ECO round 1 at 12.821 ns, GDS, partial sign-off
+     - ECO round 1 (first version) at 12.821 ns, GDS, partial sign-off
      - +0.021 (12.821 ns, sign-off)
      - 0.000
      - +0.100 (sign-off)
      -
      - 0
      - R08 with 98 cells changed
+     - 139,933
+   * - :doc:`r10_eco_round1_78mhz_signoff`
+     - 977c452, c45c69f
+     - ECO round 1 (second version) at 12.821 ns, GDS, full sign-off run
+     - +0.034 (12.821 ns, sign-off)
+     - 0.000
+     - +0.100 (sign-off)
+     -
+     - 0
+     - R08 with 1 cell added
+     - 139,933
+   * - :doc:`r11_release_bars`
+     - 977c452, c45c69f
+     - release bars of the 75 MHz revision (stopped in DRC)
+     - +0.544 (as R08)
+     - 0.000
+     - +0.100 (as R08)
+     -
+     -
+     - 1,685,210 (as R08)
      - 139,933

@@ -1,0 +1,163 @@
+Ascella-HMD release 1.0
+=======================
+
+Release 1.0 hands the block ``ascella_hmd`` to chip integration in two
+revisions: the 75 MHz layout of the flow and the 78 MHz layout derived from
+it by a timing ECO round. The 78 MHz revision is signed off (``SIGNOFF
+PASS``, run R10). The 75 MHz revision is not (``SIGNOFF OPEN``, run R08), and
+neither revision has passed the release bars. The release goes ahead from
+both routed layouts, with the open items listed below.
+
+What the release holds
+----------------------
+
+The release is the repository at the commit that adds these notes. It holds
+sources and scripts only; every view is built from them by make into
+``build/``, never into the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Built by
+   * - RTL, frozen at commit 977c452 (with the assertion-only change c45c69f)
+     - ``rtl/``, ``design.json``
+     -
+   * - testbench, reference model, SRAM model, scan and reset benches
+     - ``tb/``
+     - ``make bench``, ``make scan-sim``, ``make reset-x``
+   * - constraints of the ``func`` and ``shift`` modes, and of the 78 MHz
+       ``func`` mode
+     - ``constraints/``
+     -
+   * - the flow from synthesis to the routed 75 MHz layout and its GDS
+     - ``flow/``, ``tools/``, ``scripts/def_to_gds.py``
+     - ``make gds``
+   * - the timing ECO round of the 78 MHz revision and its GDS
+     - ``eco/``
+     - ``make eco``
+   * - the sign-off configurations of both revisions, the locked limits and
+       the open items
+     - ``signoff/``
+     - ``make signoff``, ``make release``
+   * - hand-off views of each revision: GDS, LEF abstract, Liberty models at
+       ss_100C_1v60 and ff_n40C_1v95, netlist, SPEF, SDC, pin order, timing
+       reports
+     - ``scripts/views.mk``, ``scripts/write_views.tcl``
+     - ``make views``, ``make views-78mhz``
+   * - specification, interface, integration guide, design review
+     - ``doc/``
+     -
+   * - run records R01 to R11 and the sign-off command's recorded figures
+     - ``runs/``
+     -
+
+Both revisions have the same pins, pin order, outline, SRAMs, clock tree,
+supply straps and netlist apart from one buffer. The integration guide gives
+the pins, clock, port budgets, reset, scan, supplies and keep-outs of both.
+
+Builds of the release
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Final DEF and netlist, SHA-256
+     - Run
+   * - 75 MHz
+     - the flow at commit 6aec28e (the same flow and sources as this
+       release), from a clean checkout
+     - 24efc26b..., 7bb3b42f...
+     - R08
+   * - 78 MHz
+     - ECO round 1 at commit 3d7b194 on the R08 layout
+     - 5ccc3c47..., 5b844904...
+     - R10
+
+The flow repeats exactly at its pinned thread count: three clean rebuilds
+gave the same 75 MHz files.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off run
+     - Release bars (``signoff run --release``)
+   * - 75 MHz
+     - R08: ``SIGNOFF OPEN``, electrical open on two pins
+     - R11: fails on the same two pins; the run was stopped in DRC once
+       every other check had reported
+   * - 78 MHz
+     - R10: ``SIGNOFF PASS``
+     - not run: a release run needs a recorded full run before it, and R10's
+       ended too late for a second one
+
+The 78 MHz revision is the signed-off one. Its constraints are shares of
+the period, so the same layout has more room at 75 MHz, but it has not been
+through the sign-off command at 75 MHz. The 75 MHz revision is the frozen
+layout of R08, with its two open pins.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz (R08)
+     - 78 MHz (R10)
+   * - period
+     - 13.333 ns
+     - 12.821 ns
+   * - setup slack at ss_100C_1v60
+     - +0.544 ns
+     - +0.034 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.100 ns
+     - +0.100 ns
+   * - pins over a slew, load or fanout limit
+     - 2 (slew, by 2.4 ps)
+     - 0
+   * - workload power at tt_025C_1v80
+     - 262.9 mW
+     - 271.5 mW
+   * - static IR drop
+     - 0.051% (VSS)
+     - 0.051%
+   * - clock insertion delay, ss_100C_1v60
+     - 4.97 to 5.32 ns
+     - 4.97 to 5.32 ns
+   * - clock insertion delay, ff_n40C_1v95
+     - 1.82 to 1.96 ns
+     - 1.82 to 1.96 ns
+   * - cells
+     - 202,772
+     - 202,773
+
+Open items
+----------
+
+* The 75 MHz revision is not signed off: two flop inputs are 2.4 ps over the
+  slew limit at ss_100C_1v60. Its layout is frozen, so they stay open there.
+* The 78 MHz revision has not run the release bars.
+* The clock tree misses the bounds that the specification derives: latency
+  4.97 to 5.32 ns against 2.90 ns and skew 0.351 ns against 0.256 ns at
+  ss_100C_1v60, latency 1.82 to 1.96 ns against 1.74 ns at ff_n40C_1v95.
+  Sign-off's own clock checks pass.
+* The 75 MHz revision's setup slack at ss is 0.056 ns short of the 0.60 ns
+  repair margin of the plan.
+* ``make signoff`` has not run as one command for both revisions.
+* The GDS carries the pins on the pin datatype only; some south pins' drawn
+  metal stops 0.17 to 0.27 um inside the die edge.
+* The IR drop is analysed with the straps fed over their whole length; fed
+  at their ends only, an estimate gives about 0.6% per rail.
+* The timing models cover the functional mode only, and their headers give a
+  nominal 1.80 V and 25 C at both corners.
+* One mutant of 50 survives, the decoder's unit testbenches run by hand
+  only, and the other weaknesses that the Status section of the README lists.
