@@ -251,8 +251,10 @@ timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constr
 # the end if any did.
 SIGNOFF_78MHZ_OUT := build/signoff/$(TOP)_78mhz
 
-# More options of the sign-off runs, for example --release to apply the
-# release bars in the same run
+# More options of the sign-off runs, for example -v to list passed items
+# too. These runs record their figures, and the sign-off command refuses
+# --release together with --record: the release bars have a target of their
+# own (make release), run after these.
 SIGNOFF_ARGS ?=
 
 signoff:
