@@ -174,7 +174,7 @@ CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 RESET_X = $(SIMULATE) --top reset_x_tb --timescale 1ns/1ps -DFUNCTIONAL $(BENCH_CELLS) tb/$(SRAM).sv
 
-.PHONY: scan-sim scan-sim-bad reset-x reset-x-bad clock-report clock-report-bad
+.PHONY: scan-sim scan-sim-bad reset-x reset-x-bad units units-bad clock-report clock-report-bad
 
 # Scan shift through every chain of a gate-level netlist
 scan-sim: $(CHECK_NETLIST)
@@ -214,6 +214,25 @@ reset-x-bad: $(CHECK_NETLIST) $(SOURCES) tests/cases/reset_x_no_tag_reset.sed te
 	grep -q 'reset_x: FAIL .* hit_tag' $(CHECKS)/reset_x_bad/rtl.log
 	@echo "reset-x-bad: the missing reset was found, as expected"
 
+# Unit testbenches of the decoder, the datapath, the configuration unit, the
+# hit buffer and the top level
+UNITS := build/units
+UNIT_SOURCES := $(wildcard tb/units/*.sv) tb/$(SRAM).sv scripts/unit_benches.sh
+units: $(SOURCES) $(UNIT_SOURCES)
+	SIMULATE="$(SIMULATE)" UNITS_DIR=$(UNITS)/runs scripts/unit_benches.sh
+
+# RTL whose ports leave reset an edge early, which the datapath bench's reset
+# test must reject
+units-bad: $(SOURCES) $(UNIT_SOURCES) tests/cases/units_early_release.sed
+	rm -rf $(UNITS)/bad && mkdir -p $(UNITS)/bad/rtl
+	cp rtl/*.sv $(UNITS)/bad/rtl/
+	sed -f tests/cases/units_early_release.sed rtl/reset_sync.sv > $(UNITS)/bad/rtl/reset_sync.sv
+	test $$(diff rtl/reset_sync.sv $(UNITS)/bad/rtl/reset_sync.sv | grep -c '^>') -eq 2
+	! SIMULATE="$(SIMULATE)" UNITS_DIR=$(UNITS)/bad/runs UNITS_RTL=$(UNITS)/bad/rtl UNITS_ONLY='^datapath_reset$$' \
+	  scripts/unit_benches.sh
+	grep -q "^ERROR .*a port was ready before the third edge after the reset's release" $(UNITS)/bad/runs/datapath_reset.log
+	@echo "units-bad: the early release was found, as expected"
+
 # Clock tree latency and skew at both corners, and utilization
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CHECKS)/clock
@@ -235,6 +254,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-sim scan-sim-bad reset-x reset-x-bad
+	$(MAKE) units units-bad
 
 # Routed layout timed at 78 MHz, on the sign-off extraction where it exists
 SIGNOFF_OUT := build/signoff/$(TOP)

@@ -607,7 +607,9 @@ The testbench checks the block against this specification and its reference
 model. The decoder's unit testbench (``tb/units/stream_decoder_tb.sv``) drives
 one ``stream_decoder`` with the RTL of its units, at the slice width given by
 the ``SLICE`` define (32 by default), and checks every hit, table entry and
-latency that it expects.
+latency that it expects. Unit testbenches of the datapath (with a stand-in
+decoder), the configuration unit, the hit buffer and the top level check
+those units in the same way; ``make units`` runs all of them.
 
 Assertions under reset
 ~~~~~~~~~~~~~~~~~~~~~~

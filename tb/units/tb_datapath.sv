@@ -734,17 +734,18 @@ module tb_datapath;
     any_tag = 1'b0;
     rst_n = 1'b1;
 
-    // Two edges in reset: no ready and no beat
+    // Three edges in reset: no ready and no beat before the first edge and
+    // after the first and the second
     ready_seen = 1'b0;
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < 3; e++) begin
       @(negedge clk);
       #1;
       if (cfg_ready || hit_valid) ready_seen = 1'b1;
       for (int s = 0; s < 4; s++) if (stream_ready[s]) ready_seen = 1'b1;
     end
-    if (ready_seen) fail("a port was ready within two edges of the reset's release");
+    if (ready_seen) fail("a port was ready before the third edge after the reset's release");
 
-    // First cycle out of reset, which ends at the third edge: a status
+    // First cycle out of reset, which ends at the fourth edge: a status
     // request and an event on every stream. The stand-in decoders take their
     // first word one edge later.
     @(posedge clk);

@@ -157,7 +157,12 @@ Other open items and weaknesses:
   specification's test plan gives the analysis, and the decoder's unit
   testbench drives that case without a failure. The real design skips the
   same slice at the tail of a 16-word burst.
-- The decoder's unit testbenches are run by hand only, not by make or CI.
+- The unit testbenches ran by hand only until release 1.0, and the
+  datapath bench's reset test had not followed the reset synchronizer's
+  change: it still expected the ports ready after two edges, not three, and
+  failed. `make units` now runs the 21 unit runs in CI, with that test at
+  the interface's three edges, and `make units-bad` shows it rejecting RTL
+  whose ports leave reset an edge early.
 - Coverage leaves three branch points: two arms of the boundary loop's
   retire count that no input reaches, and the idle counter's hold at
   0xFFFF, which needs 65,535 idle cycles.
@@ -177,9 +182,9 @@ The test command is `.ci/run`, which installs what is missing and runs
 `make ci`: the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through global placement and scan stitching, the
 equivalence check of that netlist against the RTL, the early sign-off on the
-placed layout, the floorplan and scan check, and the scan shift and reset
-simulations of the stitched netlist. Each of the project's own checks is
-also run on an input that it must reject.
+placed layout, the floorplan and scan check, the scan shift and reset
+simulations of the stitched netlist, and the unit testbenches. Each of the
+project's own checks is also run on an input that it must reject.
 
 `make signoff` builds and signs off both revisions from a clean checkout,
 outside CI. `make signoff-75mhz` rebuilds every level to GDS (11 minutes
@@ -222,6 +227,7 @@ time, since two side by side reached 44 of the machine's 47 GB.
 | `make clock-report` | clock latency and skew at both corners, and utilization (`CLOCK_DB`) |
 | `make timing-78mhz` | the routed 75 MHz layout timed at 12.821 ns, with its failing endpoints |
 | `make bench` | the testbench in the simulator, one run per entry |
+| `make units` | the unit testbenches of the decoder, the datapath, the configuration unit, the hit buffer and the top level |
 | `make picture` | the layout picture above |
 
 The flow runs at a pinned thread count, so a rebuild repeats exactly. Three
@@ -231,7 +237,7 @@ rebuilds from clean checkouts, two at commit eccbc45 and R08 at commit
 
 Results go under `build/`. A stage is redone only when the content of its
 committed inputs changes. Each `*-bad` target (`scan-sim-bad`,
-`reset-x-bad`, `clock-report-bad`, `views-check-bad`, `eco-bad`, `eco-equivalence-bad`) runs a check on its
+`reset-x-bad`, `units-bad`, `clock-report-bad`, `views-check-bad`, `eco-bad`, `eco-equivalence-bad`) runs a check on its
 broken input and passes only if the check fails.
 
 The project needs the sign-off command `signoff`, the sky130A PDK with its
