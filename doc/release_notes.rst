@@ -4,9 +4,9 @@ Ascella-HMD release 1.0
 Release 1.0 hands the block ``ascella_hmd`` to chip integration in two
 revisions: the 75 MHz layout of the flow and the 78 MHz layout derived from
 it by a timing ECO round. The 78 MHz revision is signed off (``SIGNOFF
-PASS``, run R10). The 75 MHz revision is not (``SIGNOFF OPEN``, run R08), and
-neither revision has passed the release bars. The release goes ahead from
-both routed layouts, with the open items listed below.
+PASS``, run R10). The 75 MHz revision is not (``SIGNOFF OPEN``, run R08).
+Neither revision has passed the release bars. The release goes ahead from both routed layouts, with the open
+items listed below.
 
 What the release holds
 ----------------------
@@ -103,6 +103,22 @@ the period, so the same layout has more room at 75 MHz, but it has not been
 through the sign-off command at 75 MHz. The 75 MHz revision is the frozen
 layout of R08, with its two open pins.
 
+After the release commit
+------------------------
+
+These runs and changes came after the release commit (bd9a529, tag v1.0),
+on the same layouts; the lines above that name them were brought up to date
+with them.
+
+* R12: ``make signoff`` ran as one command from a clean checkout of commit
+  f881182. It rebuilt both layouts byte for byte (the same final DEF and
+  netlist as R08 and R10), gave the same verdicts and recorded the same
+  figures, in 3 hours 47 minutes. It ends with an error because the clock
+  report of each revision fails its derived bounds.
+* The unit testbenches now run in ``make units`` and in CI. The datapath
+  bench's reset test had not followed the reset synchronizer's change and
+  failed as it stood; it now checks the interface's three edges in reset.
+
 Figures
 -------
 
@@ -152,12 +168,13 @@ Open items
   Sign-off's own clock checks pass.
 * The 75 MHz revision's setup slack at ss is 0.056 ns short of the 0.60 ns
   repair margin of the plan.
-* ``make signoff`` has not run as one command for both revisions.
+* ``make signoff`` ends with an error, on the clock report of each
+  revision (R12).
 * The GDS carries the pins on the pin datatype only; some south pins' drawn
   metal stops 0.17 to 0.27 um inside the die edge.
 * The IR drop is analysed with the straps fed over their whole length; fed
   at their ends only, an estimate gives about 0.6% per rail.
 * The timing models cover the functional mode only, and their headers give a
   nominal 1.80 V and 25 C at both corners.
-* One mutant of 50 survives, the decoder's unit testbenches run by hand
-  only, and the other weaknesses that the Status section of the README lists.
+* One mutant of 50 survives, and the other weaknesses that the Status
+  section of the README lists.

@@ -133,3 +133,13 @@ area by the sign-off command (fill and taps aside) for routed runs.
      -
      - 1,685,210 (as R08)
      - 139,933
+   * - :doc:`r12_make_signoff`
+     - 977c452, c45c69f
+     - ``make signoff`` from a clean checkout: both revisions to GDS, full sign-off runs
+     - +0.544 (13.333 ns) and +0.034 (12.821 ns), sign-off
+     - 0.000
+     - +0.100 (sign-off)
+     - 6,254 tracks (as R08)
+     - 0
+     - 1,685,210
+     - 139,933

@@ -31,8 +31,10 @@ signoff-75mhz`, the first half of `make signoff`, from a clean checkout at
 commit 6aec28e (RTL frozen at commit 977c452, with the assertion-only change
 c45c69f). The 78 MHz figures come from run R10: the first ECO round, at
 commit 3d7b194, on the R08 layout, and the sign-off command's full run on it
-at commit e3e1361. Sign-off timing is at ss_100C_1v60 and ff_n40C_1v95 with
-propagated clocks on the command's own extraction.
+at commit e3e1361. Run R12, `make signoff` as one command from a clean
+checkout at commit f881182, rebuilt both layouts byte for byte and gave the
+same verdicts and figures. Sign-off timing is at ss_100C_1v60 and
+ff_n40C_1v95 with propagated clocks on the command's own extraction.
 
 | Target | Specification | 75 MHz revision | 78 MHz revision | Source |
 | --- | --- | --- | --- | --- |
@@ -116,12 +118,9 @@ itself when its own extraction finds a pin over a limit (R10).
 Other open items and weaknesses:
 
 - The 78 MHz revision has not run the release bars (R11): a release run
-  compares with the recorded figures of a full sign-off run before it, and
-  there was no time for a second full run after R10.
-- `make signoff` has not run as one command. R08 is one run of
-  `make signoff-75mhz` from a clean checkout. R10 ran the ECO round, the
-  sign-off command and the own checks of `make signoff-78mhz` one by one on
-  the R08 build.
+  compares with the recorded figures of a full sign-off run before it.
+- `make signoff` ends with an error, because the clock report of each
+  revision fails its derived bounds (R12); every other step passes.
 - The ECO stage of the 75 MHz flow repairs on the global routes' estimates,
   because OpenROAD's extraction reaches the timer only through a SPEF, which
   the stage does not write. The stage is left so, since its layout is frozen
@@ -193,10 +192,12 @@ with 6 jobs and up to 25 GB of memory; run nothing large beside it) and then
 the project's own checks on the final layout. `make signoff-78mhz` then
 applies the ECO rounds to reach the 78 MHz GDS, runs the sign-off command on
 `signoff/ascella_hmd_78mhz.toml`, proves each round against its start
-netlist and runs the own checks on the round's layout. R08 is one run of
-`make signoff-75mhz` from a clean checkout. `make signoff-78mhz` has not yet
-run as one command: R10 ran its ECO round, sign-off run and own checks one by
-one. `SIGNOFF_ARGS` passes more options to both sign-off runs.
+netlist and runs the own checks on the round's layout. R12 is one run of
+`make signoff` from a clean checkout: 3 hours 47 minutes, with the flow in
+10 minutes, the 75 MHz sign-off run in 1 hour 42 minutes, the ECO round and
+its GDS in 3 minutes and the 78 MHz sign-off run in 1 hour 49 minutes. It
+ends with an error because the clock report of each revision fails its
+derived bounds. `SIGNOFF_ARGS` passes more options to both sign-off runs.
 
 `make release` runs the sign-off command's release bars on both revisions,
 each into `build/release/`, once both have been signed off with a recorded
@@ -230,10 +231,11 @@ time, since two side by side reached 44 of the machine's 47 GB.
 | `make units` | the unit testbenches of the decoder, the datapath, the configuration unit, the hit buffer and the top level |
 | `make picture` | the layout picture above |
 
-The flow runs at a pinned thread count, so a rebuild repeats exactly. Three
-rebuilds from clean checkouts, two at commit eccbc45 and R08 at commit
-6aec28e, gave the same final DEF and netlist (SHA-256 beginning 24efc26b and
-7bb3b42f).
+The flow runs at a pinned thread count, so a rebuild repeats exactly. Four
+rebuilds from clean checkouts, two at commit eccbc45, R08 at commit 6aec28e
+and R12 at commit f881182, gave the same final DEF and netlist (SHA-256
+beginning 24efc26b and 7bb3b42f), and R12's ECO round the same files as
+R10's (5ccc3c47 and 5b844904).
 
 Results go under `build/`. A stage is redone only when the content of its
 committed inputs changes. Each `*-bad` target (`scan-sim-bad`,
