@@ -5,7 +5,8 @@ Release 1.0 hands the block ``ascella_hmd`` to chip integration in two
 revisions: the 75 MHz layout of the flow and the 78 MHz layout derived from
 it by a timing ECO round. The 78 MHz revision is signed off (``SIGNOFF
 PASS``, run R10). The 75 MHz revision is not (``SIGNOFF OPEN``, run R08).
-Neither revision has passed the release bars. The release goes ahead from both routed layouts, with the open
+The 78 MHz revision passes the release bars (run R11, after the release
+commit); the 75 MHz revision does not. The release goes ahead from both routed layouts, with the open
 items listed below.
 
 What the release holds
@@ -95,8 +96,8 @@ Verdicts
        every other check had reported
    * - 78 MHz
      - R10: ``SIGNOFF PASS``
-     - not run: a release run needs a recorded full run before it, and R10's
-       ended too late for a second one
+     - R11: ``SIGNOFF PASS``, 31 passed, every recorded figure within the
+       record (run at commit f881182, after the release commit)
 
 The 78 MHz revision is the signed-off one. Its constraints are shares of
 the period, so the same layout has more room at 75 MHz, but it has not been
@@ -115,6 +116,9 @@ with them.
   netlist as R08 and R10), gave the same verdicts and recorded the same
   figures, in 3 hours 47 minutes. It ends with an error because the clock
   report of each revision fails its derived bounds.
+* R11: the 78 MHz revision's release run, at commit f881182 on R12's build,
+  gave ``SIGNOFF PASS ascella_hmd_78mhz: 31 passed; not applicable: rebuilt,
+  levels, faults``.
 * The unit testbenches now run in ``make units`` and in CI. The datapath
   bench's reset test had not followed the reset synchronizer's change and
   failed as it stood; it now checks the interface's three edges in reset.
@@ -161,7 +165,6 @@ Open items
 
 * The 75 MHz revision is not signed off: two flop inputs are 2.4 ps over the
   slew limit at ss_100C_1v60. Its layout is frozen, so they stay open there.
-* The 78 MHz revision has not run the release bars.
 * The clock tree misses the bounds that the specification derives: latency
   4.97 to 5.32 ns against 2.90 ns and skew 0.351 ns against 0.256 ns at
   ss_100C_1v60, latency 1.82 to 1.96 ns against 1.74 ns at ff_n40C_1v95.

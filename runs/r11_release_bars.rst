@@ -49,10 +49,39 @@ ECO round buffers.
 78 MHz revision
 ---------------
 
-Not run. A release run compares its figures with those that the last
-recorded sign-off run of the same configuration wrote, and the command
-refuses ``--release`` together with ``--record`` ("CI and releases compare
-figures with the record; write it in a run of your own"). The 78 MHz
-configuration's first recorded run is R10's, which ended too late for a
-second full run of about two hours to follow it here. ``make release`` runs
-it; until then the 78 MHz revision has not passed the release bars.
+A release run compares its figures with those that the last recorded
+sign-off run of the same configuration wrote, and the command refuses
+``--release`` together with ``--record`` ("CI and releases compare figures
+with the record; write it in a run of your own"). The 78 MHz configuration's
+first recorded run is R10's, which ended too late for a second full run to
+follow it in the same working session.
+
+A first release run, from a checkout of commit f881182 on the R10 build
+(the same final DEF and netlist, SHA-256 beginning 5ccc3c47 and 5b844904),
+started beside the ``make signoff`` run of R12. It was stopped after
+25 minutes, once every check before it had passed, when the two runs
+together left less than 2.5 GB of the machine's memory free (45.7 GB in
+use): a watchdog stopped the release run so that R12 could go on.
+
+The release run proper followed R12 in its build, from the same checkout of
+commit f881182, with 8 jobs and nothing else large beside it. R12 had just
+built the same final DEF and netlist and recorded the same figures as R10:
+
+It took 1 hour 56 minutes and passed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1168 s
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed, 5291 s
+   PASS  routing      6 of 6 items passed, 6361 s
+   PASS  drc          3 of 3 items passed, 6990 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ascella_hmd_78mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+Every other check passed as in R10. The record check found each of the
+figures that R10 and R12 recorded within its bound. The 78 MHz revision
+therefore passes the release bars; the 75 MHz revision does not.

@@ -125,7 +125,7 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 139,933
    * - :doc:`r11_release_bars`
      - 977c452, c45c69f
-     - release bars of the 75 MHz revision (stopped in DRC)
+     - release bars of both revisions (the 75 MHz run stopped in DRC)
      - +0.544 (as R08)
      - 0.000
      - +0.100 (as R08)

@@ -39,7 +39,7 @@ ff_n40C_1v95 with propagated clocks on the command's own extraction.
 | Target | Specification | 75 MHz revision | 78 MHz revision | Source |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical open on 2 pins | SIGNOFF PASS | R08, R10 |
-| Release bars | no open item | fail: the 2 electrical pins (run stopped in DRC) | not run | R11 |
+| Release bars | no open item | fail: the 2 electrical pins (run stopped in DRC) | pass: `SIGNOFF PASS`, 31 passed, record 20 of 20 | R11 |
 | Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.544 ns | setup slack +0.034 ns | R08, R10 sign-off |
 | Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.100 ns at ff_n40C_1v95 | hold slack +0.100 ns at ff_n40C_1v95 | R08, R10 sign-off |
 | Clock raise | 78 MHz by ECO rounds of at most 3% of the cells each, within four rounds | repair margin 0.6 ns at ss asked of the 75 MHz flow: +0.544 ns, 0.056 ns short | one round, 1 of 202,772 cells (0.0005%) | R08, R10 |
@@ -76,8 +76,10 @@ SIGNOFF PASS ascella_hmd_78mhz: 30 passed; not applicable: rebuilt, levels, faul
 At 12.821 ns the setup slack is +0.034 ns at ss_100C_1v60 and the hold slack
 +0.100 ns at ff_n40C_1v95 on the command's extraction, and no pin is over a
 slew, load or fanout limit. The frozen check finds R08's netlist, macros,
-pins, pin order, outline and clock tree unchanged. It has not run the
-release bars (R11).
+pins, pin order, outline and clock tree unchanged. It passes the release
+bars too (R11, at commit f881182 on R12's build): `SIGNOFF PASS
+ascella_hmd_78mhz: 31 passed; not applicable: rebuilt, levels, faults`, with
+every recorded figure within the record.
 
 The 75 MHz revision is not signed off. R08 ran the sign-off command in full
 on its routed layout, both modes at ss_100C_1v60, tt_025C_1v80 and
@@ -117,8 +119,6 @@ itself when its own extraction finds a pin over a limit (R10).
 
 Other open items and weaknesses:
 
-- The 78 MHz revision has not run the release bars (R11): a release run
-  compares with the recorded figures of a full sign-off run before it.
 - `make signoff` ends with an error, because the clock report of each
   revision fails its derived bounds (R12); every other step passes.
 - The ECO stage of the 75 MHz flow repairs on the global routes' estimates,
@@ -188,7 +188,9 @@ project's own checks is also run on an input that it must reject.
 `make signoff` builds and signs off both revisions from a clean checkout,
 outside CI. `make signoff-75mhz` rebuilds every level to GDS (11 minutes
 with 8 threads in R08), runs the sign-off command in full (about two hours
-with 6 jobs and up to 25 GB of memory; run nothing large beside it) and then
+with 6 jobs; its own process holds about 24 GB, and with the tools that it
+starts R12's 78 MHz run left under 1 GB of the machine's 47 GB free for a
+moment, so run nothing large beside it) and then
 the project's own checks on the final layout. `make signoff-78mhz` then
 applies the ECO rounds to reach the 78 MHz GDS, runs the sign-off command on
 `signoff/ascella_hmd_78mhz.toml`, proves each round against its start
@@ -203,7 +205,8 @@ derived bounds. `SIGNOFF_ARGS` passes more options to both sign-off runs.
 each into `build/release/`, once both have been signed off with a recorded
 run: a release run compares its figures with the record and allows no open
 item. Like a sign-off run it takes about two hours a revision; run one at a
-time, since two side by side reached 44 of the machine's 47 GB.
+time, since two side by side reached 44 of the machine's 47 GB, and a
+second time 45.7 GB, when a watchdog stopped one of them (R11).
 
 | Target | What it does |
 | --- | --- |
