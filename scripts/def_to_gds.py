@@ -25,6 +25,26 @@ if top_cell is None:
     sys.exit(f"def_to_gds: no cell {top} in {def_file}")
 print(f"def_to_gds: read {def_file}, {layout.cells()} cells")
 
+# Draw metal under every pin shape of the block
+# The DEF's pins come out on the pin datatype only, and the router's wires end
+# at their access points, up to 0.3 um inside the die edge. A chip wire that
+# ends at the edge must find drawn metal there, so each pin shape is copied
+# to the drawing datatype of its layer. The label stays on the label datatype.
+pin_datatype = 16
+drawing_datatype = 20
+copied = 0
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.datatype != pin_datatype or info.layer not in range(68, 73):
+        continue
+    pins = top_cell.shapes(layer_index)
+    drawing = top_cell.shapes(layout.layer(info.layer, drawing_datatype))
+    for shape in pins.each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            drawing.insert(shape)
+            copied += 1
+print(f"def_to_gds: copied {copied} pin shapes to the drawing datatype")
+
 # Empty the LEF abstracts, so that the drawn cells take their place
 abstracts = set()
 for cell in layout.each_cell():
