@@ -113,6 +113,17 @@ $(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FL
 $(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
 	$(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
 
+# The routed layout with its repair turned off, which the stage's check must
+# reject
+.PHONY: routed-repair-bad
+routed-repair-bad: $(FLOW_DIR)/10_droute.odb $(call content,flow/eco.tcl tests/cases/routed_repair_off.tcl) $(CLOSURE)
+	rm -f $(FLOW_DIR)/11_eco_repair_off*
+	! ROUTED_REPAIR_CASE=tests/cases/routed_repair_off.tcl $(PNR) -log $(FLOW_DIR)/11_eco_repair_off.log flow/eco.tcl > /dev/null 2>&1
+	grep '^routed repair: start ' $(FLOW_DIR)/11_eco_repair_off.log
+	grep -q '^routed repair: FAIL [1-9][0-9]* faults on the extracted wires after 0 repair passes' $(FLOW_DIR)/11_eco_repair_off.log
+	test ! -e $(FLOW_DIR)/11_eco_repair_off.odb
+	@echo "routed-repair-bad: the unrepaired layout was rejected, as expected"
+
 route: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/final.odb: $(call content,flow/finish.tcl) $(CLOSURE) $(FLOW_DIR)/11_eco.odb
@@ -287,6 +298,7 @@ signoff-75mhz: gds
 	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v | tee build/final.sha256
 	failed=""; \
 	signoff run signoff/$(TOP).toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff.log || failed=" signoff"; \
+	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
 	$(MAKE) timing-78mhz SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed timing-78mhz"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
@@ -295,12 +307,14 @@ signoff-75mhz: gds
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed clock-report"; \
 	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
+	$(MAKE) views-75mhz || failed="$$failed views-75mhz"; \
 	tail -n 1 build/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff-75mhz: failed:$$failed"; exit 1; fi
 
 signoff-78mhz: eco
 	failed=""; \
 	signoff run signoff/$(TOP)_78mhz.toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff_78mhz.log || failed=" signoff"; \
+	tail -n 1 build/signoff_78mhz.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
 	$(MAKE) eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed scan-sim"; \
 	$(MAKE) reset-x CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed reset-x"; \
@@ -308,6 +322,7 @@ signoff-78mhz: eco
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_78MHZ_OUT)/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=$(SIGNOFF_78MHZ_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed clock-report"; \
 	CHECK_DB=$(ECO_LAST)/eco.odb CHECK_STAGE=placed $(CHECK) || failed="$$failed check-floorplan"; \
+	$(MAKE) views-78mhz || failed="$$failed views-78mhz"; \
 	tail -n 1 build/signoff_78mhz.log; \
 	if [ -n "$$failed" ]; then echo "signoff-78mhz: failed:$$failed"; exit 1; fi
 
@@ -319,7 +334,7 @@ release:
 	for name in $(TOP) $(TOP)_78mhz; do \
 	  signoff run signoff/$$name.toml -j 6 --release --out build/release/$$name | tee build/release_$$name.log \
 	    || failed="$$failed $$name"; \
-	  tail -n 1 build/release_$$name.log; \
+	  tail -n 1 build/release_$$name.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name-verdict"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
 
