@@ -76,23 +76,66 @@ line. A revision folder holds the files below.
      - a copy of the sign-off extraction of the corner where it is newer
        than the layout, or else the flow's extraction with the platform's
        rules, as ``spef/sources.txt`` says
+   * - Pin check
+     - ``pins_check.txt``
+     - ``scripts/views_pins.py``, which fails unless every signal pin of the
+       abstract has drawn metal to the die edge, a pin shape and a label in
+       the GDS
    * - Timing models
-     - ``lib/ascella_hmd_ss_100C_1v60.lib`` and
-       ``lib/ascella_hmd_ff_n40C_1v95.lib``
-     - ``write_timing_model`` in the functional mode, one session for each
-       corner
+     - ``lib/ascella_hmd_<corner>.lib`` (functional) and
+       ``lib/ascella_hmd_shift_<corner>.lib`` (scan shift)
+     - ``write_timing_model`` in each mode, one session for each mode and
+       corner, with the corner's operating conditions put into the header
    * - Constraints
      - ``sdc/func.sdc`` and ``sdc/shift.sdc``
      - ``write_sdc`` of each mode as the timer read it at ss_100C_1v60
    * - Timing reports
      - ``timing/<mode>_<corner>/``
      - one session for each mode and corner, on the parasitics above
-   * - Model comparison
+   * - Model check
      - ``model_check.txt``
-     - ``scripts/views_check.tcl``, which fails unless the fast model is
-       faster than the slow one on every arc it compares
+     - ``scripts/views_check.tcl``, which fails unless every model's header
+       matches its corner's cell library, every scan pin of the shift models
+       has its arcs, and the fast model is faster than the slow one on every
+       arc it compares
 
-The timing models are written from a copy of the functional constraints
+There are four timing models, one for each mode and corner. The library
+name gives the mode and the corner, and the cell is ``ascella_hmd`` in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library
+     - Mode
+     - Operating conditions
+   * - ``lib/ascella_hmd_ss_100C_1v60.lib``
+     - ``ascella_hmd_ss_100C_1v60``
+     - functional
+     - ss_100C_1v60: 1.60 V, 100 C
+   * - ``lib/ascella_hmd_ff_n40C_1v95.lib``
+     - ``ascella_hmd_ff_n40C_1v95``
+     - functional
+     - ff_n40C_1v95: 1.95 V, -40 C
+   * - ``lib/ascella_hmd_shift_ss_100C_1v60.lib``
+     - ``ascella_hmd_shift_ss_100C_1v60``
+     - scan shift
+     - ss_100C_1v60: 1.60 V, 100 C
+   * - ``lib/ascella_hmd_shift_ff_n40C_1v95.lib``
+     - ``ascella_hmd_shift_ff_n40C_1v95``
+     - scan shift
+     - ff_n40C_1v95: 1.95 V, -40 C
+
+Each header carries the ``nom_process``, ``nom_temperature`` and
+``nom_voltage`` of its corner and an ``operating_conditions`` group named
+after the corner, which is also its ``default_operating_conditions``, and
+the ``VDD`` entry of its voltage map is the corner's voltage. These are
+copied from the sky130_fd_sc_hd library of the same corner, and the model
+check compares them with it again. That library gives the process as 1.0
+at both corners, so the process corner (ss or ff) shows in the name of the
+operating conditions.
+
+The timing models are written from a copy of each mode's constraints
 without ``set_driving_cell``, so that no driving cell of the block's own
 constraints is counted into the model's arcs. Give the block's inputs the
 drive of your own cells instead. Each model is written in a session that has
@@ -122,11 +165,22 @@ below the west SRAM column, in the order clock, reset, scan enable, test
 mode, scan inputs and scan outputs from the north. Every pin is a single
 rectangle at the die edge, and its centre is given in ``pin_order.csv``.
 
-In the GDS each pin rectangle is drawn on its layer's pin datatype (16)
-only. The drawn metal (datatype 20) that leads to it does not cover the
-whole rectangle and stops short of the die edge. Your wire must overlap the
-drawn metal, or you must copy the pin shapes to datatype 20 before you merge
-the block, or the merged layout has an open at the pin.
+In the GDS every signal pin's rectangle is drawn on its layer's drawing
+datatype (20) and its pin datatype (16), and a label with the port's name
+lies inside it on the label datatype (5). The drawn metal covers the whole
+rectangle up to the die edge, so a chip wire that ends at the edge overlaps
+it. The GDS of release 1.0 had the rectangles on the pin datatype only, and
+the drawn metal of some south pins stopped 0.17 to 0.27 um inside the edge,
+so do not merge that GDS.
+
+The pin check (``pins_check.txt``) compares the GDS with the abstract. For
+every signal pin of the abstract it must find, in the top cell of the GDS,
+drawn metal on the pin's layer that covers the rectangle and reaches the die
+edge, a pin shape over the whole rectangle, and the pin's label inside it.
+It prints a line for each fault, and ``make views`` fails on any fault or
+when the abstract has no signal pins. ``make views-pins-bad`` shows it
+rejecting a copy of the GDS in which the drawn metal of ``stream0_data[0]``
+is cut back 0.2 um from the edge.
 
 The table below is generated from ``pin_order.csv`` of the 75 MHz views by
 ``scripts/views_pin_table.tcl`` (``make views-doc``). Each row is one port or
@@ -511,6 +565,49 @@ shift mode the scan ports have half the period each way and the functional
 ports keep their functional shares of the 40 ns period. Only these two modes
 are timed. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
 constraints of its own.
+
+The shift mode has timing models of its own,
+``lib/ascella_hmd_shift_ss_100C_1v60.lib`` and
+``lib/ascella_hmd_shift_ff_n40C_1v95.lib``, written from
+``constraints/shift.sdc`` in the same way as the functional models. Load
+them in your chip's shift-mode timing with ``scan_en``, ``test_mode`` and
+``rst_n`` held at 1. Your scan paths into ``scan_in`` and out of
+``scan_out`` are then timed against the block's own registers, with the
+block's clock insertion delay included.
+
+The table gives the scan ports' arcs in the shift models of the 75 MHz
+revision, the worst of the 16 pins of each bus. The times count from the
+rising edge at ``clk``, at zero slew on ``clk`` and ``scan_in`` and with
+20 fF on ``scan_out``. The first flop of each chain is clocked an insertion
+delay after ``clk``, so the setup is negative and the hold long. The table
+is generated from the models by ``scripts/views_shift_table.tcl``
+(``make views-doc``). The 78 MHz revision's views carry models of their own.
+
+.. Scan timing table, generated from the shift-mode models by scripts/views_shift_table.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_in`` setup (ns)
+     - ``scan_in`` hold (ns)
+     - ``scan_out`` clock to output, min (ns)
+     - ``scan_out`` clock to output, max (ns)
+     - Parasitics
+   * - ss_100C_1v60
+     - -1.171
+     - 3.595
+     - 6.106
+     - 8.554
+     - the flow's nominal extraction (estimate)
+   * - ff_n40C_1v95
+     - -0.491
+     - 1.443
+     - 2.368
+     - 3.332
+     - the flow's nominal extraction (estimate)
+
+.. End of the scan timing table
 
 Supply
 ------

@@ -18,7 +18,6 @@ foreach entry $::env(VIEWS_SDC) {
   lassign [split $entry =] mode sdc
   dict set mode_sdcs $mode $sdc
 }
-set main_mode [lindex [dict keys $mode_sdcs] 0]
 
 # Read a setting that only some steps need
 proc step_option {name} {

@@ -242,7 +242,7 @@ R10's (5ccc3c47 and 5b844904).
 
 Results go under `build/`. A stage is redone only when the content of its
 committed inputs changes. Each `*-bad` target (`scan-sim-bad`,
-`reset-x-bad`, `units-bad`, `clock-report-bad`, `views-check-bad`, `eco-bad`, `eco-equivalence-bad`) runs a check on its
+`reset-x-bad`, `units-bad`, `clock-report-bad`, `views-check-bad`, `views-pins-bad`, `eco-bad`, `eco-equivalence-bad`) runs a check on its
 broken input and passes only if the check fails.
 
 The project needs the sign-off command `signoff`, the sky130A PDK with its
