@@ -110,13 +110,14 @@ $(FLOW_DIR)/10_droute.odb: $(call content,flow/detail_route.tcl) $(CLOSURE) $(FL
 	$(PNR) -log $(FLOW_DIR)/10_droute.log $(call source,$<)
 
 # Timing repair on the routed layout, as an ECO on extracted wires
-$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(FLOW_DIR)/10_droute.odb
+ROUTED := $(call content,flow/settings_routed.tcl flow/check_limits.tcl)
+$(FLOW_DIR)/11_eco.odb: $(call content,flow/eco.tcl) $(CLOSURE) $(ROUTED) $(FLOW_DIR)/10_droute.odb
 	$(PNR) -log $(FLOW_DIR)/11_eco.log $(call source,$<)
 
 # The routed layout with its repair turned off, which the stage's check must
 # reject
 .PHONY: routed-repair-bad
-routed-repair-bad: $(FLOW_DIR)/10_droute.odb $(call content,flow/eco.tcl tests/cases/routed_repair_off.tcl) $(CLOSURE)
+routed-repair-bad: $(FLOW_DIR)/10_droute.odb $(call content,flow/eco.tcl tests/cases/routed_repair_off.tcl) $(CLOSURE) $(ROUTED)
 	rm -f $(FLOW_DIR)/11_eco_repair_off*
 	! ROUTED_REPAIR_CASE=tests/cases/routed_repair_off.tcl $(PNR) -log $(FLOW_DIR)/11_eco_repair_off.log flow/eco.tcl > /dev/null 2>&1
 	grep '^routed repair: start ' $(FLOW_DIR)/11_eco_repair_off.log

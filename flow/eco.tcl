@@ -4,6 +4,7 @@ set stage_input 10_droute
 set stage_output 11_eco
 set clock_tree_built 1
 source flow/load_stage.tcl
+source flow/settings_routed.tcl
 set block [ord::get_db_block]
 
 # Take the settings of a rejected case
@@ -77,6 +78,102 @@ proc routed_faults {label} {
   return $faults
 }
 
+# Check the limits on the extracted wires with the open timer
+# This session's timer gives a load pin its driver's slew, whatever the
+# resistance of the wire between them, so the far loads of a long net look
+# sharper here than at sign-off (0.12 ns here, 0.45 ns in OpenROAD on the
+# same extraction, for the two pins that R08 failed). OpenROAD therefore
+# reads the layout, extracts it with the kit's slow-corner rules and
+# returns the pins over a limit in either mode.
+proc open_timer_faults {label} {
+  global flow_dir stage_output
+  set def_file $flow_dir/${stage_output}_$label.def
+  set prefix $flow_dir/${stage_output}_${label}_open
+  write_def $def_file
+  file delete -force $prefix.spef ${prefix}_func.rpt ${prefix}_shift.rpt
+  foreach mode {func shift} {
+    if {[catch {exec env LIMITS_DEF=$def_file LIMITS_SPEF=$prefix.spef LIMITS_MODE=$mode LIMITS_REPORT=${prefix}_$mode.rpt \
+          openroad -no_splash -exit flow/check_limits.tcl > ${prefix}_$mode.log 2>@1}]
+        || [catch {exec grep -q {^check_limits: done} ${prefix}_$mode.log}]} {
+      puts "routed repair: FAIL the open timer's $mode check did not finish, see ${prefix}_$mode.log"
+      exit 1
+    }
+  }
+  set pins [dict create]
+  foreach mode {func shift} {
+    set channel [open ${prefix}_$mode.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+        dict set pins $pin $mode
+      } elseif {[string match *VIOLATED* $line]} {
+        puts "routed repair: FAIL unread line of ${prefix}_$mode.rpt: $line"
+        exit 1
+      }
+    }
+    close $channel
+  }
+  file delete -force $def_file $prefix.spef
+  foreach pin [lrange [dict keys $pins] 0 19] {
+    puts "routed repair: $label open timer [dict get $pins $pin] over a limit at $pin"
+  }
+  step "$label: [dict size $pins] pins over a limit in the open timer"
+  return [dict keys $pins]
+}
+
+# Buffer the loads of each net that the open timer finds over a limit
+# The buffer stands halfway from the driver to the loads over the limit, or
+# to all loads where only the driver is over it.
+proc buffer_slow_loads {pins} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set loads_by_net [dict create]
+  foreach name $pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads_by_net [get_full_name $net] $pin
+    } elseif {![dict exists $loads_by_net [get_full_name $net]]} {
+      dict set loads_by_net [get_full_name $net] {}
+    }
+  }
+  set count 0
+  dict for {net_name loads} $loads_by_net {
+    set net [$block findNet $net_name]
+    set driver NULL
+    set all_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend all_loads [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "NULL" || [llength $all_loads] == 0} {
+      puts "routed repair: FAIL net $net_name has no cell driver or no load to buffer"
+      exit 1
+    }
+    if {[llength $loads] == 0} {
+      set loads $all_loads
+    }
+    lassign [$driver getLocation] x y
+    set load_x 0
+    set load_y 0
+    foreach pin $loads {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+      incr load_x $px
+      incr load_y $py
+    }
+    set middle_x [expr {($x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+    set middle_y [expr {($y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::routed_slew_buffer -load_pins $loads \
+      -location [list $middle_x $middle_y] -buffer_name routed_slew -net_name routed_slew
+    incr count
+    puts "routed repair: buffered [llength $loads] loads of $net_name at ($middle_x, $middle_y) um"
+  }
+  return $count
+}
+
 # Describe a net by its pins, with each cell's master and place
 proc net_state {net} {
   set pins {}
@@ -97,7 +194,7 @@ proc worst_slack {delay scenes} {
 # The first pass repairs limits, setup to the margin at the slow corner and
 # hold to the margin at the fast one. A later pass repairs what the pass
 # before left, with setup and hold only where an endpoint fails.
-proc repair_pass {pass} {
+proc repair_pass {pass slow_pins} {
   global block flow_dir stage_output
   set routed_nets [dict create]
   foreach net [$block getNets] {
@@ -110,6 +207,10 @@ proc repair_pass {pass} {
   }
 
   global_route -start_incremental
+  if {[llength $slow_pins]} {
+    set buffered [buffer_slow_loads $slow_pins]
+    step "pass $pass buffered $buffered nets that the open timer finds over a limit"
+  }
   repair_limits -slew_margin $::routed_slew_margin -cap_margin $::routed_cap_margin
   if {$pass == 1} {
     repair_timing -setup -setup_margin $::setup_margin
@@ -201,7 +302,8 @@ proc repair_pass {pass} {
 
 # Time the routed layout as it comes from the router
 time_routed_wires ${stage_output}_start
-set faults [routed_faults start]
+set slow_pins [open_timer_faults start]
+set faults [expr {[routed_faults start] + [llength $slow_pins]}]
 
 # Repair until the extracted layout has no fault
 # Each pass writes its database before the extraction, which drops the
@@ -211,11 +313,12 @@ set pass 0
 set result $flow_dir/$stage_input.odb
 while {$routed_repair && $pass < $routed_repair_passes && ($pass == 0 || $faults > 0)} {
   incr pass
-  repair_pass $pass
+  repair_pass $pass $slow_pins
   set result $flow_dir/${stage_output}_pass$pass.odb
   write_db $result
   time_routed_wires ${stage_output}_pass$pass
-  set faults [routed_faults pass$pass]
+  set slow_pins [open_timer_faults pass$pass]
+  set faults [expr {[routed_faults pass$pass] + [llength $slow_pins]}]
 }
 
 # Reject a layout that still has a fault

@@ -26,19 +26,6 @@ set cap_margin 20
 set setup_margin 0.60
 set hold_margin 0.10
 
-# Routed repair
-# The routed layout is repaired on its own extraction with the platform's
-# rules, which gave 0.9% more total capacitance than the sign-off's
-# slow-corner extraction of the same layout (R10). The limit margins cover
-# that gap with room for the spread of single nets, and stay small, because a
-# margin also buffers nets that meet their limit, and such nets, routed again
-# around a congested column, broke the limit by up to 0.69 ns (R09).
-set routed_rules $platform_dir/rcx_patterns.rules
-set routed_slew_margin 5
-set routed_cap_margin 5
-set routed_repair 1
-set routed_repair_passes 3
-
 # Routing
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_diode sky130_fd_sc_hd__diode_2
