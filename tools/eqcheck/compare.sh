@@ -28,7 +28,9 @@ gatesyn ref --top ascella_hmd --lib "$work/in/cells.lib" --lib "$work/in/sram.li
 
 # Write the job
 # Both netlists hold the same copied clock gates and scan chains, so every
-# port is compared, the scan outputs included.
+# port is compared, the scan outputs included. A round keeps every register
+# by name, so registers are paired one to one. With free registers a changed
+# gate was only a difference under a guessed pairing (exit 2), not a proof.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/start.v', 'in/ref.v.boxes']
@@ -36,7 +38,7 @@ input_paths:
 verilog_design1_top: ascella_hmd
 verilog_design2_top: ascella_hmd
 liberty_files: ['in/cells.lib', 'in/sram.lib']
-mode: replace
+registers: paired
 coarse_cells: true
 clock: [clk]
 ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1]
@@ -50,8 +52,15 @@ echo "eqcheck: proving $candidate against $start"
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
-if [ "$status" -ne 0 ]; then
-  echo "eqcheck: FAIL (exit $status), see $work/eqcheck.log"
+
+# Report the verdict in the project's own words
+# Exit 1 is a proven difference. Any other failure gives no answer, which a
+# check that expects a difference must not take for one.
+if [ "$status" -eq 1 ]; then
+  echo "equivalence: FAIL, the netlists differ, see $work/eqcheck.log"
+  exit 1
+elif [ "$status" -ne 0 ]; then
+  echo "equivalence: FAIL, no answer (exit $status), see $work/eqcheck.log"
   exit 1
 fi
-echo "eqcheck: PASS"
+echo "equivalence: PASS"
