@@ -22,7 +22,8 @@ endif
 # Start parasitics of the first round
 # The 75 MHz sign-off extraction serves when it is newer than the start
 # database. Otherwise the platform's rules extract the start database, and
-# that one file serves both corners.
+# that one file serves both corners. The round's hold comparison at the fast
+# corner is then made against that file, not against the sign-off.
 ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
@@ -31,6 +32,7 @@ $(ECO_DIR)/round1/eco.odb: $(ECO_START) $(ECO_INPUTS) $(call content,eco/extract
 	if [ $(ECO_SPEF_SLOW) -nt $< ] && [ $(ECO_SPEF_FAST) -nt $< ]; then \
 	  slow=$(ECO_SPEF_SLOW); fast=$(ECO_SPEF_FAST); \
 	else \
+	  echo "eco: no sign-off extraction newer than $<, the platform's rules extract it"; \
 	  EXTRACT_DB=$< EXTRACT_SPEF=$(@D)/start.spef $(PNR) -log $(@D)/extract.log eco/extract.tcl || exit 1; \
 	  slow=$(@D)/start.spef; fast=$(@D)/start.spef; \
 	fi; \
@@ -90,29 +92,38 @@ eco-equivalence-bad: $(ECO_DIR)/round1/eco.odb tests/cases/eco_changed_gate.sed
 	! cmp -s $(ECO_DIR)/round1/eco.v $(ECO_DIR)/bad_equivalence/eco.v
 	! $(EQUIV_COMPARE) $(ECO_DIR)/bad_equivalence/work $(FLOW_DIR)/final.v $(ECO_DIR)/bad_equivalence/eco.v $(SOURCES) \
 	  > $(ECO_DIR)/bad_equivalence/compare.log 2>&1
-	grep -q '^eqcheck: FAIL' $(ECO_DIR)/bad_equivalence/compare.log
+	grep -q '^equivalence: FAIL, the netlists differ' $(ECO_DIR)/bad_equivalence/compare.log
 	@echo "eco-equivalence-bad: the changed gate was found, as expected"
 
 # Rounds that the round's own checks must reject: from the first round's
-# output, a share limit below the repair's changes and a moved register; from
+# output, a share limit below one resized buffer and a moved register; from
 # the first round's start, the first version of the round, whose limit
-# buffers break the slew limit once routed
+# buffers break the slew limit once routed, and the platform's rules at the
+# fast corner, which are kinder to hold than the sign-off's extraction
 ECO_BAD := $(ECO_DIR)/bad
+ECO_BAD_START = ECO_START_DB=$(ECO_START) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 ECO_BAD_ROUND = ECO_START_DB=$(ECO_DIR)/round1/eco.odb ECO_SPEF_SLOW=$(ECO_DIR)/round1/eco_ss.spef \
   ECO_SPEF_FAST=$(ECO_DIR)/round1/eco_ff.spef
-eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,eco/cases/tight_share.tcl eco/cases/move_register.tcl eco/cases/move_register_edit.tcl eco/cases/limit_margin.tcl)
+ECO_BAD_CASES := tight_share.tcl resize_buffer_edit.tcl move_register.tcl move_register_edit.tcl limit_margin.tcl \
+  platform_fast_rules.tcl
+eco-bad: $(ECO_DIR)/round1/eco.odb $(ECO_INPUTS) $(call content,$(addprefix eco/cases/,$(ECO_BAD_CASES)))
+	rm -rf $(ECO_BAD)
 	mkdir -p $(ECO_BAD)
 	test -e $(ECO_SPEF_SLOW) -a -e $(ECO_SPEF_FAST) || { echo "eco-bad: no sign-off extraction of the start"; exit 1; }
-	! ECO_START_DB=$(ECO_START) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  ECO_SETTINGS=eco/cases/limit_margin.tcl ECO_OUT=$(ECO_BAD)/limit_margin \
+	! $(ECO_BAD_START) ECO_SETTINGS=eco/cases/limit_margin.tcl ECO_OUT=$(ECO_BAD)/limit_margin \
 	  $(PNR) -log $(ECO_BAD)/limit_margin.log eco/round.tcl > /dev/null 2>&1
 	grep -q '^eco: FAIL func_slow limit missed at ' $(ECO_BAD)/limit_margin.log
-	test ! -e $(ECO_BAD)/limit_margin/eco.odb
+	! $(ECO_BAD_START) ECO_SETTINGS=eco/cases/platform_fast_rules.tcl ECO_OUT=$(ECO_BAD)/platform_fast_rules \
+	  $(PNR) -log $(ECO_BAD)/platform_fast_rules.log eco/round.tcl > /dev/null 2>&1
+	grep '^eco: hold at func_fast on the start database' $(ECO_BAD)/platform_fast_rules.log
+	grep -q '^eco: FAIL the own fast extraction is kinder to hold' $(ECO_BAD)/platform_fast_rules.log
 	! $(ECO_BAD_ROUND) ECO_SETTINGS=eco/cases/tight_share.tcl ECO_OUT=$(ECO_BAD)/tight_share \
 	  $(PNR) -log $(ECO_BAD)/tight_share.log eco/round.tcl > /dev/null 2>&1
 	grep -q '^eco: FAIL the round touched more than' $(ECO_BAD)/tight_share.log
 	! $(ECO_BAD_ROUND) ECO_SETTINGS=eco/cases/move_register.tcl ECO_OUT=$(ECO_BAD)/move_register \
 	  $(PNR) -log $(ECO_BAD)/move_register.log eco/round.tcl > /dev/null 2>&1
 	grep -q '^eco: FAIL register .* changed' $(ECO_BAD)/move_register.log
-	test ! -e $(ECO_BAD)/tight_share/eco.odb -a ! -e $(ECO_BAD)/move_register/eco.odb
-	@echo "eco-bad: the three rounds were rejected, as expected"
+	for name in limit_margin platform_fast_rules tight_share move_register; do \
+	  test ! -e $(ECO_BAD)/$$name/eco.odb || { echo "eco-bad: $$name left a round database"; exit 1; }; \
+	done
+	@echo "eco-bad: the four rounds were rejected, as expected"

@@ -44,16 +44,6 @@ source flow/load_stage.tcl
 set block [ord::get_db_block]
 step "loaded $start_db"
 
-# Read the parasitics of each corner
-# One file for both corners is read once, for every scene.
-if {$spef_slow eq $spef_fast} {
-  read_spef $spef_slow
-} else {
-  foreach {scene spef} [list func_slow $spef_slow shift_slow $spef_slow func_fast $spef_fast shift_fast $spef_fast] {
-    read_spef -corner $scene $spef
-  }
-}
-
 # Read the faster functional constraints once the wires are known
 # The stage loading read the 75 MHz constraints before any parasitics. Read
 # after them, the port budgets count from the routed tree's mean arrival.
@@ -67,8 +57,26 @@ proc read_constraints {} {
     exit 1
   }
 }
-read_constraints
+
+# Read the parasitics of each corner, then the constraints
+# One file for both corners is read once, for every scene.
+proc read_parasitics {slow fast} {
+  if {$slow eq $fast} {
+    read_spef $slow
+  } else {
+    foreach {scene file} [list func_slow $slow shift_slow $slow func_fast $fast shift_fast $fast] {
+      read_spef -corner $scene $file
+    }
+  }
+  read_constraints
+}
+read_parasitics $spef_slow $spef_fast
 step "read $spef_slow and $spef_fast, constraints $eco_func_sdc"
+
+# Worst setup slack at the slow corner
+proc worst_setup {} {
+  get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack
+}
 
 # Print and write the failing setup endpoints at the slow corner
 proc report_endpoints {label file} {
@@ -90,14 +98,59 @@ proc report_endpoints {label file} {
   set hold [find_timing_paths -path_delay min -scenes func_fast -slack_max 0 \
     -group_path_count 1000000 -endpoint_path_count 1]
   set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes func_fast -sort_by_slack] 0] slack]
-  set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack]
+  set setup_worst [worst_setup]
   puts [format "eco: %s setup at func_slow: worst slack %.3f ns, WNS %.3f ns, TNS %.3f ns, %d failing endpoints" \
     $label $setup_worst $worst $total [llength $paths]]
   puts [format "eco: %s hold at func_fast: worst slack %.3f ns, %d failing endpoints" \
     $label $hold_worst [llength $hold]]
   return [list [llength $paths] $worst $total $hold_worst [llength $hold] $setup_worst]
 }
-set before [report_endpoints before $out_dir/endpoints_before.tsv]
+set before [report_endpoints "before (start parasitics)" $out_dir/endpoints_before.tsv]
+
+# Extract the database with the settings' rules by corner, and read the files
+# One rule set for both corners is extracted once.
+proc extract_own {name} {
+  set files [dict create slow $::out_dir/${name}_ss.spef fast $::out_dir/${name}_ff.spef]
+  set rules [dict create slow $::eco_rules_slow fast $::eco_rules_fast]
+  foreach corner {slow fast} {
+    if {$corner eq "fast" && $::eco_rules_fast eq $::eco_rules_slow} {
+      file copy -force [dict get $files slow] [dict get $files fast]
+      continue
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [dict get $rules $corner]
+    write_spef [dict get $files $corner]
+  }
+  read_parasitics [dict get $files slow] [dict get $files fast]
+}
+
+# Time the start database on the round's own extraction as well
+# The after figures are read on the round's own extraction, so the start is
+# read on the same kind of parasitics to compare like with like.
+extract_own start_own
+set before_own [report_endpoints "before (own extraction)" $out_dir/endpoints_before_own.tsv]
+
+# Compare hold at the fast corner on the two parasitics of the start
+# Lower capacitance makes hold worse. When the round's fast extraction
+# gives the start database a kinder hold slack than the start parasitics
+# (the sign-off's fast extraction in the first round), its after figure can
+# hide a hold miss, so the round stops.
+set hold_kinder [expr {[lindex $before_own 3] - [lindex $before 3]}]
+puts [format "eco: hold at func_fast on the start database: %.4f ns on the start parasitics, %.4f ns on the own extraction, %+.4f ns (at most %+.4f ns)" \
+  [lindex $before 3] [lindex $before_own 3] $hold_kinder $eco_hold_tolerance]
+if {$hold_kinder > $eco_hold_tolerance} {
+  puts [format "eco: FAIL the own fast extraction is kinder to hold than the start parasitics by %.4f ns, more than %.4f ns" \
+    $hold_kinder $eco_hold_tolerance]
+  exit 1
+}
+
+# Go back to the start parasitics for the repair
+read_parasitics $spef_slow $spef_fast
+if {abs([worst_setup] - [lindex $before 5]) > 0.0005} {
+  puts "eco: FAIL the start parasitics read again give a worst setup slack of [worst_setup] ns, not [lindex $before 5] ns"
+  exit 1
+}
+step "timed the start on its own extraction and read the start parasitics again"
 
 # Describe a cell's master and place, and a net's pins
 proc cell_state {inst} {
@@ -221,11 +274,6 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 step "removed the fillers and opened the global routes"
-
-# Worst setup slack at the slow corner
-proc worst_setup {} {
-  get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack] 0] slack
-}
 
 # Apply the hand edits
 # They come ahead of the repairs, so that the repairs see the nets that the
@@ -496,25 +544,10 @@ write_verilog $out_dir/eco.v
 write_db $out_dir/eco.odb
 step "wrote $out_dir/eco.odb"
 
-# Time the round on its own extraction, with the settings' rules by corner
-# Its files serve as the next round's start parasitics. One rule set for
-# both corners is extracted once.
-set spef_files [dict create slow $out_dir/eco_ss.spef fast $out_dir/eco_ff.spef]
-set rule_files [dict create slow $eco_rules_slow fast $eco_rules_fast]
-foreach corner {slow fast} {
-  if {$corner eq "fast" && $eco_rules_fast eq $eco_rules_slow} {
-    file copy -force [dict get $spef_files slow] [dict get $spef_files fast]
-    continue
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [dict get $rule_files $corner]
-  write_spef [dict get $spef_files $corner]
-}
-foreach {scene corner} {func_slow slow shift_slow slow func_fast fast shift_fast fast} {
-  read_spef -corner $scene [dict get $spef_files $corner]
-}
-read_constraints
-set after [report_endpoints after $out_dir/endpoints_after.tsv]
+# Time the round on its own extraction
+# Its files serve as the next round's start parasitics.
+extract_own eco
+set after [report_endpoints "after (own extraction)" $out_dir/endpoints_after.tsv]
 
 # Check slew, load and fanout on the round's extraction
 # The repair saw its new nets on estimated wires only. Every pin over a limit
@@ -550,11 +583,14 @@ foreach channel [list stdout $summary] {
   puts $channel "start database: $start_db"
   puts $channel "start parasitics: $spef_slow (slow), $spef_fast (fast); round: own extraction with $eco_rules_slow (slow), $eco_rules_fast (fast)"
   puts $channel "settings $eco_settings, period $eco_period ns, setup margin $eco_setup_margin ns, hold margin $eco_hold_margin ns"
-  foreach label {before after} figures [list $before $after] {
+  foreach label {"before (start parasitics)" "before (own extraction)" "after (own extraction)"} \
+      figures [list $before $before_own $after] {
     lassign $figures count worst total hold_worst hold_count setup_worst
-    puts $channel [format "%-6s setup func_slow: worst %.3f ns, %d failing, WNS %.3f ns, TNS %.3f ns; hold func_fast: worst %.3f ns, %d failing" \
+    puts $channel [format "%-25s setup func_slow: worst %.3f ns, %d failing, WNS %.3f ns, TNS %.3f ns; hold func_fast: worst %.3f ns, %d failing" \
       $label $setup_worst $count $worst $total $hold_worst $hold_count]
   }
+  puts $channel [format "hold func_fast of the start, own extraction against start parasitics: %+.4f ns (at most %+.4f ns)" \
+    $hold_kinder $eco_hold_tolerance]
   puts $channel [format "cells added %d, resized %d, moved %d, removed %d: %d of %d (%.4f%%)" \
     $added $resized $moved $removed $touched $start_count $share]
   puts $channel "nets rerouted $rerouted, router markers $drc_markers, antenna faults $antenna_faults"

@@ -22,17 +22,28 @@ set eco_hold_margin 0.05
 set eco_slew_margin 0
 set eco_cap_margin 0
 
-# Hand edits, a script sourced before the repairs
-set eco_edits eco/edits/slew_pins.tcl
+# Hand edits, a script sourced before the repairs, none by default
+set eco_edits ""
 
 # Extraction rules of the round's own parasitics, by corner
-# The platform's rule set serves both corners. On the 75 MHz layout it gave
+# The platform's rule set serves the slow corner. On the 75 MHz layout it gave
 # 0.9% more total capacitance than the sign-off's slow-corner extraction,
 # while the kit's largest-interconnect rules, read into the flow's database
 # here, gave 6.7% more and put 23 endpoints at up to -0.073 ns that the
 # sign-off extraction passes.
+# The fast corner takes the kit's smallest-interconnect rules, as the
+# sign-off's fast extraction does. On a rebuild of the 75 MHz layout (final
+# DEF SHA-256 beginning d7d0ef4a) they gave 1,537 pF against the sign-off's
+# 1,474 pF, and a worst hold slack at func_fast of +0.1464 ns against the
+# sign-off's +0.1470 ns. The platform's rules gave 1,859 pF and +0.1547 ns,
+# kinder than the sign-off by 7.7 ps.
 set eco_rules_slow $platform_dir/rcx_patterns.rules
-set eco_rules_fast $platform_dir/rcx_patterns.rules
+set eco_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Hold at the fast corner on the start database
+# The round stops when its own fast extraction gives a worst hold slack
+# higher than the start parasitics by more than this, in ns.
+set eco_hold_tolerance 0.002
 
 # Share of the cells that one round may add, resize, move or remove
 set eco_max_touched_pct 3.0

@@ -1,0 +1,6 @@
+# Round settings with the platform's rules at the fast corner
+# The platform's rules give the start database more capacitance than the
+# sign-off's fast extraction and a kinder worst hold slack.
+
+source eco/settings.tcl
+set eco_rules_fast $platform_dir/rcx_patterns.rules
