@@ -13,7 +13,7 @@ ECO_ROUNDS ?= 1
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_LIST := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4)
 ECO_LAST := $(ECO_DIR)/round$(lastword $(ECO_LIST))
-ECO_INPUTS := $(call content,eco/round.tcl eco/settings.tcl $(wildcard eco/edits/*.tcl) constraints/func_78mhz.sdc) $(CLOSURE)
+ECO_INPUTS := $(call content,eco/round.tcl eco/settings.tcl $(wildcard eco/edits/*.tcl) constraints/func_78mhz.sdc) $(CLOSURE) $(ROUTED)
 
 ifneq ($(words $(ECO_LIST)),$(ECO_ROUNDS))
 $(error ECO_ROUNDS must lie between 1 and 4, not $(ECO_ROUNDS))

@@ -577,6 +577,39 @@ set_mode func
 close $limit_file
 step "timed the round and checked its limits, $limit_faults pins over"
 
+# Check the limits in the open timer as well
+# This session's timer gives a load pin its driver's slew, so the flow's
+# limit check in OpenROAD, on the kit's slow-corner extraction, judges the
+# round's layout in both modes too. The 78 MHz constraints differ from the
+# 75 MHz ones only in period and budgets, so the check's functional
+# constraints set the same limits and case analysis.
+set open_faults 0
+set prefix $out_dir/limits_open
+file delete -force $prefix.spef
+foreach mode {func shift} {
+  if {[catch {exec env LIMITS_DEF=$out_dir/eco.def LIMITS_SPEF=$prefix.spef LIMITS_MODE=$mode \
+        LIMITS_REPORT=${prefix}_$mode.rpt \
+        openroad -no_splash -exit flow/check_limits.tcl > ${prefix}_$mode.log 2>@1}]
+      || [catch {exec grep -q {^check_limits: done} ${prefix}_$mode.log}]} {
+    puts "eco: FAIL the open timer's $mode check did not finish, see ${prefix}_$mode.log"
+    exit 1
+  }
+  set channel [open ${prefix}_$mode.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      incr open_faults
+      puts "eco: FAIL $mode limit missed at $pin by [string trimleft $slack -] in the open timer"
+    } elseif {[string match *VIOLATED* $line]} {
+      incr open_faults
+      puts "eco: FAIL $mode unread line of ${prefix}_$mode.rpt: $line"
+    }
+  }
+  close $channel
+}
+file delete -force $out_dir/limits_open.spef
+incr limit_faults $open_faults
+step "checked the limits in the open timer, $open_faults pins over"
+
 # Write the summary
 set summary [open $out_dir/summary.txt w]
 foreach channel [list stdout $summary] {
