@@ -276,6 +276,16 @@ timing-78mhz: $(FLOW_DIR)/final.odb $(call content,scripts/time_78mhz.tcl constr
 	TIME_DB=$(FLOW_DIR)/final.odb TIME_DIR=build/timing_78mhz TIME_SPEF_SLOW=$(SPEF_SLOW) TIME_SPEF_FAST=$(SPEF_FAST) \
 	  $(PNR) -log build/timing_78mhz.log scripts/time_78mhz.tcl
 
+# Worst setup path at the slow corner and worst hold path at the fast one of
+# a sign-off run, in short, for the run records
+.PHONY: timing-excerpt
+EXCERPT_OUT ?= $(SIGNOFF_OUT)
+timing-excerpt:
+	@echo "setup, func, ss_100C_1v60, $(EXCERPT_OUT)"
+	@$(PYTHON_EXE) scripts/timing_excerpt.py $(EXCERPT_OUT)/timing/func/ss_100C_1v60/setup.rpt
+	@echo "hold, func, ff_n40C_1v95, $(EXCERPT_OUT)"
+	@$(PYTHON_EXE) scripts/timing_excerpt.py $(EXCERPT_OUT)/timing/func/ff_n40C_1v95/hold.rpt
+
 # Both revisions from the sources: the 75 MHz layout to GDS, the ECO rounds to
 # the 78 MHz GDS, the sign-off command on each and the project's own checks
 # on each, outside CI
