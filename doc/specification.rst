@@ -698,8 +698,8 @@ followed by a burst of 8 words. It passes with and without the mutant at
 slices of 24 and 32 bits, and with the mutant 2 of its 704 hits are written
 3 cycles late, both at the tail of that burst.
 
-RTL freeze
-----------
+RTL and layout freeze
+---------------------
 
 The RTL is frozen at commit 977c452. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is named with that
@@ -711,3 +711,22 @@ before and after it. The outline is frozen with it: the die is
 3259.10 x 2450.72 um (7.987 mm2), the core 3238.86 x 2428.96 um, and the
 utilization 44.01% at the floorplan and 51.24% in the routed layout (cells,
 taps and macros over the core).
+
+The 75 MHz layout is frozen at commit e1b6c9b, the flow that repairs the
+routed layout on its own extraction and checks its limits in OpenROAD (run
+R13). Its netlist, macros, pins and clock tree are the start of every
+78 MHz ECO round, and the 78 MHz sign-off holds them to it. A rebuild of
+that flow from a clean checkout gives these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/flow/final.def``
+     - ``bd8fdd03efe33e03596a4521c9f01aec46a6b03697da2914169362a2614e6587``
+   * - ``build/flow/final.v``
+     - ``62496a52cc76166bdc810bc5c30d8b71dee4728c6fd80156181578bf180b9122``
+
+The layout frozen before it, R08's (final DEF ``24efc26b...``), stays
+buildable from release 1.0's own commit.
