@@ -143,3 +143,23 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 1,685,210
      - 139,933
+   * - :doc:`r13_routed_repair_75mhz`
+     - 977c452, c45c69f
+     - ``make signoff-75mhz`` from a clean checkout: GDS, full sign-off run
+     - +0.528 (13.333 ns, sign-off)
+     - 0.000
+     - +0.147 (sign-off)
+     - 6,254 tracks (as R08)
+     - 0
+     - 1,693,630
+     - 139,933
+   * - :doc:`r14_eco_round1_78mhz`
+     - 977c452, c45c69f
+     - ECO round 1 at 12.821 ns (no cell touched), GDS, full sign-off run
+     - +0.016 (12.821 ns, sign-off)
+     - 0.000
+     - +0.147 (sign-off)
+     -
+     - 0
+     - 1,693,630 (as R13)
+     - 139,933

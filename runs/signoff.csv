@@ -4,34 +4,34 @@ ascella_hmd,bench_cycles,20377
 ascella_hmd,bench_decode_rate_pct,99.99
 ascella_hmd,bench_dense_decode_rate_pct,99.97
 ascella_hmd,bench_mixed_decode_rate_pct,99.98
-ascella_hmd,cell_area_um2,1.68521e+06
+ascella_hmd,cell_area_um2,1.69363e+06
 ascella_hmd,core_area_um2,7.86706e+06
 ascella_hmd,die_area_um2,7.98714e+06
 ascella_hmd,excepted_endpoints,10
 ascella_hmd,exceptions,7
-ascella_hmd,hold_slack_ns,0.099551
+ascella_hmd,hold_slack_ns,0.14714
 ascella_hmd,max_delays_ns,6.6665
 ascella_hmd,period_ns,13.333
-ascella_hmd,power_mw,262.926
-ascella_hmd,setup_slack_ns,0.544496
+ascella_hmd,power_mw,263.25
+ascella_hmd,setup_slack_ns,0.528452
 ascella_hmd,synth_cells,142663
 ascella_hmd,timed_endpoints,74397
-ascella_hmd,wire_length_um,9.02094e+06
+ascella_hmd,wire_length_um,9.03716e+06
 ascella_hmd_78mhz,bench_bits_per_hit,19.07
 ascella_hmd_78mhz,bench_cycles,20377
 ascella_hmd_78mhz,bench_decode_rate_pct,99.99
 ascella_hmd_78mhz,bench_dense_decode_rate_pct,99.97
 ascella_hmd_78mhz,bench_mixed_decode_rate_pct,99.98
-ascella_hmd_78mhz,cell_area_um2,1.68522e+06
+ascella_hmd_78mhz,cell_area_um2,1.69363e+06
 ascella_hmd_78mhz,core_area_um2,7.86706e+06
 ascella_hmd_78mhz,die_area_um2,7.98714e+06
 ascella_hmd_78mhz,excepted_endpoints,10
 ascella_hmd_78mhz,exceptions,7
-ascella_hmd_78mhz,hold_slack_ns,0.099551
+ascella_hmd_78mhz,hold_slack_ns,0.14714
 ascella_hmd_78mhz,max_delays_ns,6.4105
 ascella_hmd_78mhz,period_ns,12.821
-ascella_hmd_78mhz,power_mw,271.503
-ascella_hmd_78mhz,setup_slack_ns,0.034282
+ascella_hmd_78mhz,power_mw,271.839
+ascella_hmd_78mhz,setup_slack_ns,0.016442
 ascella_hmd_78mhz,synth_cells,142663
 ascella_hmd_78mhz,timed_endpoints,74397
-ascella_hmd_78mhz,wire_length_um,9.02079e+06
+ascella_hmd_78mhz,wire_length_um,9.03716e+06
