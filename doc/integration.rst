@@ -13,10 +13,13 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-The 78 MHz revision is signed off (run R10). The 75 MHz revision is not signed off: its sign-off
-run, R08, left the slew limit at ss_100C_1v60 open on two flop inputs,
-2.4 ps over, which the 78 MHz revision's ECO round buffers. The Status
-section of the Ascella-HMD overview and the release notes
+Both revisions of release 1.1 come from one layout. The 75 MHz layout of
+run R13 is signed off and frozen, and the 78 MHz revision is its ECO round 1
+(run R14), which met 12.821 ns without touching a cell, so the two
+revisions share every file of the layout and differ in their constraints.
+The 78 MHz revision's sign-off run passed every check but the frozen one,
+which the sign-off command cannot run on a layout that is its own start.
+The Status section of the Ascella-HMD overview and the release notes
 (:doc:`release_notes`) list the open items.
 
 Views
@@ -398,8 +401,8 @@ Clock
 -----
 
 The clock root is the pin ``clk`` on the west edge, the northernmost of the
-west pins. It drives a tree of 1,626 buffers in 15 levels below copies of
-the 99 clock gates, 528 gates in all (run R08), that reaches every register
+west pins. It drives a tree of 1,627 buffers and inverters below copies of
+the 99 clock gates, 528 gates in all (run R13), that reaches every register
 and both clock pins of each SRAM. The table gives
 the insertion delay from ``clk`` to the register and SRAM clock pins and its
 spread at both corners, midway between the early and late arrivals.
@@ -413,29 +416,29 @@ spread at both corners, midway between the early and late arrivals.
      - Insertion delay (ns)
      - Skew (ns)
    * - 75 MHz
-     - R08
+     - R13
      - ss_100C_1v60
      - 4.97 to 5.32
      - 0.35
    * - 75 MHz
-     - R08
+     - R13
      - ff_n40C_1v95
      - 1.82 to 1.96
-     - 0.14
+     - 0.13
    * - 78 MHz
-     - R10
+     - R14
      - ss_100C_1v60
      - 4.97 to 5.32
      - 0.35
    * - 78 MHz
-     - R10
+     - R14
      - ff_n40C_1v95
      - 1.82 to 1.96
-     - 0.14
+     - 0.13
 
 The figures come from the project's clock report on the sign-off extraction
 of each run. The ECO round leaves the tree as it is, so both revisions have
-the same insertion delay and skew. Both miss the latency bounds that the
+the same tree. Both miss the latency bounds that the
 specification derives (2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and
 its skew bound of 0.256 ns at ss_100C_1v60.
 
@@ -503,13 +506,13 @@ corner into ``timing/func_<corner>/summary.txt`` of the views.
      - Mean clock arrival, ss_100C_1v60 (ns)
      - Mean clock arrival, ff_n40C_1v95 (ns)
    * - 75 MHz
-     - R08
-     - 5.121
-     - 1.881
+     - R13
+     - 5.120
+     - 1.880
    * - 78 MHz
-     - R10
-     - 5.121
-     - 1.881
+     - R14
+     - 5.120
+     - 1.880
 
 Reset
 -----
@@ -536,7 +539,7 @@ Scan and test mode
 Every flop is a scan flop, stitched by location into 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,107 to 1,108 flops,
 17,727 in all, and every one shifts in the scan shift simulation of the
-final netlists of runs R08 and R10. The order of the flops in each chain is that of the
+final netlists of runs R13 and R14. The order of the flops in each chain is that of the
 final netlist.
 
 .. list-table::
@@ -595,17 +598,17 @@ is generated from the models by ``scripts/views_shift_table.tcl``
      - ``scan_out`` clock to output, max (ns)
      - Parasitics
    * - ss_100C_1v60
-     - -1.171
-     - 3.595
-     - 6.106
-     - 8.554
-     - the flow's nominal extraction (estimate)
+     - -1.439
+     - 3.874
+     - 6.480
+     - 8.941
+     - sign-off extraction
    * - ff_n40C_1v95
-     - -0.491
-     - 1.443
-     - 2.368
-     - 3.332
-     - the flow's nominal extraction (estimate)
+     - -0.650
+     - 1.473
+     - 2.338
+     - 3.178
+     - sign-off extraction
 
 .. End of the scan timing table
 
@@ -645,21 +648,31 @@ Feed every strap from the chip's grid at both its west and its east end. The
 straps end 10.12 um inside the block's outline, and the abstract leaves met5
 free outside the straps, so your met5 can reach their ends.
 
-The measured power of the 75 MHz revision is 262.9 mW (run R08, the
-sign-off workload at tt_025C_1v80). At 1.80 V that is 146.1 mA in each rail,
-or 1.6 mA in each strap. The static IR drop of run R08 is 0.051% of the
-supply at most (VSS), with 6 mW taken for each SRAM. That is 1.7% of the
-specification's limit of 3% per rail. The 78 MHz revision draws 271.5 mW (run R10, the same workload at its
-own period), and its static IR drop is 0.051% of the supply at most. The chip's grid and the
-block share that limit, because their drops add.
+The measured power of the 75 MHz revision is 263.2 mW (run R13, the
+sign-off workload at tt_025C_1v80). At 1.80 V that is 146.2 mA in each rail,
+or 1.64 mA in each strap. The static IR drop of run R13 is 0.051% of the
+supply at most (VSS; VDD 0.045%), with 6 mW taken for each SRAM. That is
+1.7% of the specification's limit of 3% per rail. The 78 MHz revision draws
+271.8 mW (run R14, the same workload at its own period), and its static IR
+drop is 0.051% at most. The chip's grid and the block share that limit,
+because their drops add.
 
-The R08 figure takes each strap as fed over its whole length. Fed only at
-its ends, a strap also drops along its own length. The technology's met5
-sheet resistance of 0.0285 ohm per square gives a strap a resistance of
-57.7 ohm, and an even load of 1.6 mA fed at both ends then drops about
-11 mV (0.6%) at its middle. This is an estimate from the technology file,
-not a run. The block has not been analysed with its feed at the strap ends
-alone, and the chip's analysis must count this drop.
+The sign-off's IR analysis feeds every met5 strap along its whole length, so
+its figure covers only the drop below the straps: the met4 straps, the
+rails and the SRAM rings. That figure holds in the chip only where your grid
+holds each strap at the supply over its length. Met5 is the kit's top metal,
+so no grid can cross the straps from above. A grid that joins them at their
+west and east ends adds the drop along each strap to the figure, and your
+chip-level analysis must count that drop in your own share of the 3% limit.
+
+The drop along a strap fed at both ends is an estimate, not a run. The
+technology file's met5 sheet resistance of 0.0285 ohm per square gives a
+strap of 3,238.86 um by 1.60 um a resistance of 57.7 ohm. Each strap carries
+1/89 of the rail's current, spread evenly along its length, and a line fed
+at both ends with an even load drops RI/8 at its middle. At the 75 MHz
+revision's 146.2 mA per rail that is 1.64 mA a strap and about 12 mV (0.66%
+of 1.80 V). The block has not been analysed with its feed at the strap ends
+alone.
 
 Routing layers and keep-outs
 ----------------------------
@@ -678,11 +691,10 @@ along the whole south edge between x = 210 um and x = 3050 um.
 Pending and unverified
 ----------------------
 
-* The 75 MHz revision is not signed off (two pins 2.4 ps over the slew
-  limit), and its release run fails on them. The 78 MHz revision has not run the release bars.
+* Release 1.1's release bars (``make release``) have not run on either
+  revision yet.
 * Both revisions' clock trees miss the latency and skew bounds that the
   specification derives; the clock section gives the figures.
-* The timing models cover the functional mode. Shift timing is given by the
-  reports in ``timing/shift_<corner>/`` only.
-* The models' headers give a nominal 1.80 V and 25 C at both corners. Only
-  their names and arcs tell the corners apart.
+* The IR figure takes the straps as fed over their whole length. The drop
+  along a strap fed at its ends is an estimate from the technology file, not
+  a run (see Supply).

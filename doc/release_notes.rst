@@ -1,5 +1,144 @@
-Ascella-HMD release 1.0
-=======================
+Ascella-HMD release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 signs off the 75 MHz revision at the cause of its slew miss,
+derives the 78 MHz revision again from it, and mends the hand-off views.
+Release 1.0 handed over a 75 MHz layout that was frozen before it signed off.
+Its routed repair had extracted the routed wires but never handed them to
+the timer, and the router's own timer gives a load pin its driver's slew
+whatever the wire between them, so two flop inputs at the end of a 1.2 mm
+net stayed 2.4 ps over the slew limit.
+
+Release 1.1 is not tagged yet: its release bars have not run, and the
+release commit will be the one at which they pass. Release 1.0's layout
+stays buildable from release 1.0's own commit (bd9a529, tag v1.0); the
+sources of release 1.1 build the new layout.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The routed repair stage hands its own extraction to the timer at both
+  corners (SPEF), repairs limits, setup and hold on it, routes the changed
+  nets, extracts again and fails on any limit missed at ss_100C_1v60 in
+  either mode or any failing endpoint. Because the router's timer gives a
+  load pin its driver's slew, OpenROAD checks every pin's limits on the
+  kit's slow-corner extraction with Arnoldi reduction, and the stage
+  buffers the nets that it lists. ``make routed-repair-bad`` shows the
+  check rejecting the R08 route with the repair turned off. (R13)
+* The 75 MHz layout of R13 is the new freeze. The 78 MHz revision is its
+  ECO round 1, which touched no cell, because the freeze meets 12.821 ns on
+  its own sign-off extraction. The hand edit that buffered R08's pins is
+  gone. (R14)
+* An ECO round reports before and after on its own extraction, beside the
+  start parasitics, times hold at ff_n40C_1v95 on the kit's
+  minimum-interconnect rules (0.6 ps below the sign-off's fast extraction;
+  the platform's rules read 7.7 ps kinder and ``make eco-bad`` rejects
+  them), checks its limits in OpenROAD too, and proves its netlist against
+  its start with registers paired, which a changed gate now fails with a
+  proof rather than without an answer.
+* The GDS draws metal under every pin shape. Every signal pin's metal
+  reaches the die edge and covers its LEF pin, with the pin datatype and a
+  label, and the views check compares the GDS pins with the LEF's (``make
+  views-pins-bad``).
+* Each Liberty model carries its corner's operating conditions, and
+  shift-mode models at both corners give the scan ports' timing at 25 MHz.
+  The integration guide's scan table is generated from them, and its supply
+  section says how the chip must feed the straps.
+* ``make signoff`` builds both revisions' views and fails on any sign-off
+  verdict but PASS. The equivalence test of an ECO round reads the project's
+  own verdict line, and the tool's messages stay in ``tools/``.
+
+Builds of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Final DEF and netlist, SHA-256
+     - Run
+   * - 75 MHz
+     - the flow at commit e1b6c9b, from a clean checkout
+     - bd8fdd03..., 62496a52...
+     - R13
+   * - 78 MHz
+     - ECO round 1 at commit c4baf2d on the R13 layout, in the same checkout
+     - bd8fdd03..., 62496a52... (the round touched no cell)
+     - R14
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz (R13)
+     - 78 MHz (R14)
+   * - sign-off
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF FAIL ascella_hmd_78mhz (not signed off)``
+   * - release bars (``make release``)
+     - not run yet
+     - not run yet
+   * - setup slack at ss_100C_1v60
+     - +0.528 ns
+     - +0.016 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.147 ns
+     - +0.147 ns
+   * - pins over a slew, load or fanout limit
+     - 0
+     - 0
+   * - ECO cells touched
+     -
+     - 0 of 204,930
+   * - workload power at tt_025C_1v80
+     - 263.2 mW
+     - 271.8 mW
+   * - static IR drop, straps fed over their length
+     - 0.051% (VSS)
+     - 0.051% (VSS)
+   * - clock insertion delay and skew, ss_100C_1v60
+     - 4.97 to 5.32 ns, 0.349 ns
+     - 4.97 to 5.32 ns, 0.349 ns
+   * - clock insertion delay and skew, ff_n40C_1v95
+     - 1.82 to 1.96 ns, 0.134 ns
+     - 1.82 to 1.96 ns, 0.134 ns
+
+Open items
+~~~~~~~~~~
+
+* The 78 MHz revision ends ``SIGNOFF FAIL`` on the frozen check alone: ECO
+  round 1 touched no cell, so its layout is the 75 MHz freeze byte for byte,
+  and the sign-off command stops that check with "frozen.start is the final
+  layout itself". ``signoff/pending`` lists it under 'tool:'; the round's
+  own comparison with its start stands in. Every other check passed.
+* The release bars of release 1.1 have not run. ``make release`` runs them
+  on the build of ``make signoff``.
+* ``make signoff`` ran as its two halves in one checkout, the second
+  started while the first's sign-off run was still in its DRC deck, not as
+  one command.
+* The clock tree misses the bounds that the specification derives (latency
+  4.97 to 5.32 ns against 2.90 ns and skew 0.349 ns against 0.256 ns at
+  ss_100C_1v60, latency 1.82 to 1.96 ns against 1.74 ns at ff_n40C_1v95),
+  so ``make signoff`` ends with an error on the clock report of each
+  revision. Sign-off's own clock checks pass.
+* The 75 MHz setup slack at ss is 0.072 ns short of the plan's 0.60 ns
+  repair margin; every endpoint meets 12.821 ns.
+* The IR drop along a strap fed at its ends is an estimate (0.66%), not a
+  run.
+* The router's timer cannot see a long wire's slew. OpenROAD's check finds
+  such pins; the flow buffers them, and an ECO round rejects itself on them.
+* One mutant of 50 survives, and the other weaknesses that the Status
+  section of the README lists.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the block ``ascella_hmd`` to chip integration in two
 revisions: the 75 MHz layout of the flow and the 78 MHz layout derived from
@@ -10,7 +149,7 @@ commit); the 75 MHz revision does not. The release goes ahead from both routed l
 items listed below.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The release is the repository at the commit that adds these notes. It holds
 sources and scripts only; every view is built from them by make into
@@ -59,7 +198,7 @@ supply straps and netlist apart from one buffer. The integration guide gives
 the pins, clock, port budgets, reset, scan, supplies and keep-outs of both.
 
 Builds of the release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +221,7 @@ The flow repeats exactly at its pinned thread count: three clean rebuilds
 gave the same 75 MHz files.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +244,7 @@ through the sign-off command at 75 MHz. The 75 MHz revision is the frozen
 layout of R08, with its two open pins.
 
 After the release commit
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 These runs and changes came after the release commit (bd9a529, tag v1.0),
 on the same layouts; the lines above that name them were brought up to date
@@ -124,7 +263,7 @@ with them.
   failed as it stood; it now checks the interface's three edges in reset.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +300,7 @@ Figures
      - 202,773
 
 Open items
-----------
+~~~~~~~~~~
 
 * The 75 MHz revision is not signed off: two flop inputs are 2.4 ps over the
   slew limit at ss_100C_1v60. Its layout is frozen, so they stay open there.
