@@ -163,3 +163,13 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 1,693,630 (as R13)
      - 139,933
+   * - :doc:`r15_release_bars`
+     - 977c452, c45c69f
+     - both layouts rebuilt from a clean checkout (as R13 and R14), release runs of both revisions
+     - +0.528 (13.333 ns) and +0.016 (12.821 ns), sign-off
+     - 0.000
+     - +0.147 (sign-off)
+     - 6,254 tracks (as R13)
+     - 0
+     - 1,693,630 (as R13)
+     - 139,933
