@@ -691,8 +691,10 @@ along the whole south edge between x = 210 um and x = 3050 um.
 Pending and unverified
 ----------------------
 
-* Release 1.1's release bars (``make release``) have not run on either
-  revision yet.
+* The 75 MHz revision passes the release bars. The 78 MHz revision is not
+  signed off and fails them, on the sign-off command's frozen check alone,
+  which cannot compare a layout that equals the 75 MHz freeze byte for byte.
+  Its every other check passes, at the same figures that this guide gives.
 * Both revisions' clock trees miss the latency and skew bounds that the
   specification derives; the clock section gives the figures.
 * The IR figure takes the straps as fed over their whole length. The drop

@@ -12,8 +12,11 @@ the timer, and the router's own timer gives a load pin its driver's slew
 whatever the wire between them, so two flop inputs at the end of a 1.2 mm
 net stayed 2.4 ps over the slew limit.
 
-Release 1.1 is not tagged yet: its release bars have not run, and the
-release commit will be the one at which they pass. Release 1.0's layout
+Release 1.1 is tagged v1.1. Its figures come from runs R13 and R14 and from
+R15, which rebuilt both layouts byte for byte from one clean checkout of
+commit ec7dd80, the release commit, and ran the release bars on them. The
+commits after ec7dd80 up to the tag change only these notes, the README,
+the run records and the wording of a pending row. Release 1.0's layout
 stays buildable from release 1.0's own commit (bd9a529, tag v1.0); the
 sources of release 1.1 build the new layout.
 
@@ -69,6 +72,10 @@ Builds of the release
      - ECO round 1 at commit c4baf2d on the R13 layout, in the same checkout
      - bd8fdd03..., 62496a52... (the round touched no cell)
      - R14
+   * - both
+     - the flow and ECO round 1 at commit ec7dd80, from a clean checkout
+     - bd8fdd03..., 62496a52... for both
+     - R15
 
 Verdicts and figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -82,9 +89,9 @@ Verdicts and figures
    * - sign-off
      - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF FAIL ascella_hmd_78mhz (not signed off)``
-   * - release bars (``make release``)
-     - not run yet
-     - not run yet
+   * - release bars (``make release``'s runs, R15)
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF FAIL``, 30 passed, frozen failed
    * - setup slack at ss_100C_1v60
      - +0.528 ns
      - +0.016 ns
@@ -113,16 +120,17 @@ Verdicts and figures
 Open items
 ~~~~~~~~~~
 
-* The 78 MHz revision ends ``SIGNOFF FAIL`` on the frozen check alone: ECO
-  round 1 touched no cell, so its layout is the 75 MHz freeze byte for byte,
-  and the sign-off command stops that check with "frozen.start is the final
-  layout itself". ``signoff/pending`` lists it under 'tool:'; the round's
-  own comparison with its start stands in. Every other check passed.
-* The release bars of release 1.1 have not run. ``make release`` runs them
-  on the build of ``make signoff``.
-* ``make signoff`` ran as its two halves in one checkout, the second
-  started while the first's sign-off run was still in its DRC deck, not as
-  one command.
+* The 78 MHz revision is not signed off and fails the release bars, on the
+  frozen check alone: ECO round 1 touched no cell, so its layout is the
+  75 MHz freeze byte for byte, and the sign-off command stops that check
+  with "frozen.start is the final layout itself". ``signoff/pending`` lists
+  it under 'tool:', and the round's own comparison with its start stands
+  in. R14's sign-off run ended ``SIGNOFF FAIL`` on it; the command now in
+  use lists it as open under that row, which a release run does not allow.
+* Neither ``make signoff`` nor ``make release`` ran as one command. R13 and
+  R14 ran the two halves of ``make signoff`` in one checkout. R15 ran each
+  release run as ``make release`` does, and the own checks of both
+  revisions step by step.
 * The clock tree misses the bounds that the specification derives (latency
   4.97 to 5.32 ns against 2.90 ns and skew 0.349 ns against 0.256 ns at
   ss_100C_1v60, latency 1.82 to 1.96 ns against 1.74 ns at ff_n40C_1v95),

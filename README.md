@@ -33,18 +33,20 @@ from that layout by ECO round 1 (run R14). Both come from one clean checkout
 of commit e1b6c9b, at which `make signoff-75mhz` built the 75 MHz layout and
 signed it off; the ECO round and the 78 MHz sign-off ran in the same
 checkout, brought to commit c4baf2d, which changes only the ECO round, its
-make rules and the equivalence script. Sign-off timing is at ss_100C_1v60
+make rules and the equivalence script. Run R15 rebuilt both layouts byte for
+byte from one clean checkout of commit ec7dd80 and ran the release bars on
+them; its figures equal R13's and R14's. Sign-off timing is at ss_100C_1v60
 and ff_n40C_1v95 with propagated clocks on the command's own extraction.
 
 | Target | Specification | 75 MHz revision | 78 MHz revision | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL: 29 passed, frozen failed, because the command cannot compare a layout with its unchanged start (listed as a tool fault) | R13, R14 |
-| Release bars | no open item | not run yet for release 1.1 | not run yet for release 1.1 | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | not signed off: every check passes but frozen, which the command cannot run on a layout that equals its start (listed as a tool fault) | R13, R14, R15 |
+| Release bars | no open item | SIGNOFF PASS, 30 passed | SIGNOFF FAIL: 30 passed, frozen failed (the tool fault above) | R15 |
 | Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.528 ns | setup slack +0.016 ns | R13, R14 sign-off |
 | Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.147 ns | hold slack +0.147 ns | R13, R14 sign-off |
 | Clock raise | 78 MHz by ECO rounds of at most 3% of the cells each, within four rounds | repair margin 0.6 ns at ss asked of the 75 MHz flow: +0.528 ns, 0.072 ns short on the sign-off extraction (0.606 ns on the flow's own) | one round, 0 of 204,930 cells touched: the 75 MHz layout meets 12.821 ns as it stands (+0.014 ns at ss on the 75 MHz sign-off extraction) | R13, R14 |
 | Size | about 140,000 cells, corrected from a first estimate of 38,000 (sign-off allows 280,000 logic cells) | 139,933 logic cells, 1.19 mm2 of cells after synthesis | the same netlist | R13, R14 |
-| Outline | frozen: die 3259.10 x 2450.72 um, 4:3 core at 44% | die 3259.10 x 2450.72 um, core 3238.86 x 2428.96 um; 44.01% at the floorplan, 51.6% routed | the same outline, pins, macros and tree (sign-off's frozen check) | R13, R14 sign-off |
+| Outline | frozen: die 3259.10 x 2450.72 um, 4:3 core at 44% | die 3259.10 x 2450.72 um, core 3238.86 x 2428.96 um; 44.01% at the floorplan, 51.6% routed | the same layout byte for byte (the ECO round's own comparison; the sign-off command's frozen check cannot compare it) | R13, R14 sign-off |
 | Electrical | every pin within its slew, load and fanout limits | no pin over a slew, load or fanout limit | no pin over a slew, load or fanout limit | R13, R14 sign-off |
 | Decode rate, sustained workload | at least 97% of a slice per cycle, lowest stream, at either clock | 99.99% at 19.07 bits per hit | the same per cycle | bench `workload` |
 | Decode rate, one stream at 16 bits per hit | at least 97% | 99.97% | the same per cycle | bench `dense` |
@@ -65,10 +67,11 @@ release 1.0 (R08 to R12) are in its release notes.
 
 ## Status
 
-The 75 MHz revision is signed off. R13 ran `make signoff-75mhz` from a clean
-checkout of commit e1b6c9b: the flow to GDS in 26 minutes with 8 threads,
-then the sign-off command in full on the routed layout, both modes at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (2 hours 33 minutes with 6 jobs):
+The 75 MHz revision is signed off and passes the release bars. R13 ran
+`make signoff-75mhz` from a clean checkout of commit e1b6c9b: the flow to GDS
+in 26 minutes with 8 threads, then the sign-off command in full on the
+routed layout, both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+(2 hours 33 minutes with 6 jobs):
 
 ```text
 SIGNOFF PASS ascella_hmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -77,34 +80,45 @@ SIGNOFF PASS ascella_hmd: 29 passed; not applicable: frozen, rebuilt, levels, fa
 At 13.333 ns the setup slack is +0.528 ns at ss_100C_1v60 and the hold slack
 +0.147 ns at ff_n40C_1v95 on the command's extraction, and no pin is over a
 slew, load or fanout limit (worst slew 0.314 ns, at an SRAM address pin).
-This layout is the freeze of the 78 MHz revision.
-
-The 78 MHz revision is not signed off, on one check that the sign-off
-command cannot run on it. ECO round 1 (R14) started from the R13 layout and
-its sign-off extraction and touched no cell, because every endpoint already
-meets 12.821 ns, so the 78 MHz layout is the 75 MHz one byte for byte. Its
-full sign-off run on `signoff/ascella_hmd_78mhz.toml` (2 hours 18 minutes
-with 6 jobs, in the same checkout) gave:
+This layout is the freeze of the 78 MHz revision. R15 rebuilt it byte for
+byte from a clean checkout of commit ec7dd80 and ran the release bars on it
+(1 hour 48 minutes with 6 jobs), which compare every figure with R13's
+record and allow no open item:
 
 ```text
-SIGNOFF FAIL ascella_hmd_78mhz (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS ascella_hmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-The frozen check stops with "frozen.start is the final layout itself",
-because the two layouts are the same bytes. `signoff/pending` lists it
-with a reason that starts with 'tool:', and the round's own comparison of
-registers, macros, pins and clock tree with its start stands in. Every
-other check passed: setup +0.016 ns at ss_100C_1v60 and hold +0.147 ns at
-ff_n40C_1v95 at 12.821 ns, and no pin over a limit. A round that repairs
-the thin setup slack toward a margin would give the check two layouts to
-compare; it has not been run.
+The 78 MHz revision is not signed off, on one check that the sign-off
+command cannot run on it. ECO round 1 (R14, and again in R15) starts from
+the R13 layout and its sign-off extraction and touches no cell, because
+every endpoint already meets 12.821 ns, so the 78 MHz layout is the 75 MHz
+one byte for byte. The frozen check then stops with "frozen.start is the
+final layout itself". `signoff/pending` lists it with a reason that starts
+with 'tool:', and the round's own comparison of registers, macros, pins and
+clock tree with its start stands in. R14's full sign-off run ended
+`SIGNOFF FAIL` on that check alone. The sign-off command now in use lists
+the error as open under the 'tool:' row (a run of the frozen check alone in
+R15 gave `OPEN`), so a sign-off run ends `SIGNOFF OPEN` at best, and the
+release bars, which allow no open item, fail. R15's release run on the 78 MHz
+layout gave:
+
+```text
+SIGNOFF FAIL ascella_hmd_78mhz (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+```
+
+At 12.821 ns the setup slack is +0.016 ns at ss_100C_1v60 and the hold
+slack +0.147 ns at ff_n40C_1v95, and no pin is over a limit. A round that
+repaired the thin setup slack toward a margin would give the check two
+layouts to compare. It has not been run: the layout meets every limit at 12.821 ns as it
+stands.
 
 The project's own checks on each final layout. `make signoff-75mhz` ran the
-75 MHz column. The 78 MHz column's checks are the steps of `make
-signoff-78mhz`, run one by one in a working checkout of commit 56f3099 on
-R14's files while its sign-off run went on:
+75 MHz column in R13. The 78 MHz column's checks are the steps of `make
+signoff-78mhz`, run one by one on R14's files. R15 ran the steps of both
+targets one by one on its release runs' extraction, with the same results:
 
-| Check | 75 MHz (R13) | 78 MHz (R14) |
+| Check | 75 MHz (R13, R15) | 78 MHz (R14, R15) |
 | --- | --- | --- |
 | routed repair: limits in OpenROAD on the kit's slow-corner extraction, endpoints at both corners | pass, after one pass that buffered 5 nets | |
 | scan shift simulation of the final netlist | pass, 16 chains of 1,107 to 1,108 flops | pass, the same chains |
@@ -143,17 +157,18 @@ What release 1.1 closed:
   25 MHz.
 - `make signoff` also builds both revisions' views, and fails when a
   sign-off run ends other than PASS.
+- The 75 MHz revision passes the release bars (R15).
 
 Open items and weaknesses:
 
-- The 78 MHz revision's frozen check fails, because the command stops on a
-  layout that is byte for byte its start (R14). The row in
-  `signoff/pending` says so under 'tool:', but the command does not excuse
-  an error, so its verdict is FAIL.
+- The 78 MHz revision is not signed off and fails the release bars, on the
+  frozen check alone: the command stops on a layout that is byte for byte
+  its start (R14, R15). The row in `signoff/pending` says so under 'tool:',
+  which leaves a sign-off run open and fails a release run.
 - The clock tree misses the latency and skew bounds that the specification
   derives, in both revisions (latency 4.97 to 5.32 ns against 2.90 ns and
   skew 0.349 ns against 0.256 ns at ss_100C_1v60, latency 1.82 to 1.96 ns
-  against 1.74 ns at ff_n40C_1v95). With the 78 MHz frozen check below, it
+  against 1.74 ns at ff_n40C_1v95). With the 78 MHz frozen check above, it
   is what makes `make signoff` fail. The tree is the tree builder's, below copies of every
   clock gate; two designed trunks were tried and gave 1.2 to 1.5 ns of skew
   (R07). The skew bound takes the strictest reading of the sign-off
@@ -164,9 +179,11 @@ Open items and weaknesses:
   extraction reads 0.606 ns, because the router's timer reads the slow
   corner 0.08 ns kinder than sign-off. Every endpoint meets 12.821 ns on the
   sign-off extraction, with +0.014 ns at ss.
-- Release 1.1's release bars (`make release`) have not run yet, and `make
-  signoff` ran in two halves in one checkout, the 78 MHz half starting while
-  the 75 MHz sign-off run finished its DRC, not as one command.
+- Neither `make signoff` nor `make release` has run as one command for
+  release 1.1. R13 and R14 ran `make signoff` in two halves in one checkout.
+  R15 ran the release runs of both revisions in one clean checkout, each as
+  `make release` runs it, and the own-check steps of `make signoff-75mhz`
+  and `make signoff-78mhz` one by one on the release runs' extraction.
 - The limits of the routed repair and of the ECO round are repaired by the
   router's timer, which cannot see a long wire's slew. The OpenROAD check
   finds those pins, and the flow buffers them, but the ECO round only
@@ -233,9 +250,12 @@ derived bounds. `SIGNOFF_ARGS` passes more options to both sign-off runs.
 `make release` runs the sign-off command's release bars on both revisions,
 each into `build/release/`, once both have been signed off with a recorded
 run: a release run compares its figures with the record and allows no open
-item. Like a sign-off run it takes about two hours a revision; run one at a
-time, since two side by side reached 44 of the machine's 47 GB, and a
-second time 45.7 GB, when a watchdog stopped one of them (R11).
+item. Like a sign-off run it takes about two hours a revision (1 hour
+48 minutes for the 75 MHz revision in R15); run one at a time, since two
+side by side reached 44 of the machine's 47 GB, and a second time 45.7 GB,
+when a watchdog stopped one of them (R11). In R15 a watchdog stopped the
+78 MHz release run 8 minutes after its start beside the 75 MHz one, with
+less than 2 GB free, and it was started again once the first had ended.
 
 | Target | What it does |
 | --- | --- |
@@ -267,7 +287,7 @@ second time 45.7 GB, when a watchdog stopped one of them (R11).
 The flow runs at a pinned thread count, so a rebuild repeats exactly. In
 release 1.0 four rebuilds from clean checkouts gave the same final DEF and
 netlist. Release 1.1's layout (R13, SHA-256 beginning bd8fdd03 and
-62496a52) has been built once from a clean checkout; the routed repair
+62496a52) has been built twice from clean checkouts (R13, R15); the routed repair
 stage rebuilt the R08 route up to detailed routing byte for byte.
 
 Results go under `build/`. A stage is redone only when the content of its
