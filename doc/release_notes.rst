@@ -17,7 +17,9 @@ R15, which rebuilt both layouts byte for byte from one clean checkout of
 commit ec7dd80, the release commit, and ran the release bars on them. The
 commits after ec7dd80 up to the tag change only these notes, the README,
 the run records and the wording of a pending row. Release 1.0's layout
-stays buildable from release 1.0's own commit (bd9a529, tag v1.0); the
+stays buildable from release 1.0's own commit (bd9a529, tag v1.0): beside
+R15, a clean checkout of that commit rebuilt its 75 MHz layout byte for
+byte (final DEF and netlist SHA-256 beginning 24efc26b and 7bb3b42f). The
 sources of release 1.1 build the new layout.
 
 What changed since 1.0

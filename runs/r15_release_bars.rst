@@ -147,6 +147,13 @@ load_slew171210/A by 0.12``), the platform's rules at the fast corner
 (hold 7.7 ps kinder than the start parasitics), a share limit below one
 resized buffer and a moved register.
 
+Release 1.0
+-----------
+
+A clean checkout of release 1.0's commit bd9a529 rebuilt its 75 MHz layout
+with ``make gds``, with the same final DEF and netlist as release 1.0
+(SHA-256 beginning 24efc26b and 7bb3b42f). Its ECO round was not run again.
+
 Not run
 -------
 
