@@ -156,7 +156,9 @@ bits 11:0. Words to other addresses are accepted and ignored. ``cfg_ready`` is
      - ``TIMEOUT``
      - 11:0
      - 64
-     - idle timeout in units of 16 cycles; 0 turns the timeout off
+     - idle timeout in units of 16 cycles; 0 turns off the idle timeout and the
+       missing timer; a new value applies at once to the idle and missing
+       counts already reached
    * - 7
      - ``STATUS``
      - none
@@ -166,8 +168,8 @@ bits 11:0. Words to other addresses are accepted and ignored. ``cfg_ready`` is
      - ``TAG``
      - 7:0
      - 0
-     - sets the current tag; meant for use while no event is in flight, and
-       frames decoded in the four cycles after the write may be judged
+     - sets the current tag. Write ``TAG`` only while no event is in flight.
+       Frames decoded in the four cycles after the write may be judged
        against the old tag
 
 Status beat
@@ -215,7 +217,8 @@ A status beat has ``hit_status`` 1, ``hit_last`` 1, ``hit_lanes`` 0 and
      - 0
 
 Unused bits are 0. The counters saturate at 1,023 and are cleared only by
-reset.
+reset. A frame whose tag is passed when it is decoded counts as discarded
+only, also when it is cut short.
 
 Hit bus
 -------
@@ -268,8 +271,8 @@ Where requests meet
      - the event is closed with its error flag and counted
    * - status request while a tag is being sent
      - the status beat follows the tag's last beat
-   * - two status requests before the beat is sent
-     - one status beat
+   * - two status requests before the status beat is presented on the hit bus
+     - one status beat; a later request gets a beat of its own
    * - configuration word in the same cycle as a frame start
      - the word acts in the next cycle; a frame that has already opened
        keeps the enable that it saw

@@ -374,14 +374,16 @@ and a chip that starts sending after a pause gets the whole timeout to
 deliver its event. A stream whose frame is open and whose words keep arriving
 is always waited for. An open frame whose input stays idle
 (``streamN_valid`` low) for the timeout is closed with its error flag, and its
-hits so far are delivered.
+hits so far are delivered. A stream whose view is disabled is never marked
+missing.
 
 A stream that has delivered its event for the current tag is finished with
 it. A second event with the same tag from the same stream is discarded as
 passed when it reaches the head of the table.
 
-When every stream is finished the builder ends the tag and moves to the next
-one. A hit reaches the bus 6 cycles after its SRAM write when its tag is
+When every stream is finished, and some stream holds an event for this tag or a
+later one or waits ahead of the window, the builder ends the tag and moves to
+the next one. A hit reaches the bus 6 cycles after its SRAM write when its tag is
 current, its staging FIFO is empty and ``hit_ready`` is 1. While a tag is
 unfinished the builder keeps back the last hit that it could send, so that the
 tag's last beat carries a hit; that hit leaves with the last beat. The last beat of a tag has ``hit_last`` set. A tag for which at least one
@@ -421,6 +423,8 @@ tags past the first point at which the waiting tag is inside the window.
 An event whose tag is passed while it waits at the head of the table, which
 happens only when a chip sends tags out of order, is read out and dropped in
 the same way. A full table (16 entries, markers included) stalls the stream.
+An entry leaves the table once it is complete and the builder, which holds up
+to two entries of each stream, has taken it.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -438,8 +442,8 @@ entered, then the event of that frame. Each word follows the ``ENABLE`` value
 with which it was accepted. A frame word accepted while ``ENABLE`` was 0 does
 not enable the stream, and ``ENABLE`` rising and falling again before such a
 word enters no marker. A frame word accepted at the edge where a write clears
-``ENABLE``, while an enable waits for a frame, starts its event, which the
-disable then closes with its error flag. A frame that finds the event table
+``ENABLE``, while an enable waits for a frame, starts its event, and the
+disable closes it with its error flag unless that word completes it. A frame that finds the event table
 full waits at the input until an entry frees. The enable logic, the ready output and
 the event table are on the ungated clock.
 
@@ -447,8 +451,12 @@ Status
 ~~~~~~
 
 A status request, written through the configuration channel, sends one status
-beat between events: after the last beat of a tag, or at once when no tag is
-being sent. Requests that arrive while one is waiting are merged.
+beat between events: after the last beat of a tag, or, when no tag is being
+sent and the hit bus is free, 3 cycles after the request is accepted. With
+``hit_ready`` low, a request can follow the next tag rather than the tag whose
+last beat waits on the bus. Requests that arrive before the status beat is
+presented on the hit bus are merged into it; a later request gets a beat of
+its own.
 
 Configuration
 -------------
