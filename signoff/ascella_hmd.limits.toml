@@ -70,8 +70,5 @@ load_ff = 20
 figure = "bench_decode_rate_pct"
 min = 97
 
-# outline frozen with the RTL: 3259.10 x 2450.72 um, a 4:3 core at 44%
-[[goal]]
-figure = "die_area_um2"
-min = 7986000
-max = 7988000
+# The outline (a 4:3 core at 44% starting utilization) is derived again from
+# the repaired RTL, and its die area rejoins these limits at the next RTL freeze.
