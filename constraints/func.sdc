@@ -51,7 +51,7 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
-# rst_n is asserted asynchronously and only reaches the two stages of the
+# rst_n is asserted asynchronously and only reaches the three flops of the
 # reset synchronizer. It is anchored to the clock's source edge with no
 # delay, not to the mean arrival, because its path gets a bound of half a
 # period to their reset pins instead of a clocked budget, and the tree's

@@ -85,9 +85,9 @@ module stream_aligner #(
     end
   end
 
-  // Clear the ready register with the synchronizer's first stage, which is
-  // released one edge ahead of rst_n, so that the port takes its first word
-  // at the edge where the logic leaves reset.
+  // Clear the ready register with the synchronizer's second stage, which is
+  // released one edge ahead of the logic's reset, so that the port takes its
+  // first word at the edge where the logic leaves reset.
   logic skid_next;
 
   assign skid_next = skid_valid ? ~(take || !main_valid) : (accept && main_valid && !take);
