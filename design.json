@@ -49,6 +49,7 @@
       "+test=tags",
       "+test=window",
       "+test=enable",
+      "+test=disable_wait",
       "+test=reset",
       "+test=backpressure",
       "+test=malformed",

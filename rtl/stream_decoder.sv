@@ -78,12 +78,12 @@ module stream_decoder #(
   logic [3:0] table_tail;
 
   // A disable stops the input at once. The words taken before it are still
-  // decoded, so that an event whose end was taken is delivered whole, and the
-  // pipeline is flushed when the decoder runs out of them or meets a frame
-  // that must wait for the tag window or the table. The open event is then
-  // closed with its error flag and the disable marker follows it.
+  // decoded, a frame that waits for the tag window or the table included, and
+  // the pipeline is flushed only once the decoder has run out of them. The
+  // open event is then closed with its error flag and the disable marker
+  // follows it.
   assign stop = active && !enable;
-  assign flush = disabling && drain_cycles == 3'd7 && (starved_cycles == 3'd7 || tag_waiting);
+  assign flush = disabling && drain_cycles == 3'd7 && starved_cycles == 3'd7;
   assign marker_insert = ((flush || disable_marker_pending) && table_free) || activate;
   assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
 

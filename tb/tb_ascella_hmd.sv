@@ -1005,6 +1005,171 @@ package hmd_bench_pkg;
       tick(4);
     endtask
 
+    // Frame for the tag that fills exactly the given number of words
+    function automatic void frame_of_words(bit [7:0] tag, int count, ref stream_word_t words[$]);
+      region_t regions[$];
+      for (int attempt = 0; attempt < 5000; attempt++) begin
+        stream_word_t frame_words[$];
+        generator.make_regions($urandom_range(4 * count, 1), regions);
+        encoder.encode(tag, regions, frame_words);
+        if (frame_words.size() == count) begin
+          encode_checked(tag, regions, words);
+          return;
+        end
+      end
+      fail($sformatf("stimulus: no frame of %0d words found", count));
+    endfunction
+
+    // Write ENABLE without holding the streams, so that words still offered are taken after it
+    task automatic write_enable_now(bit [3:0] value);
+      config_item_t item;
+      item.data = {4'd0, 8'd0, value};
+      item.gap = 0;
+      config_queue.push_back(item);
+      while (config_queue.size() != 0) tick();
+    endtask
+
+    // Expected event of a stream for a tag, kept after the tag ends
+    function automatic event_record find_record(int s, bit [7:0] tag);
+      foreach (board.streams[s].records[i])
+        if (board.streams[s].records[i].tag == tag && !board.streams[s].records[i].discard)
+          return board.streams[s].records[i];
+      return null;
+    endfunction
+
+    // A frame accepted before a disable waits on its tag, ahead of the window or behind a full
+    // table. It must still be decoded once its tag is entered, whole or closed with its error flag.
+    task automatic run_disable_wait();
+      bit [255:0] status;
+      region_t regions[$];
+      stream_word_t words[$];
+      watchdog_limit = 40000;
+
+      // Frames of 7 and 8 words fill the input, so the disable leaves them open
+      for (int count = 1; count <= 8; count++) begin
+        event_record waiting;
+        int taken;
+        string label = $sformatf("frame of %0d words for tag 6 ahead of window 4, then a disable", count);
+        start_case(label);
+        config_write(4'd0, 12'h003);
+        config_write(4'd5, 12'd4);
+        tick(10);
+        words.delete();
+        frame_of_words(8'd6, count, words);
+        queue_words(0, words);
+        while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+        taken = board.streams[0].words_accepted;
+        if (count <= 4 && taken != count)
+          fail($sformatf("stimulus: %0d of %0d words taken before the disable", taken, count));
+        write_enable_now(4'h2);
+        waiting = find_record(0, 8'd6);
+        note($sformatf("%0d of %0d words taken before the disable at %0d", taken, count, config_accept_cycle));
+        send_tags(4'b0010, 0, 7, 16, 48);
+        wait_drained(10000, label);
+        if (waiting != null)
+          note($sformatf("stream 0 delivered %0d of its %0d hits for tag 6%s", waiting.consumed,
+                         waiting.hits.size(), waiting.error ? ", closed with the error flag" : ""));
+        request_status(status);
+        check_status(label, status, 7, 4'b0010);
+        check_counters(label, status);
+      end
+
+      // The builder steps to the waiting tag when no other stream is enabled
+      start_case("frame for tag 6 ahead of window 4 on the only enabled stream, then a disable");
+      config_write(4'd0, 12'h001);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h0);
+      wait_drained(5000, "only stream disabled");
+      tick(50);
+      request_status(status);
+      check_status("only stream disabled", status, 7, 4'b0000);
+      check_counters("only stream disabled", status);
+
+      // Stream 1 is marked missing tag by tag, so the waiting tag enters after seven timeouts
+      start_case("frame for tag 6 ahead of window 4, then a disable, with stream 1 silent");
+      config_write(4'd0, 12'h003);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h2);
+      wait_drained(8 * 16 * DEFAULT_TIMEOUT, "silent stream 1");
+      missing_expected[1] = 7;
+      request_status(status);
+      check_status("silent stream 1", status, 7, 4'b0010);
+      check_counters("silent stream 1", status);
+
+      // The next frame waits at the input until the disable is done
+      start_case("frame for tag 6 ahead of window 4, a disable, then an enable and a frame for tag 7");
+      config_write(4'd0, 12'h003);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h2);
+      tick(30);
+      write_enable_now(4'h3);
+      send_event(0, 8'd7, 20);
+      tick(100);
+      send_tags(4'b0010, 0, 8, 16, 48);
+      wait_drained(10000, "enable behind a waiting frame");
+      request_status(status);
+      check_status("enable behind a waiting frame", status, 8, 4'b0011);
+      check_counters("enable behind a waiting frame", status);
+
+      for (int count = 2; count <= 4; count++) begin
+        string label = $sformatf("frame of %0d regions for tag 2 behind a full table, then a disable", count);
+        int words_before;
+        event_record waiting;
+        start_case(label);
+        config_write(4'd0, 12'h003);
+        tick(10);
+        words.delete();
+        generator.make_regions(150, regions);
+        encode_checked(8'd0, regions, words);
+        queue_words(1, words, 0, 0, 14);
+        send_event(0, 8'd0, $urandom_range(48, 16));
+        for (int k = 0; k < 20; k++) begin
+          words.delete();
+          generator.make_regions(1, regions);
+          encode_checked(8'd1, regions, words);
+          queue_words(0, words, k != 0);
+        end
+        do begin
+          generator.make_regions($urandom_range(2 * count, count), regions);
+        end while (regions.size() != count);
+        words.delete();
+        encode_checked(8'd2, regions, words);
+        queue_words(0, words);
+        while (send_queue[0].size() != 0 || presenting[0] || accepted[0]) tick();
+        tick(30);
+        words_before = board.streams[1].words_accepted;
+        if (!board.streams[1].frame_open)
+          fail("stimulus: stream 1 finished tag 0 before the disable");
+        write_enable_now(4'h2);
+        waiting = find_record(0, 8'd2);
+        note($sformatf("stream 0 disabled with every word taken; stream 1 has sent %0d words of tag 0",
+                       words_before));
+        send_tags(4'b0010, 1, 2, 16, 48);
+        wait_drained(10000, label);
+        if (waiting != null)
+          note($sformatf("stream 0 delivered %0d of its %0d hits for tag 2", waiting.consumed,
+                         waiting.hits.size()));
+        request_status(status);
+        check_status(label, status, 3, 4'b0010);
+        check_counters(label, status);
+      end
+    endtask
+
     task automatic run_reset();
       bit [255:0] status;
       longint first_edge;
@@ -1500,6 +1665,7 @@ package hmd_bench_pkg;
         "tags": run_tags();
         "window": run_window();
         "enable": run_enable();
+        "disable_wait": run_disable_wait();
         "reset": run_reset();
         "backpressure": run_backpressure();
         "malformed": run_malformed();
