@@ -52,6 +52,7 @@
       "+test=disable_wait",
       "+test=reset",
       "+test=backpressure",
+      "+test=status_merge",
       "+test=malformed",
       "+test=latency",
       "+test=counters"

@@ -148,6 +148,7 @@ module event_builder #(
   logic             has_event;
   logic             tag_started;
   logic             status_pending;
+  logic             status_held;
 
   // Packer stage
   logic                         beat_valid;
@@ -574,7 +575,8 @@ module event_builder #(
       end
       has_event      <= !(advance || tag_write) && has_event_now;
       tag_started    <= !(advance || tag_write) && (tag_started || beat_go);
-      status_pending <= (status_pending && !status_go) || status_request;
+      status_pending <= (status_pending && !status_go)
+                     || (status_request && !status_go && !status_held);
     end
   end
 
@@ -628,6 +630,18 @@ module event_builder #(
   assign load_status  = load_control[CHOICE_BITS];
   assign load_tag     = load_control[CHOICE_BITS+9:CHOICE_BITS+2];
   assign drop_allowed = !beat_valid && !output_queued;
+
+  // Hold a status beat from its start until it is loaded for the hit bus,
+  // so that the requests in between are merged into it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held <= 1'b0;
+    end else if (status_go) begin
+      status_held <= 1'b1;
+    end else if (output_load && load_status) begin
+      status_held <= 1'b0;
+    end
+  end
 
   // Count each stream's hits in the loaded beat
   always_comb begin

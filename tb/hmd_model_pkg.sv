@@ -495,7 +495,7 @@ package hmd_model_pkg;
     longint last_hit_cycle;
     int unexpected_stream;
     bit [7:0] unexpected_tag;
-    int status_requests;
+    longint status_request_edges[$];
     bit [255:0] status_data[$];
     longint status_cycles[$];
     int status_tags[$];
@@ -512,7 +512,7 @@ package hmd_model_pkg;
       unexpected_stream = -1;
       tag_beats = 0;
       tag_hits = 0;
-      status_requests = 0;
+      status_request_edges.delete();
       status_data.delete();
       status_cycles.delete();
       status_tags.delete();
@@ -630,11 +630,19 @@ package hmd_model_pkg;
       for (int n = 0; n < STREAMS; n++)
         if (data[32 * (n + 1) + 30 +: 2] != 0) fail($sformatf("status beat: lane %0d bits 31:30 set", n + 1));
       if (trace) $display("status beat at %0d: %064h", cycle, data);
-      if (status_requests == 0) fail("status beat that no request asked for");
-      status_requests = 0;
       status_data.push_back(data);
       status_cycles.push_back(cycle);
       status_tags.push_back(have_last_tag ? int'(last_tag) + 1 : -1);
+    endfunction
+
+    // A status beat merges the requests accepted before the edge that presents it
+    function void present_status(longint cycle);
+      int merged = 0;
+      while (status_request_edges.size() > 0 && status_request_edges[0] < cycle) begin
+        void'(status_request_edges.pop_front());
+        merged++;
+      end
+      if (merged == 0) fail($sformatf("status beat at %0d that no request asked for", cycle));
     endfunction
 
     // One transfer on the hit bus
@@ -680,6 +688,8 @@ package hmd_model_pkg;
     endfunction
 
     function void report_outstanding();
+      foreach (status_request_edges[i])
+        fail($sformatf("status request at %0d got no beat", status_request_edges[i]));
       for (int s = 0; s < STREAMS; s++)
         foreach (streams[s].records[i]) begin
           event_record r = streams[s].records[i];

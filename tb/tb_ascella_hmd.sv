@@ -152,7 +152,7 @@ package hmd_bench_pkg;
         end
         4'd5: window_register = word[4:0];
         4'd6: timeout_register = word[11:0];
-        4'd7: board.status_requests++;
+        4'd7: board.status_request_edges.push_back(config_accept_cycle);
         default: ;
       endcase
     endfunction
@@ -1170,6 +1170,102 @@ package hmd_bench_pkg;
       end
     endtask
 
+    // Offer STATUS twice, back to back, and return the edges that took the words
+    task automatic status_pair(output longint first_edge, output longint second_edge);
+      config_item_t item;
+      longint words_before = config_words;
+      item.data = {4'd7, 12'd0};
+      item.gap = 0;
+      config_queue.push_back(item);
+      config_queue.push_back(item);
+      while (config_words < words_before + 1) tick();
+      first_edge = config_accept_cycle;
+      while (config_words < words_before + 2) tick();
+      second_edge = config_accept_cycle;
+    endtask
+
+    // Requests made before the status beat is presented on the hit bus are merged into it, and a
+    // later request gets a beat of its own
+    task automatic run_status_merge();
+      longint first_edge;
+      longint second_edge;
+      longint start;
+      int count_before;
+      watchdog_limit = 10000;
+
+      start_case("idle block, STATUS taken at two edges in a row");
+      count_before = board.status_data.size();
+      status_pair(first_edge, second_edge);
+      if (second_edge != first_edge + 1)
+        fail($sformatf("stimulus: STATUS taken at %0d and %0d", first_edge, second_edge));
+      tick(60);
+      note($sformatf("%0d status beats for requests at %0d and %0d", board.status_data.size() - count_before,
+                     first_edge, second_edge));
+      if (board.status_data.size() != count_before + 1)
+        fail($sformatf("%0d status beats for two requests before the beat", board.status_data.size() - count_before));
+      else check_status("two requests in a row", board.status_data[count_before], 0, 4'hF);
+
+      start_case("hit_ready 0: one request whose beat waits on the bus, then two more");
+      bus_hold = 1;
+      count_before = board.status_data.size();
+      config_write(4'd7, 12'd0);
+      start = cycle;
+      while (board.status_request_edges.size() != 0 && cycle - start < 100) tick();
+      if (board.status_request_edges.size() != 0) fail("status beat not presented");
+      tick(20);
+      config_write(4'd7, 12'd0);
+      tick(5);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      bus_hold = 0;
+      tick(60);
+      note($sformatf("%0d status beats for one request and two after its beat was presented",
+                     board.status_data.size() - count_before));
+      if (board.status_data.size() != count_before + 2)
+        fail($sformatf("%0d status beats, expected 2", board.status_data.size() - count_before));
+      else begin
+        check_status("presented beat", board.status_data[count_before], 0, 4'hF);
+        check_status("later requests", board.status_data[count_before + 1], 0, 4'hF);
+      end
+
+      // The tag has empty events only, so that its one beat leaves the status beat in the queue
+      start_case("hit_ready 0: a tag's beat waits on the bus, two requests behind it");
+      bus_hold = 1;
+      count_before = board.status_data.size();
+      send_tags(4'hF, 0, 1, 0, 0);
+      while (send_queue[0].size() != 0 || send_queue[1].size() != 0 || send_queue[2].size() != 0
+             || send_queue[3].size() != 0)
+        tick();
+      tick(60);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      bus_hold = 0;
+      wait_drained(1000, "tag before the status beat");
+      tick(60);
+      note($sformatf("%0d status beats for two requests queued behind a tag",
+                     board.status_data.size() - count_before));
+      if (board.status_data.size() != count_before + 1)
+        fail($sformatf("%0d status beats, expected 1", board.status_data.size() - count_before));
+      else check_status("requests behind a tag", board.status_data[count_before], 1, 4'hF);
+
+      // The model merges a request taken before the edge that presents the beat, and no later one
+      start_case("idle block, a second request 1 to 8 edges after the first");
+      for (int spacing = 1; spacing <= 8; spacing++) begin
+        config_item_t item;
+        item.data = {4'd7, 12'd0};
+        item.gap = 0;
+        config_queue.push_back(item);
+        item.gap = spacing - 1;
+        config_queue.push_back(item);
+        count_before = board.status_data.size();
+        while (config_queue.size() != 0) tick();
+        tick(40);
+        note($sformatf("requests %0d edges apart: %0d status beats", spacing, board.status_data.size() - count_before));
+      end
+    endtask
+
     task automatic run_reset();
       bit [255:0] status;
       longint first_edge;
@@ -1668,6 +1764,7 @@ package hmd_bench_pkg;
         "disable_wait": run_disable_wait();
         "reset": run_reset();
         "backpressure": run_backpressure();
+        "status_merge": run_status_merge();
         "malformed": run_malformed();
         "latency": run_latency();
         "counters": run_counters();
@@ -1771,6 +1868,7 @@ module tb_ascella_hmd;
     longint edge_next;
     bit reset_now;
     bit ready_now;
+    bit presented_before;
     env.cycle++;
     edge_next = env.cycle + 1;
     reset_now = env.in_reset();
@@ -1861,6 +1959,7 @@ module tb_ascella_hmd;
     if (env.config_accepted) env.apply_config(env.config_queue[0].data);
 
     // Hit bus
+    presented_before = env.stall_previous;
     if (env.armed && !reset_now && env.stall_previous) begin
       if (hit_valid !== 1'b1 || {hit_data, hit_lanes, hit_tag, hit_last, hit_status} !== env.beat_previous)
         fail("beat changed while hit_valid was high and hit_ready low");
@@ -1874,6 +1973,7 @@ module tb_ascella_hmd;
     if (env.armed && !reset_now && hit_valid === 1'b1) begin
       if ($isunknown({hit_data, hit_lanes, hit_tag, hit_last, hit_status}))
         fail("unknown bits in a beat");
+      if (hit_status === 1'b1 && !presented_before) env.board.present_status(env.cycle);
       if (ready_now) begin
         env.board.take_beat(hit_data, hit_lanes, hit_tag, hit_last, hit_status, edge_next);
         env.last_beat_cycle = edge_next;
