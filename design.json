@@ -49,10 +49,8 @@
       "+test=tags",
       "+test=window",
       "+test=enable",
-      "+test=disable_wait",
       "+test=reset",
       "+test=backpressure",
-      "+test=status_merge",
       "+test=malformed",
       "+test=latency",
       "+test=counters"

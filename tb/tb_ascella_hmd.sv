@@ -990,6 +990,7 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("disable around the timeout", status, 41, 4'hF);
       check_counters("disable around the timeout", status);
+      run_disable_wait();
     endtask
 
     // Offer stream s a frame and ENABLE in the same cycle
@@ -1043,7 +1044,7 @@ package hmd_bench_pkg;
       bit [255:0] status;
       region_t regions[$];
       stream_word_t words[$];
-      watchdog_limit = 40000;
+      watchdog_limit = cycle + 40000;
 
       // Frames of 7 and 8 words fill the input, so the disable leaves them open
       for (int count = 1; count <= 8; count++) begin
@@ -1191,7 +1192,7 @@ package hmd_bench_pkg;
       longint second_edge;
       longint start;
       int count_before;
-      watchdog_limit = 10000;
+      watchdog_limit = cycle + 10000;
 
       start_case("idle block, STATUS taken at two edges in a row");
       count_before = board.status_data.size();
@@ -1411,6 +1412,7 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("full regions with gaps", status, 70, 4'hF);
       check_counters("full regions with gaps", status);
+      run_status_merge();
     endtask
 
     // Frame of thirteen 16-hit regions in one column run, 22 words
@@ -1761,10 +1763,8 @@ package hmd_bench_pkg;
         "tags": run_tags();
         "window": run_window();
         "enable": run_enable();
-        "disable_wait": run_disable_wait();
         "reset": run_reset();
         "backpressure": run_backpressure();
-        "status_merge": run_status_merge();
         "malformed": run_malformed();
         "latency": run_latency();
         "counters": run_counters();
