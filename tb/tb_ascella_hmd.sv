@@ -1006,7 +1006,7 @@ package hmd_bench_pkg;
       tick(4);
     endtask
 
-    // Frame for the tag that fills exactly the given number of words
+    // Find a frame for the tag that fills exactly the given number of words
     function automatic void frame_of_words(bit [7:0] tag, int count, ref stream_word_t words[$]);
       region_t regions[$];
       for (int attempt = 0; attempt < 5000; attempt++) begin
@@ -1030,7 +1030,7 @@ package hmd_bench_pkg;
       while (config_queue.size() != 0) tick();
     endtask
 
-    // Expected event of a stream for a tag, kept after the tag ends
+    // Find a stream's expected event for a tag, which stays readable after the tag ends
     function automatic event_record find_record(int s, bit [7:0] tag);
       foreach (board.streams[s].records[i])
         if (board.streams[s].records[i].tag == tag && !board.streams[s].records[i].discard)
@@ -1075,7 +1075,7 @@ package hmd_bench_pkg;
         check_counters(label, status);
       end
 
-      // The builder steps to the waiting tag when no other stream is enabled
+      // Disable the only enabled stream, so that the builder steps to the waiting tag
       start_case("frame for tag 6 ahead of window 4 on the only enabled stream, then a disable");
       config_write(4'd0, 12'h001);
       config_write(4'd5, 12'd4);
@@ -1091,7 +1091,7 @@ package hmd_bench_pkg;
       check_status("only stream disabled", status, 7, 4'b0000);
       check_counters("only stream disabled", status);
 
-      // Stream 1 is marked missing tag by tag, so the waiting tag enters after seven timeouts
+      // Keep stream 1 silent, so that it is marked missing for tags 0 to 6
       start_case("frame for tag 6 ahead of window 4, then a disable, with stream 1 silent");
       config_write(4'd0, 12'h003);
       config_write(4'd5, 12'd4);
@@ -1107,7 +1107,7 @@ package hmd_bench_pkg;
       check_status("silent stream 1", status, 7, 4'b0010);
       check_counters("silent stream 1", status);
 
-      // The next frame waits at the input until the disable is done
+      // Enable again behind the waiting frame, whose disable must finish first
       start_case("frame for tag 6 ahead of window 4, a disable, then an enable and a frame for tag 7");
       config_write(4'd0, 12'h003);
       config_write(4'd5, 12'd4);
@@ -1229,7 +1229,7 @@ package hmd_bench_pkg;
         check_status("later requests", board.status_data[count_before + 1], 0, 4'hF);
       end
 
-      // The tag has empty events only, so that its one beat leaves the status beat in the queue
+      // Send empty events only, so that the tag's one beat leaves the status beat in the queue
       start_case("hit_ready 0: a tag's beat waits on the bus, two requests behind it");
       bus_hold = 1;
       count_before = board.status_data.size();
@@ -1251,7 +1251,7 @@ package hmd_bench_pkg;
         fail($sformatf("%0d status beats, expected 1", board.status_data.size() - count_before));
       else check_status("requests behind a tag", board.status_data[count_before], 1, 4'hF);
 
-      // The model merges a request taken before the edge that presents the beat, and no later one
+      // Space two requests, so that the model checks the edge at which merging ends
       start_case("idle block, a second request 1 to 8 edges after the first");
       for (int spacing = 1; spacing <= 8; spacing++) begin
         config_item_t item;
