@@ -152,7 +152,7 @@ package hmd_bench_pkg;
         end
         4'd5: window_register = word[4:0];
         4'd6: timeout_register = word[11:0];
-        4'd7: board.status_requests++;
+        4'd7: board.status_request_edges.push_back(config_accept_cycle);
         default: ;
       endcase
     endfunction
@@ -990,6 +990,7 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("disable around the timeout", status, 41, 4'hF);
       check_counters("disable around the timeout", status);
+      run_disable_wait();
     endtask
 
     // Offer stream s a frame and ENABLE in the same cycle
@@ -1003,6 +1004,267 @@ package hmd_bench_pkg;
       if (config_accept_cycle != frame_accept_cycle[s])
         fail($sformatf("stimulus: ENABLE taken at %0d, frame at %0d", config_accept_cycle, frame_accept_cycle[s]));
       tick(4);
+    endtask
+
+    // Find a frame for the tag that fills exactly the given number of words
+    function automatic void frame_of_words(bit [7:0] tag, int count, ref stream_word_t words[$]);
+      region_t regions[$];
+      for (int attempt = 0; attempt < 5000; attempt++) begin
+        stream_word_t frame_words[$];
+        generator.make_regions($urandom_range(4 * count, 1), regions);
+        encoder.encode(tag, regions, frame_words);
+        if (frame_words.size() == count) begin
+          encode_checked(tag, regions, words);
+          return;
+        end
+      end
+      fail($sformatf("stimulus: no frame of %0d words found", count));
+    endfunction
+
+    // Write ENABLE without holding the streams, so that words still offered are taken after it
+    task automatic write_enable_now(bit [3:0] value);
+      config_item_t item;
+      item.data = {4'd0, 8'd0, value};
+      item.gap = 0;
+      config_queue.push_back(item);
+      while (config_queue.size() != 0) tick();
+    endtask
+
+    // Find a stream's expected event for a tag, which stays readable after the tag ends
+    function automatic event_record find_record(int s, bit [7:0] tag);
+      foreach (board.streams[s].records[i])
+        if (board.streams[s].records[i].tag == tag && !board.streams[s].records[i].discard)
+          return board.streams[s].records[i];
+      return null;
+    endfunction
+
+    // A frame accepted before a disable waits on its tag, ahead of the window or behind a full
+    // table. It must still be decoded once its tag is entered, whole or closed with its error flag.
+    task automatic run_disable_wait();
+      bit [255:0] status;
+      region_t regions[$];
+      stream_word_t words[$];
+      watchdog_limit = cycle + 40000;
+
+      // Frames of 7 and 8 words fill the input, so the disable leaves them open
+      for (int count = 1; count <= 8; count++) begin
+        event_record waiting;
+        int taken;
+        string label = $sformatf("frame of %0d words for tag 6 ahead of window 4, then a disable", count);
+        start_case(label);
+        config_write(4'd0, 12'h003);
+        config_write(4'd5, 12'd4);
+        tick(10);
+        words.delete();
+        frame_of_words(8'd6, count, words);
+        queue_words(0, words);
+        while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+        taken = board.streams[0].words_accepted;
+        if (count <= 4 && taken != count)
+          fail($sformatf("stimulus: %0d of %0d words taken before the disable", taken, count));
+        write_enable_now(4'h2);
+        waiting = find_record(0, 8'd6);
+        note($sformatf("%0d of %0d words taken before the disable at %0d", taken, count, config_accept_cycle));
+        send_tags(4'b0010, 0, 7, 16, 48);
+        wait_drained(10000, label);
+        if (waiting != null)
+          note($sformatf("stream 0 delivered %0d of its %0d hits for tag 6%s", waiting.consumed,
+                         waiting.hits.size(), waiting.error ? ", closed with the error flag" : ""));
+        request_status(status);
+        check_status(label, status, 7, 4'b0010);
+        check_counters(label, status);
+      end
+
+      // Disable the only enabled stream, so that the builder steps to the waiting tag
+      start_case("frame for tag 6 ahead of window 4 on the only enabled stream, then a disable");
+      config_write(4'd0, 12'h001);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h0);
+      wait_drained(5000, "only stream disabled");
+      tick(50);
+      request_status(status);
+      check_status("only stream disabled", status, 7, 4'b0000);
+      check_counters("only stream disabled", status);
+
+      // Keep stream 1 silent, so that it is marked missing for tags 0 to 6
+      start_case("frame for tag 6 ahead of window 4, then a disable, with stream 1 silent");
+      config_write(4'd0, 12'h003);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h2);
+      wait_drained(8 * 16 * DEFAULT_TIMEOUT, "silent stream 1");
+      missing_expected[1] = 7;
+      request_status(status);
+      check_status("silent stream 1", status, 7, 4'b0010);
+      check_counters("silent stream 1", status);
+
+      // Enable again behind the waiting frame, whose disable must finish first
+      start_case("frame for tag 6 ahead of window 4, a disable, then an enable and a frame for tag 7");
+      config_write(4'd0, 12'h003);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 3, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h2);
+      tick(30);
+      write_enable_now(4'h3);
+      send_event(0, 8'd7, 20);
+      tick(100);
+      send_tags(4'b0010, 0, 8, 16, 48);
+      wait_drained(10000, "enable behind a waiting frame");
+      request_status(status);
+      check_status("enable behind a waiting frame", status, 8, 4'b0011);
+      check_counters("enable behind a waiting frame", status);
+
+      for (int count = 2; count <= 4; count++) begin
+        string label = $sformatf("frame of %0d regions for tag 2 behind a full table, then a disable", count);
+        int words_before;
+        event_record waiting;
+        start_case(label);
+        config_write(4'd0, 12'h003);
+        tick(10);
+        words.delete();
+        generator.make_regions(150, regions);
+        encode_checked(8'd0, regions, words);
+        queue_words(1, words, 0, 0, 14);
+        send_event(0, 8'd0, $urandom_range(48, 16));
+        for (int k = 0; k < 20; k++) begin
+          words.delete();
+          generator.make_regions(1, regions);
+          encode_checked(8'd1, regions, words);
+          queue_words(0, words, k != 0);
+        end
+        do begin
+          generator.make_regions($urandom_range(2 * count, count), regions);
+        end while (regions.size() != count);
+        words.delete();
+        encode_checked(8'd2, regions, words);
+        queue_words(0, words);
+        while (send_queue[0].size() != 0 || presenting[0] || accepted[0]) tick();
+        tick(30);
+        words_before = board.streams[1].words_accepted;
+        if (!board.streams[1].frame_open)
+          fail("stimulus: stream 1 finished tag 0 before the disable");
+        write_enable_now(4'h2);
+        waiting = find_record(0, 8'd2);
+        note($sformatf("stream 0 disabled with every word taken; stream 1 has sent %0d words of tag 0",
+                       words_before));
+        send_tags(4'b0010, 1, 2, 16, 48);
+        wait_drained(10000, label);
+        if (waiting != null)
+          note($sformatf("stream 0 delivered %0d of its %0d hits for tag 2", waiting.consumed,
+                         waiting.hits.size()));
+        request_status(status);
+        check_status(label, status, 3, 4'b0010);
+        check_counters(label, status);
+      end
+    endtask
+
+    // Offer STATUS twice, back to back, and return the edges that took the words
+    task automatic status_pair(output longint first_edge, output longint second_edge);
+      config_item_t item;
+      longint words_before = config_words;
+      item.data = {4'd7, 12'd0};
+      item.gap = 0;
+      config_queue.push_back(item);
+      config_queue.push_back(item);
+      while (config_words < words_before + 1) tick();
+      first_edge = config_accept_cycle;
+      while (config_words < words_before + 2) tick();
+      second_edge = config_accept_cycle;
+    endtask
+
+    // Requests made before the status beat is presented on the hit bus are merged into it, and a
+    // later request gets a beat of its own
+    task automatic run_status_merge();
+      longint first_edge;
+      longint second_edge;
+      longint start;
+      int count_before;
+      watchdog_limit = cycle + 10000;
+
+      start_case("idle block, STATUS taken at two edges in a row");
+      count_before = board.status_data.size();
+      status_pair(first_edge, second_edge);
+      if (second_edge != first_edge + 1)
+        fail($sformatf("stimulus: STATUS taken at %0d and %0d", first_edge, second_edge));
+      tick(60);
+      note($sformatf("%0d status beats for requests at %0d and %0d", board.status_data.size() - count_before,
+                     first_edge, second_edge));
+      if (board.status_data.size() != count_before + 1)
+        fail($sformatf("%0d status beats for two requests before the beat", board.status_data.size() - count_before));
+      else check_status("two requests in a row", board.status_data[count_before], 0, 4'hF);
+
+      start_case("hit_ready 0: one request whose beat waits on the bus, then two more");
+      bus_hold = 1;
+      count_before = board.status_data.size();
+      config_write(4'd7, 12'd0);
+      start = cycle;
+      while (board.status_request_edges.size() != 0 && cycle - start < 100) tick();
+      if (board.status_request_edges.size() != 0) fail("status beat not presented");
+      tick(20);
+      config_write(4'd7, 12'd0);
+      tick(5);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      bus_hold = 0;
+      tick(60);
+      note($sformatf("%0d status beats for one request and two after its beat was presented",
+                     board.status_data.size() - count_before));
+      if (board.status_data.size() != count_before + 2)
+        fail($sformatf("%0d status beats, expected 2", board.status_data.size() - count_before));
+      else begin
+        check_status("presented beat", board.status_data[count_before], 0, 4'hF);
+        check_status("later requests", board.status_data[count_before + 1], 0, 4'hF);
+      end
+
+      // Send empty events only, so that the tag's one beat leaves the status beat in the queue
+      start_case("hit_ready 0: a tag's beat waits on the bus, two requests behind it");
+      bus_hold = 1;
+      count_before = board.status_data.size();
+      send_tags(4'hF, 0, 1, 0, 0);
+      while (send_queue[0].size() != 0 || send_queue[1].size() != 0 || send_queue[2].size() != 0
+             || send_queue[3].size() != 0)
+        tick();
+      tick(60);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      config_write(4'd7, 12'd0);
+      tick(20);
+      bus_hold = 0;
+      wait_drained(1000, "tag before the status beat");
+      tick(60);
+      note($sformatf("%0d status beats for two requests queued behind a tag",
+                     board.status_data.size() - count_before));
+      if (board.status_data.size() != count_before + 1)
+        fail($sformatf("%0d status beats, expected 1", board.status_data.size() - count_before));
+      else check_status("requests behind a tag", board.status_data[count_before], 1, 4'hF);
+
+      // Space two requests, so that the model checks the edge at which merging ends
+      start_case("idle block, a second request 1 to 8 edges after the first");
+      for (int spacing = 1; spacing <= 8; spacing++) begin
+        config_item_t item;
+        item.data = {4'd7, 12'd0};
+        item.gap = 0;
+        config_queue.push_back(item);
+        item.gap = spacing - 1;
+        config_queue.push_back(item);
+        count_before = board.status_data.size();
+        while (config_queue.size() != 0) tick();
+        tick(40);
+        note($sformatf("requests %0d edges apart: %0d status beats", spacing, board.status_data.size() - count_before));
+      end
     endtask
 
     task automatic run_reset();
@@ -1150,6 +1412,7 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("full regions with gaps", status, 70, 4'hF);
       check_counters("full regions with gaps", status);
+      run_status_merge();
     endtask
 
     // Frame of thirteen 16-hit regions in one column run, 22 words
@@ -1605,6 +1868,7 @@ module tb_ascella_hmd;
     longint edge_next;
     bit reset_now;
     bit ready_now;
+    bit presented_before;
     env.cycle++;
     edge_next = env.cycle + 1;
     reset_now = env.in_reset();
@@ -1695,6 +1959,7 @@ module tb_ascella_hmd;
     if (env.config_accepted) env.apply_config(env.config_queue[0].data);
 
     // Hit bus
+    presented_before = env.stall_previous;
     if (env.armed && !reset_now && env.stall_previous) begin
       if (hit_valid !== 1'b1 || {hit_data, hit_lanes, hit_tag, hit_last, hit_status} !== env.beat_previous)
         fail("beat changed while hit_valid was high and hit_ready low");
@@ -1708,6 +1973,7 @@ module tb_ascella_hmd;
     if (env.armed && !reset_now && hit_valid === 1'b1) begin
       if ($isunknown({hit_data, hit_lanes, hit_tag, hit_last, hit_status}))
         fail("unknown bits in a beat");
+      if (hit_status === 1'b1 && !presented_before) env.board.present_status(env.cycle);
       if (ready_now) begin
         env.board.take_beat(hit_data, hit_lanes, hit_tag, hit_last, hit_status, edge_next);
         env.last_beat_cycle = edge_next;
