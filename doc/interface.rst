@@ -246,8 +246,9 @@ Where requests meet
        stream
      - its staging FIFO and buffer fill, then its ``streamN_ready`` falls
    * - ``ENABLE`` falls while the stream's event is open
-     - the event is closed with its error flag at once, and all hits decoded
-       before the disable are delivered
+     - the words accepted before the disable are decoded, also while their
+       tag waits, and the event that they leave open is closed with its error
+       flag and delivered whole
    * - ``ENABLE`` rises while the stream is in mid-frame
      - the stream stays disabled until the next word with its frame bit
    * - ``ENABLE`` written twice before the builder reaches the markers
