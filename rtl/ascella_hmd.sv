@@ -37,12 +37,13 @@ module ascella_hmd #(
   output logic [15:0]  scan_out
 );
 
-  // Size the staging FIFOs for the hit rate that four slices can bring. With
-  // whole tags waiting, the bus carries about 7.3 hits a cycle with 48
-  // entries and 6.8 with 32. A 24-bit slice brings 1.26 hits a cycle at 19
-  // bits a hit, and 16 entries carry 5.7 while still covering the
-  // seven-cycle credit loop of one stream at two hits a cycle.
-  localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 48 : (SLICE_BITS > 24) ? 32 : 16;
+  // Size the staging FIFOs so that every stream can read ahead while the
+  // builder holds a tag for a larger event on another stream. Four streams
+  // at 16 bits a hit bring 1.5 hits a cycle each at a 24-bit slice, and 64
+  // entries carry that with event sizes of 15 to 47 hits, or with one event
+  // of 120 hits beside three of 40. They also cover the seven-cycle credit
+  // loop of one stream at two hits a cycle.
+  localparam int STAGE_DEPTH = 64;
 
   logic             reset_n;
   logic             release_n;

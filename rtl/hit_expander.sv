@@ -16,7 +16,7 @@ module hit_expander (
   input  logic [1:0][63:0] region_time,
   input  logic [1:0][4:0]  region_hits,
 
-  output logic [2:0]       queue_count,
+  output logic [3:0]       queue_count,
   output logic [1:0]       queue_pops,
 
   output logic [1:0]       hit_write,
@@ -29,25 +29,25 @@ module hit_expander (
   output logic             busy
 );
 
-  // Region queue, four slots
-  logic        slot_hit [4];
-  logic        slot_close [4];
-  logic        slot_error [4];
-  logic [3:0]  slot_event [4];
-  logic [5:0]  slot_column [4];
-  logic [7:0]  slot_row [4];
-  logic [15:0] slot_mask [4];
-  logic [63:0] slot_time [4];
-  logic [4:0]  slot_hits [4];
-  logic [1:0]  read_slot;
-  logic [1:0]  write_slot;
-  logic [2:0]  count;
+  // Region queue, eight slots
+  logic        slot_hit [8];
+  logic        slot_close [8];
+  logic        slot_error [8];
+  logic [3:0]  slot_event [8];
+  logic [5:0]  slot_column [8];
+  logic [7:0]  slot_row [8];
+  logic [15:0] slot_mask [8];
+  logic [63:0] slot_time [8];
+  logic [4:0]  slot_hits [8];
+  logic [2:0]  read_slot;
+  logic [2:0]  write_slot;
+  logic [3:0]  count;
 
   // Write the regions in order; the second may come alone
-  logic [1:0] place [2];
+  logic [2:0] place [2];
 
   assign place[0] = write_slot;
-  assign place[1] = 2'(write_slot + 2'(region_valid[0]));
+  assign place[1] = 3'(write_slot + 3'(region_valid[0]));
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -66,8 +66,8 @@ module hit_expander (
   end
 
   // Head region and the one behind it
-  logic [1:0]  first;
-  logic [1:0]  second;
+  logic [2:0]  first;
+  logic [2:0]  second;
   logic        first_valid;
   logic        second_valid;
   logic [15:0] consumed;
@@ -76,7 +76,7 @@ module hit_expander (
   logic [4:0]  left;
 
   assign first = read_slot;
-  assign second = 2'(read_slot + 2'd1);
+  assign second = 3'(read_slot + 3'd1);
   assign first_valid = (count != 0);
   assign second_valid = (count > 1);
   assign remaining = slot_mask[first] & ~consumed;
@@ -191,9 +191,9 @@ module hit_expander (
       hit_write  <= '0;
       done_valid <= 1'b0;
     end else begin
-      count      <= 3'(count - 3'(pops) + 3'(region_valid[0]) + 3'(region_valid[1]));
-      read_slot  <= 2'(read_slot + pops);
-      write_slot <= 2'(write_slot + 2'(region_valid[0]) + 2'(region_valid[1]));
+      count      <= 4'(count - 4'(pops) + 4'(region_valid[0]) + 4'(region_valid[1]));
+      read_slot  <= 3'(read_slot + 3'(pops));
+      write_slot <= 3'(write_slot + 3'(region_valid[0]) + 3'(region_valid[1]));
       consumed   <= next_consumed;
       emitted    <= next_emitted;
       hit_write  <= write;

@@ -349,7 +349,8 @@ module stream_decoder #(
   );
 
   // Expander
-  logic [2:0] queue_count;
+  logic [3:0] queue_count;
+  logic [3:0] queue_space;
   logic [1:0] queue_pops;
   logic [3:0] hit_event;
   logic       done_valid;
@@ -383,8 +384,11 @@ module stream_decoder #(
     .busy          (expander_busy)
   );
 
-  assign region_credit = 3'(3'd4 - queue_count + 3'(queue_pops)
-                            - 3'(item_valid[0]) - 3'(item_valid[1]));
+  // Cap the credit at 7 to fit the loop's three-bit port. The loop never
+  // takes more than two regions a cycle.
+  assign queue_space = 4'(4'd8 - queue_count + 4'(queue_pops)
+                          - 4'(item_valid[0]) - 4'(item_valid[1]));
+  assign region_credit = queue_space[3] ? 3'd7 : queue_space[2:0];
   assign drain = frame_active || (|item_valid) || expander_busy;
 
   // Buffer writes, one cycle after the write request
