@@ -37,13 +37,14 @@ module ascella_hmd #(
   output logic [15:0]  scan_out
 );
 
-  // Size the staging FIFOs so that every stream can read ahead while the
-  // builder holds a tag for a larger event on another stream. Four streams
-  // at 16 bits a hit bring 1.5 hits a cycle each at a 24-bit slice, and 64
-  // entries carry that with event sizes of 15 to 47 hits, or with one event
-  // of 120 hits beside three of 40. They also cover the seven-cycle credit
-  // loop of one stream at two hits a cycle.
-  localparam int STAGE_DEPTH = 64;
+  // Size the staging FIFOs so that each stream can read ahead while the
+  // builder holds a tag for a larger event on another stream. At 16 bits a
+  // hit a 24-bit slice brings 1.5 hits a cycle, and 64 entries keep every
+  // stream at 97% or more with event sizes drawn from 15 to 47 hits, or with
+  // one stream in turn at 120 hits beside three at 40. Slices of 29 to 32
+  // bits need 80 entries for the second case. Both depths cover the
+  // seven-cycle credit loop of one stream at two hits a cycle.
+  localparam int STAGE_DEPTH = (SLICE_BITS > 28) ? 80 : 64;
 
   logic             reset_n;
   logic             release_n;
