@@ -559,7 +559,44 @@ package hmd_bench_pkg;
                      board.streams[0].hits_decoded, bits_per_hit));
       $display("FIGURE mixed_decode_rate_pct %0.2f", rate);
       if (rate < 97.0) fail($sformatf("mixed entries decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
+
+      // A 16-hit region holds the expander for eight cycles while the loop commits a 22-bit region
+      // about every cycle, so the regions behind it must find room in the expander's queue
+      start_case("one stream of 16-hit regions among single-hit regions of 22 bits");
+      write_enable(4'b0001);
+      for (int e = 0; e < 6; e++) begin
+        make_wide_region_runs(20, regions);
+        words.delete();
+        encode_checked(8'(e), regions, words);
+        queue_words(0, words);
+      end
+      wait_drained(20000, "16-hit regions");
+      rate = stream_rate(0);
+      bits_per_hit = real'(board.streams[0].words_accepted * WORD_BITS) / real'(board.streams[0].hits_decoded);
+      note($sformatf("stream 0: %0d words, %0d hits, %0.2f bits a hit", board.streams[0].words_accepted,
+                     board.streams[0].hits_decoded, bits_per_hit));
+      $display("FIGURE wide_decode_rate_pct %0.2f", rate);
+      if (rate < 97.0) fail($sformatf("16-hit regions decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
     endtask
+
+    // Column runs of one 16-hit region of 104 bits and 26 single-hit regions of 22 bits, all with a
+    // row, in random order
+    function automatic void make_wide_region_runs(int runs, ref region_t regions[$]);
+      regions.delete();
+      for (int r = 0; r < runs; r++) begin
+        bit [5:0] column = 6'($urandom_range(63, 1));
+        int wide = $urandom_range(26);
+        for (int k = 0; k < 27; k++) begin
+          region_t region = '0;
+          region.column = column;
+          region.last = (k == 26);
+          region.row = 8'($urandom);
+          region.pixels = (k == wide) ? 16'hFFFF : 16'h0001;
+          region.times = {$urandom, $urandom};
+          regions.push_back(region);
+        end
+      end
+    endfunction
 
     task automatic run_events();
       bit [255:0] status;
