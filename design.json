@@ -44,6 +44,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
+      "+test=staging",
       "+test=events",
       "+test=silent",
       "+test=tags",

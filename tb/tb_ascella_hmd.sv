@@ -598,6 +598,82 @@ package hmd_bench_pkg;
       end
     endfunction
 
+    // Runs of a 22-bit region with a row and three 12-bit neighbour regions, 16 bits a hit; the
+    // last run holds what is left of the hit count
+    function automatic void make_pattern_regions(int hits, ref region_t regions[$]);
+      bit [15:0] two_bit_pixels[$];
+      for (int p = 0; p < 16; p++) if (popcount16(16'(p)) == 2) two_bit_pixels.push_back(16'd1 << p);
+      regions.delete();
+      for (int placed = 0; placed < hits; placed += 4) begin
+        bit [5:0] column = 6'($urandom_range(63, 1));
+        int size = (hits - placed < 4) ? hits - placed : 4;
+        for (int k = 0; k < size; k++) begin
+          region_t region = '0;
+          region.column = column;
+          region.last = (k == size - 1);
+          region.neighbour = (k != 0);
+          region.row = 8'($urandom);
+          region.pixels = (k == 0) ? 16'd1 : two_bit_pixels[$urandom_range(two_bit_pixels.size() - 1)];
+          region.times[3:0] = 4'($urandom);
+          regions.push_back(region);
+        end
+      end
+    endfunction
+
+    task automatic send_pattern_event(int s, bit [7:0] tag, int hits);
+      region_t regions[$];
+      stream_word_t words[$];
+      make_pattern_regions(hits, regions);
+      encode_checked(tag, regions, words);
+      queue_words(s, words);
+    endtask
+
+    // Wait for the tags, then check every enabled stream's rate against 97%
+    task automatic check_stream_rates(bit [3:0] streams, int tags, string figure);
+      longint bits = 0;
+      longint hits = 0;
+      real lowest = 1000.0;
+      wait_workload(tags * 150 + 10000, tags);
+      for (int s = 0; s < STREAMS; s++) begin
+        real rate;
+        if (!streams[s]) continue;
+        rate = stream_rate(s);
+        note($sformatf("stream %0d: %0d words, %0d hits, %0.2f%% of a slice", s,
+                       board.streams[s].words_accepted, board.streams[s].hits_decoded, rate));
+        if (rate < lowest) lowest = rate;
+        bits += board.streams[s].words_accepted * WORD_BITS;
+        hits += board.streams[s].hits_decoded;
+      end
+      if (board.tags_seen != tags) fail($sformatf("%s: bus ended %0d tags, expected %0d", figure, board.tags_seen, tags));
+      $display("FIGURE %s_rate_pct %0.2f", figure, lowest);
+      $display("FIGURE %s_bits_per_hit %0.2f", figure, real'(bits) / real'(hits));
+      if (lowest < 97.0) fail($sformatf("%s: lowest stream at %0.2f%% of a slice a cycle, below 97%%", figure, lowest));
+    endtask
+
+    // The builder holds a tag until its largest event is sent, so the other streams go on only as
+    // far as their staging FIFOs reach
+    task automatic run_staging();
+      bit [3:0] streams = 4'hF;
+      int tags = 300;
+      void'($value$plusargs("streams=%h", streams));
+      void'($value$plusargs("tags=%d", tags));
+      watchdog_limit = 64'(tags) * 300 + 40000;
+
+      start_case("streams in the 16-bit pattern, events of 15 to 47 hits");
+      if (streams != 4'hF) write_enable(streams);
+      for (int t = 0; t < tags; t++)
+        for (int s = 0; s < STREAMS; s++) if (streams[s]) send_pattern_event(s, 8'(t), $urandom_range(47, 15));
+      note($sformatf("%0d events queued on each stream", tags));
+      check_stream_rates(streams, tags, "staging_sizes");
+
+      start_case("streams in the 16-bit pattern, one stream in turn with 120 hits and the others 40");
+      if (streams != 4'hF) write_enable(streams);
+      for (int t = 0; t < tags / 2; t++)
+        for (int s = 0; s < STREAMS; s++) if (streams[s]) send_pattern_event(s, 8'(t), (t % STREAMS == s) ? 120 : 40);
+      note($sformatf("%0d events queued on each stream", tags / 2));
+      check_stream_rates(streams, tags / 2, "staging_turns");
+    endtask
+
     task automatic run_events();
       bit [255:0] status;
       event_record big_event;
@@ -1532,6 +1608,7 @@ package hmd_bench_pkg;
       case (test_name)
         "workload": run_workload();
         "dense": run_dense();
+        "staging": run_staging();
         "events": run_events();
         "silent": run_silent();
         "tags": run_tags();
