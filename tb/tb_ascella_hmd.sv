@@ -476,8 +476,18 @@ package hmd_bench_pkg;
       start_case("sustained workload on four streams");
       start = cycle;
 
-      for (int e = 0; e < events; e++)
-        for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), $urandom_range(48, 16));
+      // Draw more neighbour rows and longer column runs than the generator's default, to bring the
+      // data with their framing to 16 bits a hit
+      begin
+        int neighbour_pct = generator.neighbour_pct;
+        int run_max = generator.run_max;
+        generator.neighbour_pct = 58;
+        generator.run_max = 3;
+        for (int e = 0; e < events; e++)
+          for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), $urandom_range(48, 16));
+        generator.neighbour_pct = neighbour_pct;
+        generator.run_max = run_max;
+      end
       note($sformatf("%0d events queued on each stream", events));
 
       wait_workload(events * 100 + 10000, events);
@@ -494,6 +504,7 @@ package hmd_bench_pkg;
       $display("FIGURE decode_rate_pct %0.2f", lowest);
       $display("FIGURE bits_per_hit %0.2f", real'(bits) / real'(hits));
       $display("FIGURE cycles %0d", last_beat_cycle - start);
+      if (lowest < 97.0) fail($sformatf("workload: lowest stream at %0.2f%% of a slice a cycle, below 97%%", lowest));
 
       // A stream held back by the builder stops only with fewer than the reserve free in its buffer,
       // so by then it has decoded more hits than the buffer holds less the reserve

@@ -389,7 +389,7 @@ module tb_datapath;
       "workload": run_workload(179, 400);
       "fast":     run_workload(200, 400);
       "heavy":    run_workload(224, 300);
-      "rate":     run_rate(67, 300);
+      "rate":     run_rate(136, 300);
       "single":   run_single();
       "backpressure": begin
         ready_random  = 1'b1;
@@ -484,8 +484,9 @@ module tb_datapath;
     endcase
   endfunction
 
-  // Four streams at the hit rate of a 24-bit slice at 19 bits a hit, 1.26
-  // hits a cycle; each must keep at least 98% of its cycles busy
+  // Four streams at 1.5 hits a cycle over their spans, frame cycles
+  // included, which is the hit rate of a 24-bit slice at 16 bits a hit. Each
+  // must keep at least 97% of its cycles busy.
   task automatic run_rate(input int double_chance, input int tags);
     real lowest;
     for (int t = 0; t < tags; t++) begin
@@ -497,14 +498,15 @@ module tb_datapath;
     finish(0);
     lowest = 100.0;
     for (int s = 0; s < 4; s++) begin
-      $display("rate: stream %0d %0d hits in %0d cycles, busy %0.2f%%, stalled %0d on the buffer, %0d on the window",
-               s, expected_total(s), write_last[s] - write_first[s] + 1, write_rate(s),
+      $display("rate: stream %0d %0d hits in %0d cycles (%0.3f a cycle), busy %0.2f%%, stalled %0d on the buffer, %0d on the window",
+               s, expected_total(s), write_last[s] - write_first[s] + 1,
+               real'(expected_total(s)) / real'(write_last[s] - write_first[s] + 1), write_rate(s),
                stall_cycles_of(s), stall_count(s) - stall_cycles_of(s));
       if (write_rate(s) < lowest) lowest = write_rate(s);
     end
     $display("FIGURE stream_busy_pct %0.2f", lowest);
     $display("FIGURE hits_per_cycle %0.3f", real'(hit_total) / real'(last_beat_cycle - first_beat_cycle + 1));
-    if (lowest < 98.0) fail($sformatf("a stream was busy %0.2f%% of its cycles, below 98%%", lowest));
+    if (lowest < 97.0) fail($sformatf("a stream was busy %0.2f%% of its cycles, below 97%%", lowest));
   endtask
 
   // One stream alone at two hits every cycle must never wait
