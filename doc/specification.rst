@@ -278,10 +278,16 @@ more, across slice boundaries: single-hit regions at exactly 16 bits per hit
 (a 6-bit column, a 22-bit region with a row and three 12-bit neighbour
 regions in 64 bits) keep one slice per cycle.
 
+The loop commits a region only when the region queue ahead of the expander
+has room for it. A 16-hit region holds the expander for eight cycles, while
+a 24-bit slice brings a 22-bit single-hit region nearly every cycle. The
+queue therefore has eight slots, so that the loop goes on committing behind
+such a region.
+
 ``SLICE_BITS`` is 24 to 32. A stream decodes ``SLICE_BITS`` payload bits per
-cycle at most, so its rate is ``SLICE_BITS`` times the clock, 2.4 Gbit/s at 32
-bits and 75 MHz. The value was set after the first synthesis to bring the
-block nearest its planned size.
+cycle at most, so its rate is ``SLICE_BITS`` times the clock, 1.8 Gbit/s at
+the delivered 24 bits and 2.4 Gbit/s at 32 bits and 75 MHz. The value was set
+after the first synthesis to bring the block nearest its planned size.
 
 The first estimate of that size was about 38,000 cells. Trial synthesis gave
 167,748 logic cells at a ``SLICE_BITS`` of 32 (run R01) and about 140,000 at
@@ -293,6 +299,46 @@ position of the slice. A speculator that decodes each bit position once is
 smaller, but it needs one more pipeline stage, and the 15-cycle latency
 budget below has no cycle to spare for it. The size limit is twice the
 corrected figure, 280,000 logic cells.
+
+The sustained rates, at least 97% of a slice per cycle at 16 bits per hit,
+hold at the delivered 24 bits. At 32 bits some inputs at 16 bits per hit
+fall below 97%, because 16 bits per hit then asks each stream for two hits
+per cycle, which is exactly the expander's rate, and four such streams fill
+the eight lanes of the hit bus, so the cycles lost at region and tag
+boundaries cannot be made up. The testbench's rate runs give these figures
+for the lowest stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Bits per hit
+     - ``SLICE_BITS`` 24
+     - ``SLICE_BITS`` 32
+   * - one stream, column runs of one 16-hit region and 26 single-hit
+       regions of 22 bits in random order (``dense``)
+     - 16.3
+     - 100.0%
+     - 95.6 to 95.7%
+   * - frames of 15 to 47 hits in the 16-bit pattern above, padded to whole
+       words, one stream (``staging`` with ``+streams=1``)
+     - 17.7
+     - 100.0%
+     - 100.0%
+   * - the same frames on four streams (``staging``)
+     - 17.8
+     - 98.2 to 100.0%
+     - 99.8 to 100.0%
+   * - four streams, one in turn with 120 hits and the others with 40 in
+       each tag (``staging``)
+     - 17.1
+     - 100.0%
+     - 100.0%
+   * - sustained workload, four streams, regions of one to four hits
+       (``workload``)
+     - 16.0
+     - 97.5 to 100.0%
+     - 94.8 to 95.7%
 
 Latency
 ~~~~~~~
@@ -351,6 +397,13 @@ eight lanes, from any streams, lane 0 first. Each stream's hits keep their
 decode order; the order of hits from different streams within a tag is free.
 Hits are read as soon as they are written, so an event larger than the buffer
 is delivered while it is still being decoded.
+
+While a large event holds the current tag, the other streams can read ahead
+only as far as their staging FIFOs reach. Each staging FIFO therefore holds
+64 hits, which keeps every stream at 97% of a 24-bit slice per cycle when, in
+each tag, one stream in turn sends 120 hits and the other three send 40.
+Slices of 29 to 32 bits bring up to 1.9 hits per cycle on that input, so the
+FIFO holds 80 hits there.
 
 Each event table entry is an event (tag, hit count, complete and error flags)
 or an enable-change marker. Markers are taken in table order, so the builder
