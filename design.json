@@ -44,7 +44,6 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
-      "+test=staging",
       "+test=events",
       "+test=silent",
       "+test=tags",

@@ -321,16 +321,16 @@ for the lowest stream:
      - 100.0%
      - 95.6 to 95.7%
    * - frames of 15 to 47 hits in the 16-bit pattern above, padded to whole
-       words, one stream (``staging`` with ``+streams=1``)
+       words, one stream (``+test=staging +streams=1``)
      - 17.7
      - 100.0%
      - 100.0%
-   * - the same frames on four streams (``staging``)
+   * - the same frames on four streams (``dense``)
      - 17.8
      - 98.2 to 100.0%
      - 99.8 to 100.0%
    * - four streams, one in turn with 120 hits and the others with 40 in
-       each tag (``staging``)
+       each tag (``dense``)
      - 17.1
      - 100.0%
      - 100.0%

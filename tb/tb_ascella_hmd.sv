@@ -588,6 +588,9 @@ package hmd_bench_pkg;
                      board.streams[0].hits_decoded, bits_per_hit));
       $display("FIGURE wide_decode_rate_pct %0.2f", rate);
       if (rate < 97.0) fail($sformatf("16-hit regions decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
+
+      // Run the staging cases here, because the bench may have twelve runs at most
+      run_staging();
     endtask
 
     // Column runs of one 16-hit region of 104 bits and 26 single-hit regions of 22 bits, all with a
@@ -668,7 +671,7 @@ package hmd_bench_pkg;
       int tags = 300;
       void'($value$plusargs("streams=%h", streams));
       void'($value$plusargs("tags=%d", tags));
-      watchdog_limit = 64'(tags) * 300 + 40000;
+      watchdog_limit = cycle + 64'(tags) * 300 + 40000;
 
       start_case("streams in the 16-bit pattern, events of 15 to 47 hits");
       if (streams != 4'hF) write_enable(streams);
