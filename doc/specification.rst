@@ -337,8 +337,15 @@ for the lowest stream:
    * - sustained workload, four streams, regions of one to four hits
        (``workload``)
      - 16.0
-     - 97.5 to 100.0%
+     - 95.8 to 100.0%
      - 94.8 to 95.7%
+
+In the sustained workload the lowest stream is the one that carries the
+fewest words over the run. It can run only as far ahead of the others as the
+tag window allows, so its figure follows the random imbalance of the event
+sizes rather than the decoder. At 24 bits the heaviest stream stays at 100.0%,
+and a run whose lightest stream carries 5% fewer words than the heaviest
+gives 95.8%.
 
 Latency
 ~~~~~~~
