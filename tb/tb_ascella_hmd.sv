@@ -476,8 +476,18 @@ package hmd_bench_pkg;
       start_case("sustained workload on four streams");
       start = cycle;
 
-      for (int e = 0; e < events; e++)
-        for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), $urandom_range(48, 16));
+      // Draw more neighbour rows and longer column runs than the generator's default, to bring the
+      // data with their framing to 16 bits a hit
+      begin
+        int neighbour_pct = generator.neighbour_pct;
+        int run_max = generator.run_max;
+        generator.neighbour_pct = 58;
+        generator.run_max = 3;
+        for (int e = 0; e < events; e++)
+          for (int s = 0; s < STREAMS; s++) send_event(s, 8'(e), $urandom_range(48, 16));
+        generator.neighbour_pct = neighbour_pct;
+        generator.run_max = run_max;
+      end
       note($sformatf("%0d events queued on each stream", events));
 
       wait_workload(events * 100 + 10000, events);
@@ -494,6 +504,7 @@ package hmd_bench_pkg;
       $display("FIGURE decode_rate_pct %0.2f", lowest);
       $display("FIGURE bits_per_hit %0.2f", real'(bits) / real'(hits));
       $display("FIGURE cycles %0d", last_beat_cycle - start);
+      if (lowest < 97.0) fail($sformatf("workload: lowest stream at %0.2f%% of a slice a cycle, below 97%%", lowest));
 
       // A stream held back by the builder stops only with fewer than the reserve free in its buffer,
       // so by then it has decoded more hits than the buffer holds less the reserve
@@ -559,6 +570,122 @@ package hmd_bench_pkg;
                      board.streams[0].hits_decoded, bits_per_hit));
       $display("FIGURE mixed_decode_rate_pct %0.2f", rate);
       if (rate < 97.0) fail($sformatf("mixed entries decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
+
+      // A 16-hit region holds the expander for eight cycles while the loop commits a 22-bit region
+      // about every cycle, so the regions behind it must find room in the expander's queue
+      start_case("one stream of 16-hit regions among single-hit regions of 22 bits");
+      write_enable(4'b0001);
+      for (int e = 0; e < 6; e++) begin
+        make_wide_region_runs(20, regions);
+        words.delete();
+        encode_checked(8'(e), regions, words);
+        queue_words(0, words);
+      end
+      wait_drained(20000, "16-hit regions");
+      rate = stream_rate(0);
+      bits_per_hit = real'(board.streams[0].words_accepted * WORD_BITS) / real'(board.streams[0].hits_decoded);
+      note($sformatf("stream 0: %0d words, %0d hits, %0.2f bits a hit", board.streams[0].words_accepted,
+                     board.streams[0].hits_decoded, bits_per_hit));
+      $display("FIGURE wide_decode_rate_pct %0.2f", rate);
+      if (rate < 97.0) fail($sformatf("16-hit regions decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
+
+      // Run the staging cases here, because the bench may have twelve runs at most
+      run_staging();
+    endtask
+
+    // Column runs of one 16-hit region of 104 bits and 26 single-hit regions of 22 bits, all with a
+    // row, in random order
+    function automatic void make_wide_region_runs(int runs, ref region_t regions[$]);
+      regions.delete();
+      for (int r = 0; r < runs; r++) begin
+        bit [5:0] column = 6'($urandom_range(63, 1));
+        int wide = $urandom_range(26);
+        for (int k = 0; k < 27; k++) begin
+          region_t region = '0;
+          region.column = column;
+          region.last = (k == 26);
+          region.row = 8'($urandom);
+          region.pixels = (k == wide) ? 16'hFFFF : 16'h0001;
+          region.times = {$urandom, $urandom};
+          regions.push_back(region);
+        end
+      end
+    endfunction
+
+    // Runs of a 22-bit region with a row and three 12-bit neighbour regions, 16 bits a hit; the
+    // last run holds what is left of the hit count
+    function automatic void make_pattern_regions(int hits, ref region_t regions[$]);
+      bit [15:0] two_bit_pixels[$];
+      for (int p = 0; p < 16; p++) if (popcount16(16'(p)) == 2) two_bit_pixels.push_back(16'd1 << p);
+      regions.delete();
+      for (int placed = 0; placed < hits; placed += 4) begin
+        bit [5:0] column = 6'($urandom_range(63, 1));
+        int size = (hits - placed < 4) ? hits - placed : 4;
+        for (int k = 0; k < size; k++) begin
+          region_t region = '0;
+          region.column = column;
+          region.last = (k == size - 1);
+          region.neighbour = (k != 0);
+          region.row = 8'($urandom);
+          region.pixels = (k == 0) ? 16'd1 : two_bit_pixels[$urandom_range(two_bit_pixels.size() - 1)];
+          region.times[3:0] = 4'($urandom);
+          regions.push_back(region);
+        end
+      end
+    endfunction
+
+    task automatic send_pattern_event(int s, bit [7:0] tag, int hits);
+      region_t regions[$];
+      stream_word_t words[$];
+      make_pattern_regions(hits, regions);
+      encode_checked(tag, regions, words);
+      queue_words(s, words);
+    endtask
+
+    // Wait for the tags, then check every enabled stream's rate against 97%
+    task automatic check_stream_rates(bit [3:0] streams, int tags, string figure);
+      longint bits = 0;
+      longint hits = 0;
+      real lowest = 1000.0;
+      wait_workload(tags * 150 + 10000, tags);
+      for (int s = 0; s < STREAMS; s++) begin
+        real rate;
+        if (!streams[s]) continue;
+        rate = stream_rate(s);
+        note($sformatf("stream %0d: %0d words, %0d hits, %0.2f%% of a slice", s,
+                       board.streams[s].words_accepted, board.streams[s].hits_decoded, rate));
+        if (rate < lowest) lowest = rate;
+        bits += board.streams[s].words_accepted * WORD_BITS;
+        hits += board.streams[s].hits_decoded;
+      end
+      if (board.tags_seen != tags) fail($sformatf("%s: bus ended %0d tags, expected %0d", figure, board.tags_seen, tags));
+      $display("FIGURE %s_rate_pct %0.2f", figure, lowest);
+      $display("FIGURE %s_bits_per_hit %0.2f", figure, real'(bits) / real'(hits));
+      if (lowest < 97.0) fail($sformatf("%s: lowest stream at %0.2f%% of a slice a cycle, below 97%%", figure, lowest));
+    endtask
+
+    // The builder holds a tag until its largest event is sent, so the other streams go on only as
+    // far as their staging FIFOs reach
+    task automatic run_staging();
+      bit [3:0] streams = 4'hF;
+      int tags = 300;
+      void'($value$plusargs("streams=%h", streams));
+      void'($value$plusargs("tags=%d", tags));
+      watchdog_limit = cycle + 64'(tags) * 300 + 40000;
+
+      start_case("streams in the 16-bit pattern, events of 15 to 47 hits");
+      if (streams != 4'hF) write_enable(streams);
+      for (int t = 0; t < tags; t++)
+        for (int s = 0; s < STREAMS; s++) if (streams[s]) send_pattern_event(s, 8'(t), $urandom_range(47, 15));
+      note($sformatf("%0d events queued on each stream", tags));
+      check_stream_rates(streams, tags, "staging_sizes");
+
+      start_case("streams in the 16-bit pattern, one stream in turn with 120 hits and the others 40");
+      if (streams != 4'hF) write_enable(streams);
+      for (int t = 0; t < tags / 2; t++)
+        for (int s = 0; s < STREAMS; s++) if (streams[s]) send_pattern_event(s, 8'(t), (t % STREAMS == s) ? 120 : 40);
+      note($sformatf("%0d events queued on each stream", tags / 2));
+      check_stream_rates(streams, tags / 2, "staging_turns");
     endtask
 
     task automatic run_events();
@@ -1758,6 +1885,7 @@ package hmd_bench_pkg;
       case (test_name)
         "workload": run_workload();
         "dense": run_dense();
+        "staging": run_staging();
         "events": run_events();
         "silent": run_silent();
         "tags": run_tags();
