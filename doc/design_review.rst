@@ -23,7 +23,7 @@ the requirements added R10 to R14. The last column names the testbench run
      - serious
      - The builder reads every buffer ahead into a staging FIFO and packs the
        current tag's hits from any stream into any of the eight lanes.
-     - ``workload``, ``events``
+     - ``workload``, ``events``, ``dense`` (four streams of unequal events)
    * - R2
      - Tag and column fields take selects of the boundary loop. A word with a
        tag, a column, three regions and an end field takes four cycles.
