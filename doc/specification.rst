@@ -269,7 +269,9 @@ Boundary loop and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Speculated slices wait in a short queue ahead of the loop, which is bypassed
-when empty. The loop keeps an offset into the head slice. Each cycle it
+when empty. A newer copy of a queued slice is stored over the older copy, and
+a copy of a slice that the loop has passed is discarded. The loop keeps an
+offset into the head slice. Each cycle it
 selects the first entry's end from the offset, then the second entry's end
 from the first one's, and the second select may take an entry that starts in
 the following slice. A slice is retired when the offset passes its end. Two

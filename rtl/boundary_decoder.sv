@@ -86,13 +86,15 @@ module boundary_decoder #(
   logic [1:0]               slot_clk;
   logic                     read_slot;
   logic                     write_slot;
+  logic                     store_slot;
   logic [1:0]               count;
   logic                     push;
+  logic                     renew;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_slot == slot)),
+      .enable      (push && (store_slot == slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[slot])
     );
@@ -231,7 +233,7 @@ module boundary_decoder #(
       if (!rst_n) begin
         enter  <= 1'b0;
         passed <= 1'b0;
-      end else if (push && write_slot == slot) begin
+      end else if (push && store_slot == slot) begin
         enter  <= (pushed_distance < 8'(window_now));
         passed <= pushed_distance[7];
       end else begin
@@ -554,7 +556,7 @@ module boundary_decoder #(
   logic       run_steps;
   logic       retire_only;
   logic       first_taken;
-  logic       queue_drop;
+  logic       head_wait;
   logic [1:0] pops;
   logic [7:0] final_end;
   logic [1:0] final_state;
@@ -568,7 +570,7 @@ module boundary_decoder #(
   assign run_steps = !hold && !close_pending && head_valid && (offset < 8'(S)) && flow_ok;
   assign first_taken = run_steps && (first_step != STEP_NONE) && !first_stall
                        && (3'(items_first) <= region_credit);
-  assign queue_drop = run_steps && first_wait;
+  assign head_wait = run_steps && first_wait;
   assign final_end = (first_taken && second_taken) ? second_end : first_end;
   assign final_state = (first_taken && second_taken) ? second_state : first_state;
 
@@ -593,12 +595,25 @@ module boundary_decoder #(
     end
   end
 
-  // Queue pointers
+  // Store a newer copy of a queued slice over the older one, so that the
+  // queue never holds two copies and the loop never waits on the older one
+  // while the newer one is queued behind it. A copy that lands in a slot
+  // popped in the same cycle is stale and is lost with that slot. A copy of
+  // a slice that the loop has passed is taken and not stored, so that it
+  // never blocks the queue behind the head.
+  logic head_match;
+  logic next_match;
+  logic record_stale;
   logic queue_room;
 
-  assign queue_room = queue_drop || (2'(count - pops) < 2'd2);
+  assign head_match = (count != 0) && (slot_sequence[head_slot] == record_sequence);
+  assign next_match = (count == 2) && (slot_sequence[next_slot] == record_sequence);
+  assign renew = head_match || next_match;
+  assign record_stale = (4'(expected - record_sequence) - 4'd1 < 4'd8);
+  assign store_slot = head_match ? head_slot : next_match ? next_slot : write_slot;
+  assign queue_room = renew || record_stale || (2'(count - pops) < 2'd2);
   assign record_ready = queue_room && !flush;
-  assign push = record_valid && record_ready;
+  assign push = record_valid && record_ready && !record_stale;
 
   always_ff @(posedge stream_clk) begin
     if (!rst_n || flush) begin
@@ -606,14 +621,9 @@ module boundary_decoder #(
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
     end else begin
-      write_slot <= write_slot ^ push;
-      if (queue_drop) begin
-        read_slot <= write_slot;
-        count     <= 2'(push);
-      end else begin
-        read_slot <= read_slot ^ pops[0];
-        count     <= 2'(count - pops + 2'(push));
-      end
+      write_slot <= write_slot ^ (push && !renew);
+      read_slot  <= read_slot ^ pops[0];
+      count      <= 2'(count - pops + 2'(push && !renew));
     end
   end
 
@@ -657,7 +667,7 @@ module boundary_decoder #(
         expected <= 4'(expected + 4'(passed));
         base     <= 9'(base + 9'(passed) * 9'(S));
       end
-      starved <= (!head_valid && !retire_only) || queue_drop;
+      starved <= (!head_valid && !retire_only) || head_wait;
     end
   end
 
@@ -751,8 +761,13 @@ module boundary_decoder #(
   end
 
   // Take the bits past the head slice from the next slice's window when it
-  // is queued, because it went out later and can hold words that the head's
-  // window still lacked
+  // reaches as far as the head's, because it can hold words that the head's
+  // window still lacked. A renewed head can reach further than a next slice
+  // that went out ahead of it, and then keeps its own bits.
+  logic next_reaches;
+
+  assign next_reaches = next_valid && (9'(S) + 9'(slot_bits[next_slot]) >= 9'(head_bits));
+
   always_ff @(posedge stream_clk) begin
     if (|commit_valid) begin
       item_region <= commit_region;
@@ -763,7 +778,7 @@ module boundary_decoder #(
       item_start  <= commit_start;
       item_finish <= commit_finish;
       item_event  <= commit_event;
-      item_window <= next_valid ? {slot_window[head_slot][0:S-1], slot_window[next_slot]}
+      item_window <= next_reaches ? {slot_window[head_slot][0:S-1], slot_window[next_slot]}
                                 : {slot_window[head_slot], slot_window[next_slot][WINDOW_BITS-S:WINDOW_BITS-1]};
     end
   end

@@ -467,7 +467,7 @@ module stream_decoder #(
   // Restart the count whenever the loop still has data of an open frame, or
   // is held by the buffer or the tag window, because a frame is closed only
   // once every accepted word is decoded. A single starved cycle does not show
-  // that, since the loop also starves while a dropped slice is issued again.
+  // that, since the loop also starves while it waits for a partial slice.
   always_ff @(posedge clk) begin
     if (!rst_n || stream_valid || tag_waiting || (!starved && (frame_active || !flow_ok))) begin
       idle_cycles <= '0;

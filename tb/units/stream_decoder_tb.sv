@@ -311,6 +311,12 @@ module stream_decoder_tb;
 
   bit taken = 1'b0;
 
+  // Idle cycles after each accepted word: from the planned list while it
+  // holds any, else drawn from 0 to spacing when spacing is set
+  int  spacing = 0;
+  int  planned_idle[$];
+  int  idle_left = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     taken = stream_valid && stream_ready;
@@ -321,12 +327,17 @@ module stream_decoder_tb;
       if (words_accepted == rate_skip) rate_start = cycle;
       last_accept = cycle;
       void'(words.pop_front());
+      if (planned_idle.size() != 0) idle_left = planned_idle.pop_front();
+      else if (spacing != 0) idle_left = next_random(spacing + 1);
     end
   end
 
   always @(posedge clk) begin
     #1;
-    if (drive_enable && words.size() != 0
+    if (idle_left != 0 && !(stream_valid && !taken)) begin
+      idle_left--;
+      stream_valid <= 1'b0;
+    end else if (drive_enable && words.size() != 0
         && ((stream_valid && !taken) || next_random(100) >= gap_percent)) begin
       stream_valid <= 1'b1;
       stream_frame <= words[0][64];
@@ -485,6 +496,9 @@ module stream_decoder_tb;
     current_tag = 8'd0;
     window = 5'd16;
     time_regions = 1'b0;
+    spacing = 0;
+    planned_idle = {};
+    idle_left = 0;
     repeat (3) @(posedge clk);
     #3;
     if (stream_ready !== 1'b0) fail("stream_ready high in reset");
@@ -803,6 +817,133 @@ module stream_decoder_tb;
     if (worst_latency > 15) begin
       fail($sformatf("latency %0d above 15", worst_latency));
       failed_tests++;
+    end
+  endtask
+
+  // Decode one frame of given words by the stream code, and queue its
+  // words and expected hits
+  int decode_position;
+
+  bit decode_short;
+
+  function automatic int take_bits(int width);
+    int value;
+    value = 0;
+    for (int i = 0; i < width; i++) begin
+      if (decode_position >= frame_bits.size()) decode_short = 1'b1;
+      else value = (value << 1) | int'(frame_bits[decode_position]);
+      decode_position++;
+    end
+    return value;
+  endfunction
+
+  function automatic void take_map(int low, int size, ref logic [15:0] mask);
+    bit left;
+    bit right;
+    if (take_bits(1) == 0) begin
+      left = 1'b0;
+      right = 1'b1;
+    end else begin
+      left = 1'b1;
+      right = take_bits(1);
+    end
+    if (size == 2) begin
+      mask[low] = left;
+      mask[low + 1] = right;
+    end else begin
+      if (left) take_map(low, size / 2, mask);
+      if (right) take_map(low + size / 2, size / 2, mask);
+    end
+  endfunction
+
+  // A frame whose words end inside a region is cut by the next frame, so its
+  // complete regions are expected with the error flag.
+  function automatic void expect_words(logic [63:0] data[$]);
+    int tag;
+    int column;
+    int row;
+    int hits;
+    logic [31:0] region[$];
+    frame_bits = {};
+    foreach (data[w]) begin
+      words.push_back({(w == 0), data[w]});
+      word_total++;
+      for (int b = 63; b >= 0; b--) frame_bits.push_back(data[w][b]);
+    end
+    decode_position = 0;
+    decode_short = 1'b0;
+    tag = take_bits(8);
+    row = 0;
+    hits = 0;
+    column = take_bits(6);
+    while (column != 0 && !decode_short) begin
+      bit last;
+      last = 1'b0;
+      while (!last && !decode_short) begin
+        logic [15:0] mask;
+        last = take_bits(1);
+        if (take_bits(1)) row = (row + 1) % 256;
+        else row = take_bits(8);
+        mask = '0;
+        take_map(0, 16, mask);
+        region = {};
+        for (int p = 0; p < 16; p++) begin
+          if (mask[p]) region.push_back({chip_id, 6'(column), 3'(p % 8), 8'(row), 1'(p / 8), 4'(take_bits(4))});
+        end
+        if (!decode_short) begin
+          foreach (region[k]) begin
+            expected_hits.push_back(region[k]);
+            expected_word.push_back(0);
+            expected_last.push_back(1'b0);
+            expected_timed.push_back(1'b0);
+            hits++;
+          end
+        end
+      end
+      if (!decode_short) column = take_bits(6);
+    end
+    entry_kind.push_back(0);
+    entry_tag.push_back(tag);
+    entry_hits.push_back(hits);
+    entry_error.push_back(decode_short);
+    entry_prefix.push_back(1'b0);
+  endfunction
+
+  // Words of one frame with a few idle cycles between them, so that the
+  // loop waits on a partial slice while the aligner moves on
+  task automatic test_spaced();
+    logic [63:0] data[$];
+    $display("test: frames with idle cycles between their words");
+    reset_all();
+    current_tag = 8'd11;
+    expect_words('{64'h0b00000000000000});
+    expect_words('{64'h0caf75c167bac2fd, 64'h75fffd0a7e51b230, 64'h802ff67f75b6474e, 64'hd3efdf3d22855902,
+                   64'h7c5f180b2e5e8818, 64'h6ffffffddaa037df, 64'h4cab1d535c1b9a7d, 64'h44b35c8cdfdeff68,
+                   64'hcb8eae70331ffcfd, 64'hf5e5263f98077655, 64'h280ce855101c1e20});
+    expect_words('{64'h0d00000000000000});
+    if (entry_hits[1] != 81) fail($sformatf("tag 12 frame decodes to %0d hits, not 81", entry_hits[1]));
+    planned_idle = '{0, 0, 2, 1, 5, 4, 5, 0, 0, 0, 0, 0};
+    finish_test("spaced tag 12", 5000);
+
+    reset_all();
+    current_tag = 8'd54;
+    expect_words('{64'h36c9ffbfffd0d331, 64'h0225a7829ecd5487, 64'hf3efff9999f8a3a9, 64'h19c8003150fbfff7,
+                   64'hdf6374237bb2bfdd, 64'hfe5fcec69f6dde4a, 64'h364bea8f57e1ef5e, 64'ha28b144b7f7d7ffd,
+                   64'hba5ad6f93721167f, 64'h35ffb734f1fb560a, 64'ha226f3dea467fada, 64'h14fc99dec6e63091,
+                   64'hff7ff371bb281f02, 64'hafeff7efefc4e0cb});
+    expect_words('{64'h3700000000000000});
+    planned_idle = '{2, 0, 4};
+    finish_test("spaced tag 54", 5000);
+
+    // Dense random frames, 0 to 8 idle cycles after each word
+    for (int round = 0; round < 8; round++) begin
+      reset_all();
+      spacing = 8;
+      for (int e = 0; e < 40; e++) begin
+        random_event(e, 40 + next_random(80), 8 + next_random(9), 50);
+        end_frame(e, 1'b1, 0, 1'b1);
+      end
+      finish_test($sformatf("spaced random %0d", round), 100000);
     end
   endtask
 
@@ -1310,6 +1451,7 @@ module stream_decoder_tb;
     test_rate_workload();
     test_latency();
     test_latency_bursts();
+    test_spaced();
     test_malformed();
     test_timeout_cut();
     test_timeout_held();
