@@ -326,10 +326,9 @@ holds nothing else:
      - 15
 
 There is no margin, so no stage may be added. An assertion in the decoder
-checks the bound on every region whose pipeline was otherwise empty. When the
-region's earlier words arrive just before its last one, their slices go
-first: a 16-hit region whose words arrive back to back has its hits written
-up to 17 cycles after its last word (16 measured at 24- and 32-bit slices).
+checks the bound on every region whose pipeline was otherwise empty. The
+bound also holds for a region whose words arrive back to back on an
+otherwise idle stream, because its own earlier words meet no contention.
 
 Hit buffer
 ~~~~~~~~~~
@@ -654,8 +653,9 @@ back the tag's last hit.
        after a pause
      - 15 cycles
      - the assertion, the ``latency`` run and the unit testbench
-   * - 16-hit region whose words arrive back to back
-     - 17 cycles
+   * - 16-hit region whose words arrive back to back, first in its frame
+       or after a single-hit region of 10 to 14 or 18 to 22 bits
+     - 15 cycles
      - the ``latency`` run and the unit testbench
    * - isolated regions after bursts of 1 to 17 words
      - 15 cycles

@@ -9,9 +9,6 @@ package hmd_bench_pkg;
   localparam int REGION_LATENCY = 15;
   localparam int BUILDER_LATENCY = 6;
 
-  // Region latency when the region's words arrive back to back
-  localparam int BURST_LATENCY = 17;
-
   // Pause before a region's last word, so that the stream's pipeline holds nothing else
   localparam int SETTLE_GAP = 20;
 
@@ -1301,6 +1298,29 @@ package hmd_bench_pkg;
       if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
     endfunction
 
+    // Frame of one column run: a single-hit region of the given size, then a
+    // 16-hit region of 104 bits. The pixel's zero bits each add one map bit.
+    function automatic void burst_frame(bit [7:0] tag, int size, ref stream_word_t words[$], output int last_word);
+      region_t regions[$];
+      region_t region = '0;
+      bit [3:0] pixels_by_zeros [5] = '{4'd15, 4'd14, 4'd12, 4'd8, 4'd0};
+      region.column = 6'($urandom_range(63, 1));
+      region.neighbour = (size <= 14);
+      region.row = 8'($urandom);
+      region.pixels = 16'(1) << pixels_by_zeros[size - (region.neighbour ? 10 : 18)];
+      region.times[3:0] = 4'($urandom);
+      regions.push_back(region);
+      region.last = 1;
+      region.neighbour = 0;
+      region.row = 8'($urandom);
+      region.pixels = 16'hFFFF;
+      region.times = {$urandom, $urandom};
+      regions.push_back(region);
+      words.delete();
+      encode_checked(tag, regions, words);
+      last_word = (14 + size + 104 - 1) / WORD_BITS;
+    endfunction
+
     // Frame whose second region, of 16 hits, ends 8 bits into the third word
     function automatic void mid_word_frame(bit [7:0] tag, ref stream_word_t words[$]);
       region_t regions[$];
@@ -1396,7 +1416,21 @@ package hmd_bench_pkg;
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd4)) tick();
       record = board.streams[0].current;
       wait_drained(3000, "boundary region in a burst");
-      check_latency("boundary region in a burst", record, 1, 1, BURST_LATENCY + BUILDER_LATENCY);
+      check_latency("boundary region in a burst", record);
+
+      note("a single-hit region of 10 to 14 or 18 to 22 bits, then a 16-hit region, every word back to back");
+      for (int size = 10; size <= 22; size++) begin
+        int last_word;
+        if (size > 14 && size < 18) continue;
+        burst_frame(8'(size - 5), size, words, last_word);
+        queue_words(0, words, 0, SETTLE_GAP);
+        while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'(size - 5))) tick();
+        record = board.streams[0].current;
+        wait_drained(3000, "burst after a single-hit region");
+        check_latency($sformatf("16-hit region after a %0d-bit region, words back to back", size), record,
+                      last_word);
+        tick(100);
+      end
 
       note("the worked example of the stream code, tag 0x2A");
       write_tag(12'h02A);

@@ -129,9 +129,9 @@ module stream_decoder_tb;
   int          worst_burst = 0;
   bit          burst_phase = 1'b0;
 
-  // A region whose words arrive back to back may wait for the slices of its
-  // earlier words, up to this many cycles after its last word
-  localparam int BURST_LATENCY = 17;
+  // A region whose words arrive back to back on an idle stream has the
+  // bound of an isolated region
+  localparam int BURST_LATENCY = 15;
   int          timed_regions = 0;
 
   function automatic int next_random(int limit);
@@ -728,6 +728,24 @@ module stream_decoder_tb;
       add_region(e % 2, 1'b0, 77, 16'hffff);
       if (e % 2 == 0) add_region(1'b1, 1'b1, 0, 16'h8000);
       end_frame(e, 1'b1, 0, 1'b1);
+      drive_enable = 1'b1;
+      wait (words.size() == 0);
+      #3;
+      drive_enable = 1'b0;
+      repeat (100) @(posedge clk);
+      #3;
+    end
+    // A single-hit region of 10 to 14 or 18 to 22 bits, then a 16-hit
+    // region, every word back to back. Each zero bit of the pixel's index
+    // adds one map bit.
+    for (int size = 10; size <= 22; size++) begin
+      int pixel[5] = '{15, 14, 12, 8, 0};
+      if (size > 14 && size < 18) continue;
+      begin_frame(size + 14);
+      add_column(1 + next_random(63));
+      add_region(1'b0, size <= 14, next_random(256), 16'(1) << pixel[size - ((size <= 14) ? 10 : 18)]);
+      add_region(1'b1, 1'b0, next_random(256), 16'hffff);
+      end_frame(size + 14, 1'b1, 0, 1'b1);
       drive_enable = 1'b1;
       wait (words.size() == 0);
       #3;
