@@ -53,6 +53,7 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=latency",
+      "+test=spaced",
       "+test=counters"
     ]
   },

@@ -1465,6 +1465,46 @@ package hmd_bench_pkg;
       check_counters("split end fields", status);
     endtask
 
+    // Words of one frame a few cycles apart, so that the loop waits on a partial slice
+    task automatic run_spaced();
+      bit [63:0] table_words[$] = '{64'h0b00000000000000, 64'h0caf75c167bac2fd, 64'h75fffd0a7e51b230,
+                                    64'h802ff67f75b6474e, 64'hd3efdf3d22855902, 64'h7c5f180b2e5e8818,
+                                    64'h6ffffffddaa037df, 64'h4cab1d535c1b9a7d, 64'h44b35c8cdfdeff68,
+                                    64'hcb8eae70331ffcfd, 64'hf5e5263f98077655, 64'h280ce855101c1e20,
+                                    64'h0d00000000000000};
+      int gaps[$] = '{0, 0, 0, 2, 1, 5, 4, 5, 0, 0, 0, 0, 0};
+      bit [255:0] status;
+      watchdog_limit = 30000;
+
+      start_case("frame for tag 12 with its words up to 6 cycles apart");
+      write_enable(4'b0001);
+      write_tag(12'd11);
+      foreach (table_words[i]) begin
+        stream_item_t item;
+        item.data = table_words[i];
+        item.frame = (i <= 1) || (i == 12);
+        item.discard = 0;
+        item.gap = gaps[i];
+        send_queue[0].push_back(item);
+      end
+      wait_drained(3000, "spaced frame");
+      if (board.streams[0].hits_decoded != 81)
+        fail($sformatf("the model decoded %0d hits of tag 12, not 81", board.streams[0].hits_decoded));
+      request_status(status);
+      check_status("spaced frame", status, 14, 4'b0001);
+      check_counters("spaced frame", status);
+
+      start_case("random frames with 0 to 8 idle cycles before each word");
+      write_enable(4'b0001);
+      random_gap = 8;
+      send_tags(4'b0001, 0, 60, 40, 120);
+      random_gap = 0;
+      wait_drained(20000, "spaced random frames");
+      request_status(status);
+      check_status("spaced random frames", status, 60, 4'b0001);
+      check_counters("spaced random frames", status);
+    endtask
+
     // Drive every status counter past its ceiling with one-word frames
     task automatic run_counters();
       bit [255:0] status;
@@ -1538,6 +1578,7 @@ package hmd_bench_pkg;
         "backpressure": run_backpressure();
         "malformed": run_malformed();
         "latency": run_latency();
+        "spaced": run_spaced();
         "counters": run_counters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
