@@ -53,7 +53,6 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=latency",
-      "+test=spaced",
       "+test=counters"
     ]
   },

@@ -1474,7 +1474,7 @@ package hmd_bench_pkg;
                                     64'h0d00000000000000};
       int gaps[$] = '{0, 0, 0, 2, 1, 5, 4, 5, 0, 0, 0, 0, 0};
       bit [255:0] status;
-      watchdog_limit = 30000;
+      watchdog_limit = cycle + 30000;
 
       start_case("frame for tag 12 with its words up to 6 cycles apart");
       write_enable(4'b0001);
@@ -1575,10 +1575,12 @@ package hmd_bench_pkg;
         "window": run_window();
         "enable": run_enable();
         "reset": run_reset();
-        "backpressure": run_backpressure();
+        "backpressure": begin
+          run_backpressure();
+          run_spaced();
+        end
         "malformed": run_malformed();
         "latency": run_latency();
-        "spaced": run_spaced();
         "counters": run_counters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
