@@ -9,9 +9,6 @@ package hmd_bench_pkg;
   localparam int REGION_LATENCY = 15;
   localparam int BUILDER_LATENCY = 6;
 
-  // Region latency when the region's words arrive back to back
-  localparam int BURST_LATENCY = 17;
-
   // Pause before a region's last word, so that the stream's pipeline holds nothing else
   localparam int SETTLE_GAP = 20;
 
@@ -1691,6 +1688,29 @@ package hmd_bench_pkg;
       if (words.size() != 3 || encoder.bits.size() != 192) fail("boundary frame is not three words");
     endfunction
 
+    // Frame of one column run: a single-hit region of the given size, then a
+    // 16-hit region of 104 bits. The pixel's zero bits each add one map bit.
+    function automatic void burst_frame(bit [7:0] tag, int size, ref stream_word_t words[$], output int last_word);
+      region_t regions[$];
+      region_t region = '0;
+      bit [3:0] pixels_by_zeros [5] = '{4'd15, 4'd14, 4'd12, 4'd8, 4'd0};
+      region.column = 6'($urandom_range(63, 1));
+      region.neighbour = (size <= 14);
+      region.row = 8'($urandom);
+      region.pixels = 16'(1) << pixels_by_zeros[size - (region.neighbour ? 10 : 18)];
+      region.times[3:0] = 4'($urandom);
+      regions.push_back(region);
+      region.last = 1;
+      region.neighbour = 0;
+      region.row = 8'($urandom);
+      region.pixels = 16'hFFFF;
+      region.times = {$urandom, $urandom};
+      regions.push_back(region);
+      words.delete();
+      encode_checked(tag, regions, words);
+      last_word = (14 + size + 104 - 1) / WORD_BITS;
+    endfunction
+
     // Frame whose second region, of 16 hits, ends 8 bits into the third word
     function automatic void mid_word_frame(bit [7:0] tag, ref stream_word_t words[$]);
       region_t regions[$];
@@ -1786,7 +1806,21 @@ package hmd_bench_pkg;
       while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'd4)) tick();
       record = board.streams[0].current;
       wait_drained(3000, "boundary region in a burst");
-      check_latency("boundary region in a burst", record, 1, 1, BURST_LATENCY + BUILDER_LATENCY);
+      check_latency("boundary region in a burst", record);
+
+      note("a single-hit region of 10 to 14 or 18 to 22 bits, then a 16-hit region, every word back to back");
+      for (int size = 10; size <= 22; size++) begin
+        int last_word;
+        if (size > 14 && size < 18) continue;
+        burst_frame(8'(size - 5), size, words, last_word);
+        queue_words(0, words, 0, SETTLE_GAP);
+        while (!(board.streams[0].frame_open && board.streams[0].current.tag == 8'(size - 5))) tick();
+        record = board.streams[0].current;
+        wait_drained(3000, "burst after a single-hit region");
+        check_latency($sformatf("16-hit region after a %0d-bit region, words back to back", size), record,
+                      last_word);
+        tick(100);
+      end
 
       note("the worked example of the stream code, tag 0x2A");
       write_tag(12'h02A);
@@ -1819,6 +1853,46 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("split end fields", status, 10, 4'b0001);
       check_counters("split end fields", status);
+    endtask
+
+    // Words of one frame a few cycles apart, so that the loop waits on a partial slice
+    task automatic run_spaced();
+      bit [63:0] table_words[$] = '{64'h0b00000000000000, 64'h0caf75c167bac2fd, 64'h75fffd0a7e51b230,
+                                    64'h802ff67f75b6474e, 64'hd3efdf3d22855902, 64'h7c5f180b2e5e8818,
+                                    64'h6ffffffddaa037df, 64'h4cab1d535c1b9a7d, 64'h44b35c8cdfdeff68,
+                                    64'hcb8eae70331ffcfd, 64'hf5e5263f98077655, 64'h280ce855101c1e20,
+                                    64'h0d00000000000000};
+      int gaps[$] = '{0, 0, 0, 2, 1, 5, 4, 5, 0, 0, 0, 0, 0};
+      bit [255:0] status;
+      watchdog_limit = cycle + 30000;
+
+      start_case("frame for tag 12 with its words up to 6 cycles apart");
+      write_enable(4'b0001);
+      write_tag(12'd11);
+      foreach (table_words[i]) begin
+        stream_item_t item;
+        item.data = table_words[i];
+        item.frame = (i <= 1) || (i == 12);
+        item.discard = 0;
+        item.gap = gaps[i];
+        send_queue[0].push_back(item);
+      end
+      wait_drained(3000, "spaced frame");
+      if (board.streams[0].hits_decoded != 81)
+        fail($sformatf("the model decoded %0d hits of tag 12, not 81", board.streams[0].hits_decoded));
+      request_status(status);
+      check_status("spaced frame", status, 14, 4'b0001);
+      check_counters("spaced frame", status);
+
+      start_case("random frames with 0 to 8 idle cycles before each word");
+      write_enable(4'b0001);
+      random_gap = 8;
+      send_tags(4'b0001, 0, 60, 40, 120);
+      random_gap = 0;
+      wait_drained(20000, "spaced random frames");
+      request_status(status);
+      check_status("spaced random frames", status, 60, 4'b0001);
+      check_counters("spaced random frames", status);
     endtask
 
     // Drive every status counter past its ceiling with one-word frames
@@ -1892,7 +1966,10 @@ package hmd_bench_pkg;
         "window": run_window();
         "enable": run_enable();
         "reset": run_reset();
-        "backpressure": run_backpressure();
+        "backpressure": begin
+          run_backpressure();
+          run_spaced();
+        end
         "malformed": run_malformed();
         "latency": run_latency();
         "counters": run_counters();
