@@ -172,11 +172,16 @@ check-floorplan: $(FLOW_DIR)/5_stitch.odb $(call content,scripts/check_floorplan
 BENCH_CELLS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 bench: $(call content,$(SOURCES)) $(call content,$(BENCH_SOURCES)) $(call content,tb/$(SRAM).sv)
 	mkdir -p build/bench
+	failed=""; \
 	for run in $(BENCH_RUNS); do \
 	  $(SIMULATE) --top $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) \
-	    tb/$(SRAM).sv $(SOURCES) $(BENCH_SOURCES) $${run//,/ } 2>&1 | tee build/bench/run.log || exit 1; \
-	  grep -q '^BENCH PASS' build/bench/run.log && ! grep -q '^BENCH FAIL' build/bench/run.log || exit 1; \
-	done
+	    tb/$(SRAM).sv $(SOURCES) $(BENCH_SOURCES) $${run//,/ } 2>&1 | tee build/bench/run.log; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' build/bench/run.log || grep -q '^BENCH FAIL' build/bench/run.log; then \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
 
 # Own checks on the netlist and the clock tree
 CHECKS := build/checks

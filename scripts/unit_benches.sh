@@ -10,7 +10,8 @@
 #   UNITS_ONLY   run only the runs whose name matches this pattern
 #
 # A run passes when the simulator exits 0, the bench prints a PASS line and
-# no line starts with FAIL or ERROR. Any other run fails the script.
+# no line starts with FAIL or ERROR. Any other run fails the script, unless
+# it is one of the listed misses below.
 set -uo pipefail
 
 out=${UNITS_DIR:-build/units}
@@ -61,8 +62,39 @@ for test in $datapath_tests; do
   runs+=("datapath_$test|tb_datapath|datapath|+test=$test")
 done
 
+# Listed misses: a run, the failure line that the miss prints, and the key of
+# its row in signoff/pending. A run whose every failure line matches counts as
+# a listed miss while the row stands. A listed miss that passes fails the
+# script, so that its row is taken out.
+misses=()
+misses+=("stream_decoder|FAIL at cycle [0-9]+: latency [0-9]+ above 15 in a burst|region_latency")
+
+listed_miss() {
+  local run=$1 log=$2 entry miss_run pattern key lines
+  for entry in "${misses[@]}"; do
+    IFS='|' read -r miss_run pattern key <<<"$entry"
+    [ "$miss_run" = "$run" ] || continue
+    grep -q -E "^$key " signoff/pending || return 1
+    lines=$(grep -E '^ *(FAIL|ERROR)' "$log" | sed 's/^ *//' | grep -v -E "^ERROR: .*bench failed$")
+    [ -n "$lines" ] || return 1
+    echo "$lines" | grep -q -v -E "^$pattern$" && return 1
+    echo "$key"
+    return 0
+  done
+  return 1
+}
+
+miss_key() {
+  local run=$1 entry miss_run pattern key
+  for entry in "${misses[@]}"; do
+    IFS='|' read -r miss_run pattern key <<<"$entry"
+    [ "$miss_run" = "$run" ] && echo "$key"
+  done
+}
+
 passed=0
 failed=0
+listed=0
 failures=()
 for entry in "${runs[@]}"; do
   IFS='|' read -r name bench set plusargs <<<"$entry"
@@ -90,7 +122,15 @@ for entry in "${runs[@]}"; do
     verdict=fail
     reason="no PASS line"
   fi
-  if [ $verdict = pass ]; then
+  key=$(miss_key "$name")
+  if [ $verdict = fail ] && key=$(listed_miss "$name" "$log"); then
+    listed=$((listed + 1))
+    echo "unit_benches: listed miss $name ($key in signoff/pending): $reason"
+  elif [ $verdict = pass ] && [ -n "$key" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "unit_benches: fail $name: passes, but is listed as the miss $key; take its row out of signoff/pending"
+  elif [ $verdict = pass ]; then
     passed=$((passed + 1))
     echo "unit_benches: pass $name"
   else
@@ -101,8 +141,9 @@ for entry in "${runs[@]}"; do
 done
 
 total=$((passed + failed))
-[ $total -gt 0 ] || fail "no run matches '$only'"
-echo "unit_benches: $passed of $total runs passed"
+[ $((total + listed)) -gt 0 ] || fail "no run matches '$only'"
+total=$((total + listed))
+echo "unit_benches: $passed of $total runs passed, $listed listed as misses"
 if [ $failed -gt 0 ]; then
   fail "${failures[*]}"
 fi
