@@ -533,6 +533,7 @@ package hmd_bench_pkg;
       region_t regions[$];
       stream_word_t words[$];
       real rate;
+      real lowest;
       real bits_per_hit;
       watchdog_limit = 50000;
       start_case("one stream at 16 bits a hit, single-hit regions");
@@ -569,22 +570,27 @@ package hmd_bench_pkg;
       if (rate < 97.0) fail($sformatf("mixed entries decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
 
       // A 16-hit region holds the expander for eight cycles while the loop commits a 22-bit region
-      // about every cycle, so the regions behind it must find room in the expander's queue
-      start_case("one stream of 16-hit regions among single-hit regions of 22 bits");
-      write_enable(4'b0001);
-      for (int e = 0; e < 6; e++) begin
-        make_wide_region_runs(20, regions);
-        words.delete();
-        encode_checked(8'(e), regions, words);
-        queue_words(0, words);
+      // about every cycle, so the regions behind it must find room in the expander's queue. Run each
+      // stream alone in turn, so that every decoder's queue fills.
+      lowest = 1000.0;
+      for (int s = 0; s < STREAMS; s++) begin
+        start_case($sformatf("stream %0d alone, 16-hit regions among single-hit regions of 22 bits", s));
+        write_enable(4'(1 << s));
+        for (int e = 0; e < 6; e++) begin
+          make_wide_region_runs(20, regions);
+          words.delete();
+          encode_checked(8'(e), regions, words);
+          queue_words(s, words);
+        end
+        wait_drained(20000, "16-hit regions");
+        rate = stream_rate(s);
+        bits_per_hit = real'(board.streams[s].words_accepted * WORD_BITS) / real'(board.streams[s].hits_decoded);
+        note($sformatf("stream %0d: %0d words, %0d hits, %0.2f bits a hit, %0.2f%%", s, board.streams[s].words_accepted,
+                       board.streams[s].hits_decoded, bits_per_hit, rate));
+        if (rate < 97.0) fail($sformatf("stream %0d decoded 16-hit regions at %0.2f%% of a slice a cycle, below 97%%", s, rate));
+        if (rate < lowest) lowest = rate;
       end
-      wait_drained(20000, "16-hit regions");
-      rate = stream_rate(0);
-      bits_per_hit = real'(board.streams[0].words_accepted * WORD_BITS) / real'(board.streams[0].hits_decoded);
-      note($sformatf("stream 0: %0d words, %0d hits, %0.2f bits a hit", board.streams[0].words_accepted,
-                     board.streams[0].hits_decoded, bits_per_hit));
-      $display("FIGURE wide_decode_rate_pct %0.2f", rate);
-      if (rate < 97.0) fail($sformatf("16-hit regions decoded at %0.2f%% of a slice a cycle, below 97%%", rate));
+      $display("FIGURE wide_decode_rate_pct %0.2f", lowest);
 
       // Run the staging cases here, because the bench may have twelve runs at most
       run_staging();
