@@ -300,7 +300,9 @@ speculator's tree levels, which decode an entry's length at every look-ahead
 position of the slice. A speculator that decodes each bit position once is
 smaller, but it needs one more pipeline stage, and the 15-cycle latency
 budget below has no cycle to spare for it. The size limit is twice the
-corrected figure, 280,000 logic cells.
+corrected figure, 280,000 logic cells. The eight-slot region queues and the
+64-entry staging FIFOs bring the frozen RTL to 162,402 logic cells and
+25,620 flops (run R17).
 
 The sustained rates, at least 97% of a slice per cycle at 16 bits per hit,
 hold at the delivered 24 bits. At 32 bits some inputs at 16 bits per hit
@@ -624,9 +626,8 @@ Floorplan
 ---------
 
 The outline is a 4:3 rectangle at 44% starting utilization, which is the
-synthesized standard-cell area plus the macro area over the core area. It was
-sized once, from the frozen RTL's synthesis (run R06), and is fixed from then
-on:
+synthesized standard-cell area plus the macro area over the core area. It is
+sized from the frozen RTL's synthesis (run R17), and is fixed from then on:
 
 .. list-table::
    :header-rows: 1
@@ -634,17 +635,17 @@ on:
    * - Quantity
      - Value
    * - standard cells after synthesis
-     - 1,185,910 um2
+     - 1,442,531 um2
    * - eight macros
      - 2,276,308 um2
    * - core area at 44%
-     - 7,868,677 um2
+     - 8,451,907 um2
    * - core width, 4:3, on the 0.46 um site grid
-     - 3238.86 um (7,041 sites)
+     - 3357.08 um (7,298 sites)
    * - core height, on the 2.72 um row grid
-     - 2428.96 um (893 rows)
+     - 2518.72 um (926 rows)
    * - die, with margins of 10.12 um and 10.88 um
-     - 3259.10 x 2450.72 um (7.987 mm2)
+     - 3377.32 x 2540.48 um (8.580 mm2)
 
 The floorplan takes the core as these numbers, so a later synthesis cannot
 move the outline. It still prints the utilization, and the floorplan check
@@ -750,17 +751,13 @@ look-ahead slice, so the mutant's skip can fall only at the tail of a
 back-to-back burst of 8 words after the last one. The last regions of that
 burst then reach the buffer up to 3 cycles later. These regions wait behind
 the words of other regions, and this specification gives no cycle bound for
-them. The 15- and 17-cycle bounds apply only to a pipeline that holds nothing
-but the region. The sustained rates do not change, because with every valid
+them. The 15-cycle bound applies only to a pipeline that holds nothing but
+the region and its own earlier words. The sustained rates do not change, because with every valid
 held high the bit buffer stays full and no partial slice is sent. The hits,
 their order and the table entries are the same.
 
 The specification therefore cannot tell the mutant from the design, and no
-test written from it can catch it. A copy of the aligner without the
-look-ahead rule at all, run by hand, also passes every test of the unit
-testbench and the testbench's ``latency``, ``dense`` and ``workload`` runs.
-Its back-to-back 16-hit regions take up to 2 cycles longer than the design's
-and stay within the 17-cycle bound.
+test written from it can catch it.
 
 The unit testbench's test of isolated regions after bursts of 1 to 17 words
 reaches the state in which the mutant skips a slice, an isolated word

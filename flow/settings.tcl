@@ -20,7 +20,7 @@ set netlist build/synth/ascella_hmd.v
 set utilization 0.44
 set aspect_ratio [expr {3.0 / 4.0}]
 set site unithd
-set core_size {3238.86 2428.96}
+set core_size {3357.08 2518.72}
 set core_margin {10.12 10.88}
 # Macros stand 40 um in from the core edge rather than flush with it. The
 # row left between the edge and the 20 um halo is 20 um long, above the 14 um
