@@ -42,8 +42,12 @@ set eco_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 # Hold at the fast corner on the start database
 # The round stops when its own fast extraction gives a worst hold slack
-# higher than the start parasitics by more than this, in ns.
-set eco_hold_tolerance 0.002
+# higher than the start parasitics by more than this, in ns. On the R17
+# layout the kit's smallest-interconnect rules read the start's worst hold
+# 9.2 ps kinder than the sign-off's fast extraction, and the platform's rules
+# 7.5 ps, so no rule set meets 2 ps there. The tolerance covers the 9.2 ps,
+# and the round's hold margin of 50 ps stays well above it.
+set eco_hold_tolerance 0.010
 
 # Share of the cells that one round may add, resize, move or remove
 set eco_max_touched_pct 3.0
