@@ -475,6 +475,9 @@ two cycles earlier, and enters the event one cycle later:
      - the tag is passed: the frame is accepted, its hits are dropped, and
        the stream's discard counter counts it
 
+While a tag waits ahead of the window, its stream takes at most 8 words of
+that frame (the input register, the skid buffer, the 256-bit bit buffer and
+the slices ahead of the boundary loop) and then holds ``streamN_ready`` low.
 A stream whose next frame waits because its tag is ahead of the window is
 finished with the current tag, and counts as holding an event for the other
 streams' missing timers. When every stream waits so, the builder steps

@@ -25,6 +25,10 @@ package hmd_bench_pkg;
   // Slack for the frame's first words and the tag decode, far below one timeout a tag
   localparam int AHEAD_MARGIN = 64;
 
+  // Words that a stream can take of a frame that it does not decode: input register, skid buffer,
+  // 256-bit bit buffer, and two more words for the slices between the bit buffer and the loop
+  localparam int HELD_WORDS = 2 + 256 / 64 + 2;
+
   // Cycles from a status request to its beat when no tag is being sent
   localparam int QUIET_STATUS_CYCLES = 20;
   localparam int COUNTER_MAX = 1023;
@@ -946,6 +950,51 @@ package hmd_bench_pkg;
       request_status(status);
       check_status("all streams ahead at window 2", status, 21, 4'hF);
       check_counters("all streams ahead at window 2", status);
+
+      // Send stream 0's first frame after reset ahead of the window, so that the first slot of its
+      // decoder's slice queue holds the tag through a long stall
+      start_case("window 4: stream 0 sends tag 6 first while stream 1 holds tag 0 open");
+      config_write(4'd5, 12'd4);
+      write_enable(4'b0011);
+      send_event(1, 8'd0, 200, 0, 0, 3);
+      wait_frame(1, 8'd0);
+      send_event(0, 8'd6, 150);
+      for (int t = 1; t <= 6; t++) send_event(1, 8'(t), 16);
+      check_held_stall(0, 8'd6, 1, 8'd0, "held tag");
+      request_status(status);
+      check_status("held tag", status, 7, 4'b0011);
+      check_counters("held tag", status);
+    endtask
+
+    // Count the words of a waiting frame that a stream takes while another stream keeps an earlier tag open
+    task automatic check_held_stall(int s, bit [7:0] tag, int other, bit [7:0] open_tag, string label);
+      event_record waiting = null;
+      event_record holder = null;
+      longint start = cycle;
+      int early = 0;
+      while ((waiting == null || holder == null) && cycle - start < 2000) begin
+        foreach (board.streams[s].records[i])
+          if (board.streams[s].records[i].tag == tag) waiting = board.streams[s].records[i];
+        foreach (board.streams[other].records[i])
+          if (board.streams[other].records[i].tag == open_tag) holder = board.streams[other].records[i];
+        tick();
+      end
+      wait_drained(20000, label);
+      if (waiting == null || holder == null) begin
+        fail($sformatf("%s: no frame of tag %0d on stream %0d or of tag %0d on stream %0d", label, tag, s,
+                       open_tag, other));
+        return;
+      end
+      if (waiting.word_cycles.size() <= 2 * HELD_WORDS
+          || waiting.first_word_cycle + 2 * waiting.word_cycles.size() > holder.last_word_cycle)
+        fail($sformatf("%s: stimulus: frame of %0d words from cycle %0d, open frame ends at cycle %0d", label,
+                       waiting.word_cycles.size(), waiting.first_word_cycle, holder.last_word_cycle));
+      foreach (waiting.word_cycles[i]) if (waiting.word_cycles[i] < holder.last_word_cycle) early++;
+      note($sformatf("%s: stream %0d took %0d of %0d words of tag %0d while tag %0d was open", label, s, early,
+                     waiting.word_cycles.size(), tag, open_tag));
+      if (early > HELD_WORDS)
+        fail($sformatf("%s: stream %0d took %0d words of tag %0d ahead of the window, at most %0d", label, s, early,
+                       tag, HELD_WORDS));
     endtask
 
     // Deliver a tag that the given streams sent ahead of the window, and time its first beat when
