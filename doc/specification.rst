@@ -771,22 +771,15 @@ slices of 24 and 32 bits, and with the mutant 2 of its 704 hits are written
 RTL and layout freeze
 ---------------------
 
-The RTL is frozen at commit 977c452. From then on an RTL change needs a
+The RTL is frozen at commit 7cb28ae. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is named with that
-reason in its commit message. One change has been made since. Commit c45c69f
-qualifies the extractor's ``start_range`` assertion by reset, which needs the
-reset at the extractor's ports, because a run from a random state failed the
-assertion while in reset. Synthesis gives the same netlist, byte for byte,
-before and after it. The outline is frozen with it: the die is
-3259.10 x 2450.72 um (7.987 mm2), the core 3238.86 x 2428.96 um, and the
-utilization 44.01% at the floorplan and 51.24% in the routed layout (cells,
-taps and macros over the core).
+reason in its commit message. The outline is frozen with it: the die is
+3377.32 x 2540.48 um (8.580 mm2), the core 3357.08 x 2518.72 um, and the
+utilization 43.98% at the floorplan.
 
-The 75 MHz layout is frozen at commit e1b6c9b, the flow that repairs the
-routed layout on its own extraction and checks its limits in OpenROAD (run
-R13). Its netlist, macros, pins and clock tree are the start of every
-78 MHz ECO round, and the 78 MHz sign-off holds them to it. A rebuild of
-that flow from a clean checkout gives these files:
+The 75 MHz layout is frozen at commit 7248f2b (run R17). Its netlist,
+macros, pins and clock tree are the start of every 78 MHz ECO round, and the
+78 MHz sign-off holds them to it. The flow at that commit gives these files:
 
 .. list-table::
    :header-rows: 1
@@ -794,9 +787,10 @@ that flow from a clean checkout gives these files:
    * - File
      - SHA-256
    * - ``build/flow/final.def``
-     - ``bd8fdd03efe33e03596a4521c9f01aec46a6b03697da2914169362a2614e6587``
+     - ``9e091c677505c50d866f17ce8c0205113670bf1400752633294dbfc081b9dc3c``
    * - ``build/flow/final.v``
-     - ``62496a52cc76166bdc810bc5c30d8b71dee4728c6fd80156181578bf180b9122``
+     - ``d583ac4cd645f7da757c384777510815c749499c7ce9bfd86dca24774d5a51a1``
 
-The layout frozen before it, R08's (final DEF ``24efc26b...``), stays
-buildable from release 1.0's own commit.
+The layouts frozen before it stay buildable from their releases' own
+commits: R13's (final DEF ``bd8fdd03...``) from release 1.1 and R08's
+(``24efc26b...``) from release 1.0.
