@@ -2,7 +2,7 @@ Ascella-HMD integration
 =======================
 
 Ascella-HMD is delivered as one flat sky130hd hard block, ``ascella_hmd``, of
-3259.10 x 2450.72 um. It has one clock, ``clk``, and one supply pair, ``VDD``
+3377.32 x 2540.48 um. It has one clock, ``clk``, and one supply pair, ``VDD``
 and ``VSS``, on met5 straps across the block. Its 562 stream, configuration
 and hit pins lie on the south edge and its 36 clock, reset and scan pins on
 the west edge. The block is delivered in two revisions with the same pins,
@@ -13,14 +13,19 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-Both revisions of release 1.1 come from one layout. The 75 MHz layout of
-run R13 is signed off and frozen, and the 78 MHz revision is its ECO round 1
-(run R14), which met 12.821 ns without touching a cell, so the two
-revisions share every file of the layout and differ in their constraints.
-The 78 MHz revision's sign-off run passed every check but the frozen one,
-which the sign-off command cannot run on a layout that is its own start.
-The Status section of the Ascella-HMD overview and the release notes
-(:doc:`release_notes`) list the open items.
+Both revisions of release 1.2 come from one layout. The 75 MHz layout of
+run R17 is frozen, and the 78 MHz revision is its ECO round 1 (run R18),
+which met 12.821 ns without touching a cell, so the two revisions share
+every file of the layout and differ only in their constraints. Neither
+revision is signed off. The region latency misses the specification's
+bound of 15 cycles by one cycle when a 16-hit region arrives on
+back-to-back words after a single-hit region of 18 to 22 bits, which
+reaches its buffer in 16 cycles, and the sign-off lists this miss as open.
+The 78 MHz revision's sign-off cannot be complete in any case, because the
+sign-off command's frozen check cannot compare a layout that equals its
+start (``signoff/pending`` lists it under 'tool:'). The Status section of
+the Ascella-HMD overview and the release notes (:doc:`release_notes`) list
+the open items.
 
 Views
 -----
@@ -206,194 +211,194 @@ two layers, the first pin of the run is on the first of them.
      - south
      - met2, met4
      - 64
-     - 210.45
-     - 529.46
+     - 269.33
+     - 588.34
    * - ``stream0_frame``
      - south
      - met2
      - 1
-     - 534.29
+     - 593.17
      -
    * - ``stream0_ready``
      - south
      - met4
      - 1
-     - 539.58
+     - 598.46
      -
    * - ``stream0_valid``
      - south
      - met2
      - 1
-     - 544.41
+     - 603.29
      -
    * - ``stream1_data[0]`` to ``stream1_data[63]``
      - south
      - met4, met2
      - 64
-     - 549.70
-     - 868.25
+     - 608.58
+     - 927.13
    * - ``stream1_frame``
      - south
      - met4
      - 1
-     - 873.54
+     - 932.42
      -
    * - ``stream1_ready``
      - south
      - met2
      - 1
-     - 878.37
+     - 937.25
      -
    * - ``stream1_valid``
      - south
      - met4
      - 1
-     - 883.66
+     - 942.54
      -
    * - ``stream2_data[0]`` to ``stream2_data[63]``
      - south
      - met2, met4
      - 64
-     - 888.49
-     - 1207.50
+     - 947.37
+     - 1266.38
    * - ``stream2_frame``
      - south
      - met2
      - 1
-     - 1212.33
+     - 1271.21
      -
    * - ``stream2_ready``
      - south
      - met4
      - 1
-     - 1217.62
+     - 1276.50
      -
    * - ``stream2_valid``
      - south
      - met2
      - 1
-     - 1222.45
+     - 1281.33
      -
    * - ``stream3_data[0]`` to ``stream3_data[63]``
      - south
      - met4, met2
      - 64
-     - 1227.74
-     - 1546.29
+     - 1286.62
+     - 1605.17
    * - ``stream3_frame``
      - south
      - met4
      - 1
-     - 1551.58
+     - 1610.46
      -
    * - ``stream3_ready``
      - south
      - met2
      - 1
-     - 1556.41
+     - 1615.29
      -
    * - ``stream3_valid``
      - south
      - met4
      - 1
-     - 1561.70
+     - 1620.58
      -
    * - ``cfg_data[0]`` to ``cfg_data[15]``
      - south
      - met2, met4
      - 16
-     - 1566.53
-     - 1642.66
+     - 1625.41
+     - 1701.54
    * - ``cfg_ready``
      - south
      - met2
      - 1
-     - 1647.49
+     - 1706.37
      -
    * - ``cfg_valid``
      - south
      - met4
      - 1
-     - 1652.78
+     - 1711.66
      -
    * - ``hit_data[0]`` to ``hit_data[255]``
      - south
      - met2, met4
      - 256
-     - 1657.61
-     - 2948.14
+     - 1716.49
+     - 3007.02
    * - ``hit_lanes[0]`` to ``hit_lanes[7]``
      - south
      - met2, met4
      - 8
-     - 2952.97
-     - 2988.62
+     - 3011.85
+     - 3047.50
    * - ``hit_last``
      - south
      - met2
      - 1
-     - 2993.45
+     - 3052.33
      -
    * - ``hit_ready``
      - south
      - met4
      - 1
-     - 2998.74
+     - 3057.62
      -
    * - ``hit_status``
      - south
      - met2
      - 1
-     - 3003.57
+     - 3062.45
      -
    * - ``hit_tag[0]`` to ``hit_tag[7]``
      - south
      - met4, met2
      - 8
-     - 3008.86
-     - 3044.05
+     - 3067.74
+     - 3102.93
    * - ``hit_valid``
      - south
      - met4
      - 1
-     - 3049.34
+     - 3108.22
      -
    * - ``clk``
      - west
      - met3
      - 1
-     - 334.90
+     - 379.78
      -
    * - ``rst_n``
      - west
      - met3
      - 1
-     - 329.46
+     - 374.34
      -
    * - ``scan_en``
      - west
      - met3
      - 1
-     - 324.02
+     - 368.90
      -
    * - ``test_mode``
      - west
      - met3
      - 1
-     - 318.58
+     - 363.46
      -
    * - ``scan_in[0]`` to ``scan_in[15]``
      - west
      - met3
      - 16
-     - 313.14
-     - 231.54
+     - 358.02
+     - 276.42
    * - ``scan_out[0]`` to ``scan_out[15]``
      - west
      - met3
      - 16
-     - 226.10
-     - 144.50
+     - 270.98
+     - 189.38
 
 .. End of the pin table
 
@@ -401,11 +406,11 @@ Clock
 -----
 
 The clock root is the pin ``clk`` on the west edge, the northernmost of the
-west pins. It drives a tree of 1,627 buffers and inverters below copies of
-the 99 clock gates, 528 gates in all (run R13), that reaches every register
-and both clock pins of each SRAM. The table gives
-the insertion delay from ``clk`` to the register and SRAM clock pins and its
-spread at both corners, midway between the early and late arrivals.
+west pins. It drives a tree of 3,309 buffers and inverters and 848 clock
+gates (run R17) that reaches every register and both clock pins of each
+SRAM. The table gives the insertion delay from ``clk`` to the register and
+SRAM clock pins and its spread at both corners, midway between the early
+and late arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -416,29 +421,30 @@ spread at both corners, midway between the early and late arrivals.
      - Insertion delay (ns)
      - Skew (ns)
    * - 75 MHz
-     - R13
+     - R17
      - ss_100C_1v60
-     - 4.97 to 5.32
-     - 0.35
+     - 5.134 to 5.625
+     - 0.491
    * - 75 MHz
-     - R13
+     - R17
      - ff_n40C_1v95
-     - 1.82 to 1.96
-     - 0.13
+     - 1.925 to 2.071
+     - 0.146
    * - 78 MHz
-     - R14
+     - R18
      - ss_100C_1v60
-     - 4.97 to 5.32
-     - 0.35
+     - 5.134 to 5.625
+     - 0.491
    * - 78 MHz
-     - R14
+     - R18
      - ff_n40C_1v95
-     - 1.82 to 1.96
-     - 0.13
+     - 1.925 to 2.071
+     - 0.146
 
-The figures come from the project's clock report on the sign-off extraction
-of each run. The ECO round leaves the tree as it is, so both revisions have
-the same tree. Both miss the latency bounds that the
+The figures come from the project's clock report (``make clock-report``) on
+the sign-off extraction of each run. Run R18 touched no cell, so the 78 MHz
+revision has the same tree on the same layout, and its report gives the same
+figures. Both revisions miss the latency bounds that the
 specification derives (2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and
 its skew bound of 0.256 ns at ss_100C_1v60.
 
@@ -506,13 +512,13 @@ corner into ``timing/func_<corner>/summary.txt`` of the views.
      - Mean clock arrival, ss_100C_1v60 (ns)
      - Mean clock arrival, ff_n40C_1v95 (ns)
    * - 75 MHz
-     - R13
-     - 5.120
-     - 1.880
+     - R17
+     - 5.398
+     - 1.993
    * - 78 MHz
-     - R14
-     - 5.120
-     - 1.880
+     - R18
+     - 5.398
+     - 1.993
 
 Reset
 -----
@@ -537,10 +543,10 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop, stitched by location into 16 chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,107 to 1,108 flops,
-17,727 in all, and every one shifts in the scan shift simulation of the
-final netlists of runs R13 and R14. The order of the flops in each chain is that of the
-final netlist.
+``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,601 to 1,602 flops,
+25,620 in all, and every one shifts in the scan shift simulation of the
+final netlist of run R17, which is also the final netlist of run R18. The
+order of the flops in each chain is that of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -598,16 +604,16 @@ is generated from the models by ``scripts/views_shift_table.tcl``
      - ``scan_out`` clock to output, max (ns)
      - Parasitics
    * - ss_100C_1v60
-     - -1.439
-     - 3.874
-     - 6.480
-     - 8.941
+     - -1.251
+     - 4.218
+     - 7.180
+     - 8.805
      - sign-off extraction
    * - ff_n40C_1v95
-     - -0.650
-     - 1.473
-     - 2.338
-     - 3.178
+     - -0.593
+     - 1.585
+     - 2.587
+     - 3.152
      - sign-off extraction
 
 .. End of the scan timing table
@@ -632,29 +638,33 @@ straps, and the SRAMs' met4 rings, are joined to them.
    * - ``VDD``
      - power
      - met5
-     - 89
+     - 92
      - 1.60
      - 27.20
-     - 10.12 to 3248.98
+     - 10.12 to 3367.20
    * - ``VSS``
      - ground
      - met5
-     - 89
+     - 93
      - 1.60
      - 27.20
-     - 10.12 to 3248.98
+     - 10.12 to 3367.20
 
 Feed every strap from the chip's grid at both its west and its east end. The
 straps end 10.12 um inside the block's outline, and the abstract leaves met5
 free outside the straps, so your met5 can reach their ends.
 
-The measured power of the 75 MHz revision is 263.2 mW (run R13, the
-sign-off workload at tt_025C_1v80). At 1.80 V that is 146.2 mA in each rail,
-or 1.64 mA in each strap. The static IR drop of run R13 is 0.051% of the
-supply at most (VSS; VDD 0.045%), with 6 mW taken for each SRAM. That is
-1.7% of the specification's limit of 3% per rail. The 78 MHz revision draws
-271.8 mW (run R14, the same workload at its own period), and its static IR
-drop is 0.051% at most. The chip's grid and the block share that limit,
+The power of the 75 MHz revision is 242.8 mW (run R17, the sign-off
+workload of four streams at 16 bits a hit, at tt_025C_1v80, SRAMs
+included). The sign-off's power check passed, but the run was stopped
+before it wrote its figures, so this is the sum of the check's table of
+instances. At 1.80 V that is 134.9 mA in each rail, or 1.47 mA in each VDD
+strap and 1.45 mA in each VSS strap. The static IR drop of run R17 is
+0.051% of the supply at most (0.911 mV in VDD, and 0.046% in VSS), with
+6 mW taken for each SRAM. That is 1.7% of the specification's limit of 3%
+per rail. The 78 MHz revision draws 252.5 mW (run R18, the same workload at
+its own period, by the same table), and its static IR drop is 0.051% at
+most (0.926 mV in VDD). The chip's grid and the block share that limit,
 because their drops add.
 
 The sign-off's IR analysis feeds every met5 strap along its whole length, so
@@ -667,12 +677,12 @@ chip-level analysis must count that drop in your own share of the 3% limit.
 
 The drop along a strap fed at both ends is an estimate, not a run. The
 technology file's met5 sheet resistance of 0.0285 ohm per square gives a
-strap of 3,238.86 um by 1.60 um a resistance of 57.7 ohm. Each strap carries
-1/89 of the rail's current, spread evenly along its length, and a line fed
-at both ends with an even load drops RI/8 at its middle. At the 75 MHz
-revision's 146.2 mA per rail that is 1.64 mA a strap and about 12 mV (0.66%
-of 1.80 V). The block has not been analysed with its feed at the strap ends
-alone.
+strap of 3,357.08 um by 1.60 um a resistance of 59.8 ohm. Each strap carries
+an equal share of its rail's current, spread evenly along its length, and a
+line fed at both ends with an even load drops RI/8 at its middle. At the
+75 MHz revision's currents per strap that is about 11.0 mV in a VDD strap
+and 10.8 mV in a VSS strap (0.61% and 0.60% of 1.80 V). The block has not
+been analysed with its feed at the strap ends alone.
 
 Routing layers and keep-outs
 ----------------------------
@@ -686,17 +696,26 @@ on met5 as well.
 
 The south pins are reached from below the block on met2 and met4, and the
 west pins from its west on met3. The 562 south pins need a routing channel
-along the whole south edge between x = 210 um and x = 3050 um.
+along the whole south edge between x = 260 um and x = 3110 um.
 
 Pending and unverified
 ----------------------
 
-* The 75 MHz revision passes the release bars. The 78 MHz revision is not
-  signed off and fails them, on the sign-off command's frozen check alone,
-  which cannot compare a layout that equals the 75 MHz freeze byte for byte.
-  Its every other check passes, at the same figures that this guide gives.
+* Neither revision is signed off, because of the one-cycle miss of the
+  region latency that the top of this page describes. The sign-off lists
+  the miss as open, and its coverage and mutant checks are not judged while
+  the latency run fails.
+* The 78 MHz revision's sign-off cannot pass the sign-off command's frozen
+  check, which cannot compare a layout that equals the 75 MHz freeze byte
+  for byte. The sign-off lists this as a limit of the tool.
 * Both revisions' clock trees miss the latency and skew bounds that the
-  specification derives; the clock section gives the figures.
+  specification derives, and the clock section gives the figures.
 * The IR figure takes the straps as fed over their whole length. The drop
   along a strap fed at its ends is an estimate from the technology file, not
   a run (see Supply).
+* The 75 MHz revision's sign-off run was stopped by the machine's
+  out-of-memory killer after every check but routing, goals and record had
+  reported, each of them passed or open on a listed row. Its verdict line
+  and recorded figures are missing.
+* The SRAMs have a typical model only, so every SRAM figure of this guide
+  is an estimate.

@@ -1,6 +1,146 @@
 Ascella-HMD release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 mends five faults of the RTL, holds the region latency and the
+sustained workload to the requirements again, and lays the repaired block
+out once, on an outline derived again from its synthesis. Both revisions
+come from that one layout (run R17), and the 78 MHz revision is its ECO
+round 1 (run R18).
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A frame accepted before a disable is decoded even while its tag waits
+  ahead of the window or on a full table, and its event is delivered whole
+  or closed with its error flag and counted. The decoder used to flush it
+  without a count.
+* Words of one frame that arrive a few cycles apart decode right. The
+  boundary loop keeps the newer copy of a queued slice instead of dropping
+  both copies, and every slice that the aligner has moved past stays queued
+  until the loop has passed it, so the aligner never sends a slice again
+  from ring slots that newer words have overwritten.
+* Status requests that arrive before the status beat is presented on the
+  hit bus merge into it, also while the beat waits in the builder.
+* The region queue ahead of each expander has eight slots (four before), so
+  a stream of 16-hit regions among 22-bit single-hit regions decodes at
+  99.97% of a slice per cycle (96.6% before).
+* The staging FIFOs have 64 entries at a 24-bit slice (16 before) and 80 at
+  29 bits and more, so four streams whose event sizes differ keep at least
+  97% (79.6% before for one stream of 120 hits beside three of 40).
+* Two comments on the reset synchronizer are corrected.
+* The testbench's ``latency`` run and the decoder's unit testbench bound a
+  16-hit region on back-to-back words by 15 cycles again (17 before), and
+  the RTL misses that by one cycle in some cases (listed below).
+* The sustained workload runs all four streams at 16 bits per hit (19.07
+  before), with event sizes drawn for each stream, and fails below 97%. The
+  datapath unit testbench's rate run drives 1.5 hits per cycle.
+* The outline is a 4:3 core at 44% of the repaired RTL: a die of
+  3377.32 x 2540.48 um (8.580 mm2, 7.987 mm2 before).
+* The specification and interface state eleven port-visible rules that a
+  reader had to guess before, among them when a status beat merges, when a
+  table entry frees and that ``TAG`` may be written only while no event is
+  in flight.
+* New tests: the disable cases in the ``enable`` run, the status merging
+  and spaced-word cases in the ``backpressure`` run, the 16-hit region case
+  and four streams of unequal events in the ``dense`` run (each stream's
+  queue in turn), a tag held ahead of the window in the ``window`` run, and
+  spaced and back-to-back words in the decoder's unit testbench. Each fails
+  on the RTL of release 1.1 or on the mutant that it was written for.
+
+Builds of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Final DEF and netlist, SHA-256
+     - Run
+   * - 75 MHz
+     - the flow at commit 7248f2b
+     - 9e091c67..., d583ac4c...
+     - R17
+   * - 78 MHz
+     - ECO round 1 at commit 7472796 on the R17 layout
+     - 9e091c67..., d583ac4c... (the round touched no cell)
+     - R18
+
+The layout has been built once. Release 1.1's layout stays buildable from
+release 1.1's own commit (tag v1.1), and release 1.0's from its own (tag
+v1.0).
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz (R17)
+     - 78 MHz (R18)
+   * - sign-off
+     - no verdict: the run was killed by the out-of-memory killer after
+       every check but routing, goals and record had reported, with bench,
+       coverage, mutants and gatesim open on the latency miss
+     - not signed off: the run ended and recorded its figures, but its
+       verdict line was lost with the build folder; open on the latency
+       miss and the frozen check's 'tool:' row, every other check read up to
+       DRC and LVS passed
+   * - release bars
+     - not run
+     - not run
+   * - setup slack at ss_100C_1v60
+     - +0.529 ns
+     - +0.017 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.145 ns
+     - +0.145 ns
+   * - pins over a slew, load or fanout limit
+     - 0
+     - 0
+   * - ECO cells touched
+     -
+     - 0 of 250,884
+   * - workload power at tt_025C_1v80
+     - 242.8 mW (the power check's instance table)
+     - 252.5 mW (the power check's instance table)
+   * - static IR drop, straps fed over their length
+     - 0.051% (VDD)
+     - 0.051% (VDD)
+   * - clock insertion delay and skew, ss_100C_1v60
+     - 5.13 to 5.63 ns, 0.491 ns
+     - the same tree
+   * - clock insertion delay and skew, ff_n40C_1v95
+     - 1.93 to 2.07 ns, 0.146 ns
+     - the same tree
+
+Open items
+~~~~~~~~~~
+
+* The region latency misses the 15-cycle bound by one cycle: a 16-hit
+  region on back-to-back words after a single-hit region of 18 to 22 bits
+  reaches its buffer in 16 cycles. The sign-off command leaves bench and
+  gate-level simulation open on the ``latency`` run, and does not judge
+  coverage and mutants while a bench run fails.
+* Neither revision has a sign-off verdict of PASS. The 75 MHz run has no
+  verdict or record at all (see above), so ``runs/signoff.csv`` holds
+  release 1.1's figures for it.
+* The 78 MHz revision's frozen check cannot compare a layout that equals
+  its start ('tool:' row).
+* The release bars have not been run.
+* The clock tree misses the bounds that the specification derives.
+* The 75 MHz setup slack at ss is 0.071 ns short of the plan's 0.60 ns
+  repair margin; every endpoint meets 12.821 ns.
+* The sustained workload's lowest stream falls below 97% on one of 20
+  seeds (95.8%), and the rates at a 32-bit slice stay below 97% for some
+  inputs.
+* The IR drop along a strap fed at its ends is an estimate, not a run, and
+  the other weaknesses that the Status section of the README lists.
+
 Release 1.1
 -----------
 

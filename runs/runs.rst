@@ -173,3 +173,33 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 1,693,630 (as R13)
      - 139,933
+   * - :doc:`r16_repaired_rtl_trial`
+     - 8a6d8a5 with the queue and staging sizes
+     - GDS on a trial outline (no sign-off)
+     - +0.577 (13.333 ns, router's extraction)
+     - 0.000
+     - +0.151
+     - 4,796 tracks
+     - 0
+     - 1,452,006
+     - 163,058
+   * - :doc:`r17_repaired_rtl_75mhz`
+     - 7cb28ae
+     - ``make signoff-75mhz``: GDS, sign-off run killed before its verdict
+     - +0.529 (13.333 ns, sign-off)
+     - 0.000
+     - +0.145 (sign-off)
+     - 5,299 tracks
+     - 0
+     - 2,165,270 (R18's sign-off, same layout)
+     - 162,402
+   * - :doc:`r18_eco_round1_78mhz`
+     - 7cb28ae
+     - ECO round 1 at 12.821 ns (no cell touched), GDS, full sign-off run
+     - +0.017 (12.821 ns, sign-off)
+     - 0.000
+     - +0.145 (sign-off)
+     -
+     - 0
+     - 2,165,270 (sign-off)
+     - 162,402

@@ -17,21 +17,26 @@ ascella_hmd,setup_slack_ns,0.528452
 ascella_hmd,synth_cells,142663
 ascella_hmd,timed_endpoints,74397
 ascella_hmd,wire_length_um,9.03716e+06
-ascella_hmd_78mhz,bench_bits_per_hit,19.07
-ascella_hmd_78mhz,bench_cycles,20377
-ascella_hmd_78mhz,bench_decode_rate_pct,99.99
+ascella_hmd_78mhz,bench_bits_per_hit,15.97
+ascella_hmd_78mhz,bench_cycles,17482
+ascella_hmd_78mhz,bench_decode_rate_pct,97.95
 ascella_hmd_78mhz,bench_dense_decode_rate_pct,99.97
 ascella_hmd_78mhz,bench_mixed_decode_rate_pct,99.98
-ascella_hmd_78mhz,cell_area_um2,1.69363e+06
-ascella_hmd_78mhz,core_area_um2,7.86706e+06
-ascella_hmd_78mhz,die_area_um2,7.98714e+06
+ascella_hmd_78mhz,bench_staging_sizes_bits_per_hit,17.81
+ascella_hmd_78mhz,bench_staging_sizes_rate_pct,99.99
+ascella_hmd_78mhz,bench_staging_turns_bits_per_hit,17.07
+ascella_hmd_78mhz,bench_staging_turns_rate_pct,99.99
+ascella_hmd_78mhz,bench_wide_decode_rate_pct,99.97
+ascella_hmd_78mhz,cell_area_um2,2.16527e+06
+ascella_hmd_78mhz,core_area_um2,8.45554e+06
+ascella_hmd_78mhz,die_area_um2,8.58001e+06
 ascella_hmd_78mhz,excepted_endpoints,10
 ascella_hmd_78mhz,exceptions,7
-ascella_hmd_78mhz,hold_slack_ns,0.14714
+ascella_hmd_78mhz,hold_slack_ns,0.145385
 ascella_hmd_78mhz,max_delays_ns,6.4105
 ascella_hmd_78mhz,period_ns,12.821
-ascella_hmd_78mhz,power_mw,271.839
-ascella_hmd_78mhz,setup_slack_ns,0.016442
-ascella_hmd_78mhz,synth_cells,142663
-ascella_hmd_78mhz,timed_endpoints,74397
-ascella_hmd_78mhz,wire_length_um,9.03716e+06
+ascella_hmd_78mhz,power_mw,300.471
+ascella_hmd_78mhz,setup_slack_ns,0.016945
+ascella_hmd_78mhz,synth_cells,165654
+ascella_hmd_78mhz,timed_endpoints,106642
+ascella_hmd_78mhz,wire_length_um,1.10941e+07
