@@ -203,3 +203,13 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 2,165,270 (sign-off)
      - 162,402
+   * - :doc:`r19_rebuilt_layout_routing_timing`
+     - 7cb28ae
+     - layout rebuilt (same DEF and netlist as R17), sign-off routing and timing groups alone
+     - +0.529 (13.333 ns, sign-off)
+     -
+     - +0.145 (sign-off)
+     -
+     - 0
+     - 2,165,270 (as R18)
+     - 162,402

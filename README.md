@@ -51,7 +51,7 @@ ff_n40C_1v95 with propagated clocks on the command's own extraction.
 | Decode rate, four streams of unequal events | at least 97% | 99.99% (sizes 15 to 47 hits), 99.99% (one stream of 120 hits beside three of 40) | the same per cycle | bench `dense` |
 | Region latency to the buffer | at most 15 cycles | missed by one cycle: 16 cycles (22 at the bus against 21) for a 16-hit region on back-to-back words after a single-hit region of 18 to 22 bits; every other case within 15 | the same in cycles | bench `latency`, decoder assertion, decoder unit testbench |
 | Pins | south edge in the hub's order; clock, reset, scan on the west | as specified; in the GDS every signal pin has drawn metal to the die edge, a pin shape and a label | the same layout | floorplan check and views pin check |
-| Layers | signals met1 to met4; power met4 and met5 | as specified | the same layout | floorplan check; the sign-off routing line of R18 was not read |
+| Layers | signals met1 to met4; power met4 and met5 | as specified | the same layout | floorplan check; sign-off routing check passed on the rebuilt layout (R19, routing alone) |
 | Scan | full scan, 16 chains | 16 chains of 1,601 to 1,602 flops, all 25,620 flops shift through | the same netlist | scan shift simulation of the final netlist |
 | Power | reported | 242.8 mW (the power check's instance table; the run stopped before it wrote its figure) | 300.5 mW recorded by the sign-off run: 252.5 mW in the cells and 48 mW for the eight SRAMs at 6 mW each | R17, R18 sign-off workload at tt_025C_1v80 |
 | Static IR drop | 3% per rail with 6 mW per SRAM | 0.051% (VDD), 0.046% (VSS) | 0.051% (VDD), 0.047% (VSS) | R17, R18 sign-off, straps fed over their length |
@@ -87,8 +87,11 @@ routing, goals and record had reported, with bench, coverage, mutants and
 gatesim open on the latency miss and every other check passed, among them
 equivalence, the RTL match, timing, electrical, power, IR drop, DRC and LVS.
 The run wrote no verdict and no record, so `runs/signoff.csv` still holds
-R13's figures for this revision. The same layout's routing is judged by
-R18's run below. A run of routing and goals alone for this revision was
+R13's figures for this revision. In R19 the flow rebuilt the layout from an
+empty build folder with the same DEF and netlist hashes, and the sign-off
+command's routing check, run alone, passed on it (0 router violations);
+its timing group, run alone, passed as well with the same slacks
+(+0.529 ns setup at ss, +0.145 ns hold at ff). A complete recorded run of this revision is still to be made. A run of routing and goals alone for this revision was
 started beside R18's and stopped again when the machine's free memory fell
 to 4 GB.
 
@@ -100,7 +103,8 @@ The 78 MHz revision is ECO round 1 of that layout (R18). The round touched
 no cell, because every endpoint meets 12.821 ns on the 75 MHz sign-off
 extraction (+0.015 ns at ss), so the 78 MHz layout is the 75 MHz one byte
 for byte and the frozen check again cannot compare it with its start
-(the 'tool:' row in `signoff/pending`). `make signoff-78mhz` ran at commit
+(the 'tool:' row in `signoff/pending`; tried again in R19 with the same
+stop). `make signoff-78mhz` ran at commit
 0db89a5:
 
 The run ended and wrote this revision's figures to `runs/signoff.csv`, but
