@@ -207,7 +207,7 @@ streams share the ``event_builder`` and the ``config_unit``.
        empty); a 256-bit bit buffer that presents one slice of ``SLICE_BITS``
        bits per cycle with 117 bits of look-ahead (a tag, a column and the
        longest region from the slice's last offset) and a count of valid bits
-     - 1 stage when the skid buffer is empty
+     - none beyond the input register when the skid buffer is empty
    * - ``length_speculator``
      - for every bit offset of a slice and every context, the length of the
        entry that would start there, and whether all its bits are present
@@ -364,7 +364,7 @@ holds nothing else:
    * - Stage
      - Cycles
    * - aligner, skid buffer empty
-     - 1
+     - 0
    * - speculator
      - 2
    * - boundary loop
@@ -378,12 +378,18 @@ holds nothing else:
    * - SRAM write
      - 1
    * - total
-     - 15
+     - 14
 
-There is no margin, so no stage may be added. An assertion in the decoder
-checks the bound on every region whose pipeline was otherwise empty. The
-bound also holds for a region whose words arrive back to back on an
-otherwise idle stream, because its own earlier words meet no contention.
+The aligner shows the word in its input register to the speculator in the
+cycle in which the word is stored, so an isolated region takes 14 cycles. The
+15th cycle is needed when a region's words arrive back to back on an
+otherwise idle stream. The aligner sends one slice per cycle, and each slice
+whole before the next one, so the slice on which the loop waits can go out
+one cycle after the region's last word arrives. A slice whose frame start
+lies in its last 8 bits holds only that frame's tag after the start, so the
+aligner counts it as whole once the frame's first word is present. No stage
+may be added. An assertion in the decoder checks the bound on every region
+whose pipeline was otherwise empty.
 
 Hit buffer
 ~~~~~~~~~~
@@ -728,7 +734,8 @@ back the tag's last hit.
    * - 16-hit region whose words arrive back to back, first in its frame
        or after a single-hit region of 10 to 14 or 18 to 22 bits
      - 15 cycles
-     - the ``latency`` run and the unit testbench
+     - the ``latency`` run, and the unit testbench with the frame starting
+       0, 8 and 16 bits into a 24-bit slice
    * - isolated regions after bursts of 1 to 17 words
      - 15 cycles
      - the unit testbench

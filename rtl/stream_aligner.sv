@@ -173,7 +173,6 @@ module stream_aligner #(
   assign words_used = 3'(word_count[2:0] - issue_position[8:6]);
   assign ring_room = (words_used < 3'd4);
   assign fill_position = {word_count[2:0], 6'd0};
-  assign present = 9'({word_count[2:0], 6'd0} - issue_position);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -182,6 +181,30 @@ module stream_aligner #(
       word_count <= word_count + 4'd1;
     end
   end
+
+  // Mark the slot that the next word is stored in, when the ring has room
+  // for it from the present issue position. The issue position only moves
+  // forward, so the ring never has less room than this mark shows.
+  logic [3:0] next_count;
+  logic [3:0] open_slot;
+
+  assign next_count = 4'(word_count + 4'(store));
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      open_slot[slot] <= rst_n && !flush && (next_count[1:0] == 2'(slot))
+                         && (3'(next_count[2:0] - issue_position[8:6]) < 3'd4);
+    end
+  end
+
+  // Count the word that is stored in this cycle as present, so that the
+  // window shows it from the input register and the aligner adds no cycle
+  logic       shown;
+  logic [3:0] visible_count;
+
+  assign shown = store && (open_slot != 0);
+  assign visible_count = 4'(word_count + 4'(shown));
+  assign present = 9'({visible_count[2:0], 6'd0} - issue_position);
 
   // Slice that goes out in this cycle: the issue position, or the slice
   // after it once a partial slice went out with new words
@@ -192,15 +215,21 @@ module stream_aligner #(
   logic [8:0] base_present;
 
   assign base = ahead ? next_position : issue_position;
-  assign base_present = 9'({word_count[2:0], 6'd0} - base);
+  assign base_present = 9'({visible_count[2:0], 6'd0} - base);
 
   // Window at the slice
   logic [0:255]                 ring;
   logic [0:255+WINDOW_BITS]     doubled;
   logic [7:0]                   ring_start;
+  logic [63:0]                  ring_data [4];
+  logic [3:0]                   ring_frame;
 
+  // Take the open slot from the input register. Its bits lie past the
+  // present ones unless the word is stored in this cycle.
   for (genvar slot = 0; slot < 4; slot++) begin : g_ring
-    assign ring[slot*64 +: 64] = slot_data[slot];
+    assign ring_data[slot] = open_slot[slot] ? main_data : slot_data[slot];
+    assign ring_frame[slot] = open_slot[slot] ? main_frame : slot_frame[slot];
+    assign ring[slot*64 +: 64] = ring_data[slot];
   end
 
   assign doubled = {ring, ring[0:WINDOW_BITS-1]};
@@ -228,17 +257,26 @@ module stream_aligner #(
     assign position = 9'(boundary) + 9'(64 * index);
     assign slot = 2'(first_word + 3'(index));
     assign issue_frames[index] = (position < 9'(WINDOW_BITS)) && (position < base_present)
-                                 && slot_frame[slot];
+                                 && ring_frame[slot];
   end
 
   assign issue_boundary = boundary;
-  assign issue_tag = slot_data[2'(first_word)][63:56];
+  assign issue_tag = ring_data[2'(first_word)][63:56];
   assign issue_bits = (base_present > 9'(WINDOW_BITS)) ? 8'(WINDOW_BITS) : base_present[7:0];
   assign issue_sequence = ahead ? next_number : slice_number;
   assign issue_valid = (base_present != 0) & ~flush;
 
-  // Advance once a slice went out with its whole window present. Skip to the
-  // loop's head slice when the loop has already passed a partial one.
+  // Count a slice whose frame start lies within its last 8 bits as whole,
+  // because the tag then ends at the slice end and the present bits decide
+  // every entry that starts in the slice
+  logic tag_ends;
+  logic whole;
+
+  assign tag_ends = issue_frames[0] && (boundary >= 6'(SLICE_BITS - 8)) && (boundary < 6'(SLICE_BITS));
+  assign whole = (present >= 9'(WINDOW_BITS)) || tag_ends;
+
+  // Advance once a slice went out whole. Skip to the loop's head slice when
+  // the loop has already passed a partial one.
   logic [8:0] loop_lead;
   logic       jump;
   logic       issued;
@@ -247,7 +285,7 @@ module stream_aligner #(
   assign loop_lead = 9'(loop_base - issue_position);
   assign jump = (loop_lead != 0) && !loop_lead[8];
   assign issued = issue_valid && issue_ready;
-  assign advance = issued && !ahead && (present >= 9'(WINDOW_BITS));
+  assign advance = issued && !ahead && whole;
 
   always_ff @(posedge stream_clk) begin
     if (!rst_n || flush) begin
@@ -281,11 +319,11 @@ module stream_aligner #(
     end else if (ahead) begin
       if (issued) begin
         ahead       <= 1'b0;
-        ahead_words <= word_count;
+        ahead_words <= visible_count;
       end
     end else begin
-      ahead <= issued && (present < 9'(WINDOW_BITS)) && (present > 9'(SLICE_BITS))
-               && (word_count != ahead_words);
+      ahead <= issued && !whole && (present > 9'(SLICE_BITS))
+               && (visible_count != ahead_words);
     end
   end
 

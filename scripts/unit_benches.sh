@@ -67,7 +67,6 @@ done
 # a listed miss while the row stands. A listed miss that passes fails the
 # script, so that its row is taken out.
 misses=()
-misses+=("stream_decoder|FAIL at cycle [0-9]+: latency [0-9]+ above 15 in a burst|region_latency")
 
 listed_miss() {
   local run=$1 log=$2 entry miss_run pattern key lines

@@ -768,6 +768,67 @@ module stream_decoder_tb;
     end
   endtask
 
+  // A 16-hit region first in its frame or after each single-hit region,
+  // every word back to back. One-word frames ahead of it set its first word
+  // to 0, 1 or 2 modulo 3, so that the frame starts 0, 16 or 8 bits into a
+  // 24-bit slice.
+  task automatic test_latency_aligned();
+    int sizes[11] = '{0, 10, 11, 12, 13, 14, 18, 19, 20, 21, 22};
+    int pixel[5] = '{15, 14, 12, 8, 0};
+    int tag;
+    $display("test: latency of back-to-back regions at each frame alignment");
+    reset_all();
+    drive_enable = 1'b0;
+    time_regions = 1'b1;
+    burst_phase = 1'b1;
+    worst_burst = 0;
+    tag = 0;
+    for (int alignment = 0; alignment < 3; alignment++) begin
+      foreach (sizes[i]) begin
+        int size;
+        size = sizes[i];
+
+        // Pad with one-word frames, then let the pipeline empty
+        while (word_total % 3 != alignment) begin
+          begin_frame(tag);
+          end_frame(tag, 1'b1, 0, 1'b1);
+          tag = (tag + 1) % 256;
+        end
+        drive_enable = 1'b1;
+        wait (words.size() == 0);
+        #3;
+        drive_enable = 1'b0;
+        repeat (40) @(posedge clk);
+        #3;
+
+        // Send the timed frame back to back, then pause
+        begin_frame(tag);
+        add_column(1 + next_random(63));
+        if (size != 0) begin
+          add_region(1'b0, size <= 14, next_random(256), 16'(1) << pixel[size - ((size <= 14) ? 10 : 18)]);
+        end
+        add_region(1'b1, next_random(2), next_random(256), 16'hffff);
+        end_frame(tag, 1'b1, 0, 1'b1);
+        tag = (tag + 1) % 256;
+        drive_enable = 1'b1;
+        wait (words.size() == 0);
+        #3;
+        drive_enable = 1'b0;
+        repeat (100) @(posedge clk);
+        #3;
+      end
+    end
+    time_regions = 1'b0;
+    burst_phase = 1'b0;
+    drive_enable = 1'b1;
+    finish_test("latency at each alignment", 20000);
+    $display("FIGURE aligned_burst_latency_cycles %0d", worst_burst);
+    if (worst_burst > BURST_LATENCY) begin
+      fail($sformatf("latency %0d above %0d in a burst", worst_burst, BURST_LATENCY));
+      failed_tests++;
+    end
+  endtask
+
   // Send the queued words one at a time, each after a pause that empties the pipeline
   task automatic send_apart(int pause);
     while (words.size() != 0) begin
@@ -1483,6 +1544,7 @@ module stream_decoder_tb;
     test_enable_pending();
     test_soak(400);
     test_reset();
+    test_latency_aligned();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0) $error("stream decoder bench failed");
     $finish;
