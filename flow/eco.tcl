@@ -228,11 +228,14 @@ proc repair_pass {pass slow_pins} {
 
   # Legalize new and resized cells around the others
   # Cells that kept their master are locked, so that only the changed ones move.
+  # Antenna diodes stay free, because the antenna repair can leave one against
+  # a tie cell's padding, and the placer then moves it off.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_cells $name]
-        && [dict get $placed_cells $name] eq [[$inst getMaster] getName]} {
+        && [dict get $placed_cells $name] eq $master && $master ne $::antenna_diode} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
