@@ -301,8 +301,8 @@ position of the slice. A speculator that decodes each bit position once is
 smaller, but it needs one more pipeline stage, and the 15-cycle latency
 budget below has no cycle to spare for it. The size limit is twice the
 corrected figure, 280,000 logic cells. The eight-slot region queues and the
-64-entry staging FIFOs bring the frozen RTL to 162,402 logic cells and
-25,620 flops (run R17).
+64-entry staging FIFOs bring the frozen RTL to 165,725 logic cells and
+25,636 flops (run R20).
 
 The sustained rates, at least 97% of a slice per cycle at 16 bits per hit,
 hold at the delivered 24 bits. At 32 bits some inputs at 16 bits per hit
@@ -636,7 +636,8 @@ Floorplan
 
 The outline is a 4:3 rectangle at 44% starting utilization, which is the
 synthesized standard-cell area plus the macro area over the core area. It is
-sized from the frozen RTL's synthesis (run R17), and is fixed from then on:
+sized from the synthesis of run R17, and is fixed from then on. The frozen
+RTL's synthesis (run R20) gives 1,456,164 um2 of standard cells, 44.14%:
 
 .. list-table::
    :header-rows: 1
@@ -772,19 +773,19 @@ test written from it can catch it.
 The unit testbench's test of isolated regions after bursts of 1 to 17 words
 reaches the state in which the mutant skips a slice, an isolated word
 followed by a burst of 8 words. It passes with and without the mutant at
-slices of 24 and 32 bits, and with the mutant 2 of its 704 hits are written
-3 cycles late, both at the tail of that burst.
+slices of 24 and 32 bits. With the mutant, 2 of its 733 hits are written
+3 cycles late, both in the last word of that burst.
 
 RTL and layout freeze
 ---------------------
 
-The RTL is frozen at commit 7cb28ae. From then on an RTL change needs a
+The RTL is frozen at commit 6049109. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is named with that
 reason in its commit message. The outline is frozen with it: the die is
 3377.32 x 2540.48 um (8.580 mm2), the core 3357.08 x 2518.72 um, and the
-utilization 43.98% at the floorplan.
+utilization 44.14% at the floorplan.
 
-The 75 MHz layout is frozen at commit 7248f2b (run R17). Its netlist,
+The 75 MHz layout is frozen at commit 4f445db (run R20). Its netlist,
 macros, pins and clock tree are the start of every 78 MHz ECO round, and the
 78 MHz sign-off holds them to it. The flow at that commit gives these files:
 
@@ -794,10 +795,11 @@ macros, pins and clock tree are the start of every 78 MHz ECO round, and the
    * - File
      - SHA-256
    * - ``build/flow/final.def``
-     - ``9e091c677505c50d866f17ce8c0205113670bf1400752633294dbfc081b9dc3c``
+     - ``3364c53823c986420b392f6570a73d42040288c330aa3a0c8d4ea0cac445acd6``
    * - ``build/flow/final.v``
-     - ``d583ac4cd645f7da757c384777510815c749499c7ce9bfd86dca24774d5a51a1``
+     - ``2987d13f095f92de5ed7b186ad566e05199bad1dfde811dbfd71b9294d37a218``
 
 The layouts frozen before it stay buildable from their releases' own
-commits: R13's (final DEF ``bd8fdd03...``) from release 1.1 and R08's
-(``24efc26b...``) from release 1.0.
+commits: R17's (final DEF ``9e091c67...``) from release 1.2, R13's
+(``bd8fdd03...``) from release 1.1 and R08's (``24efc26b...``) from
+release 1.0.
