@@ -13,19 +13,17 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-Both revisions of release 1.2 come from one layout. The 75 MHz layout of
-run R17 is frozen, and the 78 MHz revision is its ECO round 1 (run R18),
-which met 12.821 ns without touching a cell, so the two revisions share
-every file of the layout and differ only in their constraints. Neither
-revision is signed off. The region latency misses the specification's
-bound of 15 cycles by one cycle when a 16-hit region arrives on
-back-to-back words after a single-hit region of 18 to 22 bits, which
-reaches its buffer in 16 cycles, and the sign-off lists this miss as open.
-The 78 MHz revision's sign-off cannot be complete in any case, because the
-sign-off command's frozen check cannot compare a layout that equals its
-start (``signoff/pending`` lists it under 'tool:'). The Status section of
-the Ascella-HMD overview and the release notes (:doc:`release_notes`) list
-the open items.
+The figures on this page are those of release 1.2, whose two revisions
+come from one layout: the 75 MHz layout of run R17, and its ECO round 1
+(run R18), which met 12.821 ns without touching a cell. Neither revision of
+release 1.2 is signed off, and its region latency misses the
+specification's bound of 15 cycles by one cycle in one case. The RTL after
+release 1.2 meets that bound and is laid out again (run R20) with the same
+pins, outline, SRAMs, supply grid and constraints, but it has not been
+through a complete sign-off run, so its power, IR drop, clock tree and
+timing figures are not yet given here. The Status section of the
+Ascella-HMD overview and the release notes (:doc:`release_notes`) list the
+open items.
 
 Views
 -----

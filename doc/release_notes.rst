@@ -1,6 +1,30 @@
 Ascella-HMD release notes
 =========================
 
+Since release 1.2
+-----------------
+
+These changes are on main and not yet released. Their layout (run R20) has
+not been through a complete sign-off run, so the README's Targets section,
+not this page, gives its figures.
+
+* The region latency meets 15 cycles. The aligner shows a word to the
+  speculator from its input register in the cycle in which the word is
+  stored, so an isolated region takes 14 cycles, and a slice that holds only
+  a frame's tag after the frame's start counts as whole once that word is
+  present. A 16-hit region on back-to-back words after a single-hit region
+  of 18 to 22 bits took 16 cycles before, and 17 to 18 at a 24-bit slice
+  when its frame started 16 bits into a slice.
+* The decoder's unit testbench times a 16-hit region first in its frame and
+  after each single-hit size with the frame starting 0, 8 and 16 bits into a
+  24-bit slice. The sign-off command's bench, coverage and mutant checks
+  pass on this RTL, so their pending rows are gone.
+* The routed repair leaves antenna diodes free when it legalizes its
+  changed cells, because the antenna repair can leave one against a tie
+  cell's padding.
+* The repaired RTL is laid out on the same outline (44.14% at the
+  floorplan), with a new final DEF and netlist.
+
 Release 1.2
 -----------
 

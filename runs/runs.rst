@@ -213,3 +213,13 @@ area by the sign-off command (fill and taps aside) for routed runs.
      - 0
      - 2,165,270 (as R18)
      - 162,402
+   * - :doc:`r20_repaired_aligner_layout`
+     - 6049109
+     - layout of the repaired aligner at 4f445db, sign-off timing, equivalence and gate-level simulation alone, ECO round 1 (no cell touched)
+     - +0.534 (13.333 ns, sign-off)
+     - 0.000
+     - +0.140 (sign-off)
+     - 5,688 tracks
+     - 0
+     -
+     - 165,725
