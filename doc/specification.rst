@@ -516,7 +516,12 @@ not enable the stream, and ``ENABLE`` rising and falling again before such a
 word enters no marker. A frame word accepted at the edge where a write clears
 ``ENABLE``, while an enable waits for a frame, starts its event, and the
 disable closes it with its error flag unless that word completes it. A frame that finds the event table
-full waits at the input until an entry frees. The enable logic, the ready output and
+full waits at the input until an entry frees. A frame word that waits at the
+input, for the drain of an earlier disable or for table room, is disabled like
+a decoding stream: a disable while it waits lets its event start with the
+words accepted before that disable, closes it with its error flag, and enters
+the disable marker, and the words accepted after the next enable are discarded
+until a frame word. The enable logic, the ready output and
 the event table are on the ungated clock.
 
 Status

@@ -24,6 +24,7 @@ module stream_aligner #(
   output logic                   word_valid,
   output logic                   word_frame,
   output logic                   word_enabled,
+  output logic                   word_cut,
   output logic                   word_kept,
 
   output logic                   issue_valid,
@@ -56,6 +57,9 @@ module stream_aligner #(
   logic        skid_frame;
   logic        skid_enabled;
   logic        skid_valid;
+  logic        main_cut;
+  logic        skid_cut;
+  logic        skid_split;
   logic        accept;
   logic        take;
   logic        ring_room;
@@ -65,10 +69,14 @@ module stream_aligner #(
   assign word_valid = main_valid;
   assign word_frame = main_frame;
   assign word_enabled = main_enabled;
+  assign word_cut = main_cut;
 
   // Store the word while decoding, drop it while disabled. Each word
   // follows the enable that it was taken with, so words taken before a
   // disable are still stored and decoded, and words taken after it never.
+  // A stop keeps the words that were taken before the disable: all enabled
+  // words while ENABLE is clear, and the cut ones when the stop comes as a
+  // waiting frame word starts its event after ENABLE was set again.
   logic [1:0] keep;
 
   assign store = main_valid & main_enabled & (active | activate | keep != 0) & ring_room & ~flush;
@@ -79,7 +87,8 @@ module stream_aligner #(
     if (!rst_n || flush) begin
       keep <= '0;
     end else if (stop) begin
-      keep <= 2'(main_valid & main_enabled) + 2'(skid_valid & skid_enabled) - 2'(store);
+      keep <= 2'(main_valid & main_enabled & (main_cut | ~enable))
+              + 2'(skid_valid & skid_enabled & (skid_cut | ~enable) & ~skid_split) - 2'(store);
     end else if (store && keep != 0) begin
       keep <= keep - 2'd1;
     end
@@ -128,6 +137,29 @@ module stream_aligner #(
       skid_data    <= stream_data;
       skid_frame   <= stream_frame;
       skid_enabled <= enable;
+    end
+  end
+
+  // A waiting word is cut when ENABLE is clear in a cycle after the one
+  // that took it. A word that enters the skid buffer behind a cut word was
+  // taken after that disable, so a stop leaves it for the next enable.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_cut   <= 1'b0;
+      skid_cut   <= 1'b0;
+      skid_split <= 1'b0;
+    end else begin
+      if (take || !main_valid) begin
+        main_cut <= skid_valid & (skid_cut | ~enable);
+      end else begin
+        main_cut <= main_cut | ~enable;
+      end
+      if (accept && main_valid && !take && !skid_valid) begin
+        skid_cut   <= 1'b0;
+        skid_split <= main_cut;
+      end else begin
+        skid_cut <= skid_cut | ~enable;
+      end
     end
   end
 

@@ -65,6 +65,7 @@ module stream_decoder #(
   logic word_valid;
   logic word_frame;
   logic word_enabled;
+  logic word_cut;
   logic word_kept;
   logic drain;
 
@@ -81,8 +82,9 @@ module stream_decoder #(
   // decoded, a frame that waits for the tag window or the table included, and
   // the pipeline is flushed only once the decoder has run out of them. The
   // open event is then closed with its error flag and the disable marker
-  // follows it.
-  assign stop = active && !enable;
+  // follows it. A disable that comes while a frame word waits to start its
+  // event cuts that word, and the stop then comes as the event starts.
+  assign stop = (active && !enable) || (activate && word_cut);
   assign flush = disabling && drain_cycles == 3'd7 && starved_cycles == 3'd7;
   assign marker_insert = ((flush || disable_marker_pending) && table_free) || activate;
   assign marker_kind = (flush || disable_marker_pending) ? KIND_DISABLE : KIND_ENABLE;
@@ -175,6 +177,7 @@ module stream_decoder #(
     .word_valid     (word_valid),
     .word_frame     (word_frame),
     .word_enabled   (word_enabled),
+    .word_cut       (word_cut),
     .word_kept      (word_kept),
     .issue_valid    (issue_valid),
     .issue_ready    (issue_ready),

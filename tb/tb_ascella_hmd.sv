@@ -1348,6 +1348,60 @@ package hmd_bench_pkg;
         check_status(label, status, 3, 4'b0010);
         check_counters(label, status);
       end
+
+      run_second_disable();
+    endtask
+
+    // Offer a frame whose first two words the decoder must hold, and return how many it took
+    task automatic offer_held_frame(bit [7:0] tag, int hits, output int taken);
+      region_t regions[$];
+      stream_word_t words[$];
+      longint taken_before = board.streams[0].words_accepted;
+      generator.make_regions(hits, regions);
+      encode_checked(tag, regions, words);
+      if (words.size() < 6) fail($sformatf("stimulus: frame for tag %0d has only %0d words", tag, words.size()));
+      queue_words(0, words);
+      tick(40);
+      taken = int'(board.streams[0].words_accepted - taken_before);
+    endtask
+
+    // A frame word taken after an enable waits behind a frame that waits ahead of the window,
+    // together with the word behind it. A second disable then closes that frame's event after
+    // these two words, and the words taken after the next enable are discarded until the next
+    // frame word. The decoder unit testbench has the same case for a frame word that waits for
+    // table room.
+    task automatic run_second_disable();
+      bit [255:0] status;
+      stream_word_t words[$];
+      int taken;
+      string label;
+      watchdog_limit = cycle + 40000;
+
+      label = "frame for tag 6 ahead of window 4, a disable and an enable, two words of a tag-7 frame, a second disable and enable";
+      start_case(label);
+      config_write(4'd0, 12'h003);
+      config_write(4'd5, 12'd4);
+      tick(10);
+      words.delete();
+      frame_of_words(8'd6, 2, words);
+      queue_words(0, words);
+      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
+      write_enable_now(4'h2);
+      tick(10);
+      write_enable_now(4'h3);
+      tick(6);
+      offer_held_frame(8'd7, 90, taken);
+      if (taken != 2) fail($sformatf("stimulus: %0d words of the tag-7 frame taken while tag 6 waits, 2 expected", taken));
+      write_enable_now(4'h2);
+      tick(10);
+      write_enable_now(4'h3);
+      tick(20);
+      send_tags(4'b0010, 0, 9, 16, 48);
+      send_event(0, 8'd8, 2);
+      wait_drained(10000, label);
+      request_status(status);
+      check_status(label, status, 9, 4'b0011);
+      check_counters(label, status);
     endtask
 
     // Offer STATUS twice, back to back, and return the edges that took the words

@@ -1422,6 +1422,120 @@ module stream_decoder_tb;
     finish_test("enable edges", 100);
   endtask
 
+  // Offer the rest of the last frame that end_frame cut, without its frame bit
+  function automatic void offer_rest(int from_word);
+    for (int w = from_word; w * 64 < frame_bits.size(); w++) begin
+      logic [63:0] data;
+      for (int b = 0; b < 64; b++) data[63 - b] = frame_bits[w * 64 + b];
+      words.push_back({1'b0, data});
+      word_total++;
+    end
+  endfunction
+
+  // Wait until the stream has taken the given number of words and then holds
+  task automatic expect_held(int count, string what);
+    int waited;
+    waited = 0;
+    while (words_accepted < count && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    if (words_accepted != count) fail($sformatf("%s: %0d words taken, %0d expected", what, words_accepted, count));
+  endtask
+
+  // A disable that comes while a frame word waits to start its event, with
+  // ENABLE set again before the event starts. The event holds the words
+  // taken before the disable and is closed with its error flag; the words
+  // taken after the next enable are dropped until a frame word.
+  task automatic test_second_disable();
+    int first;
+    $display("test: a disable while a frame word waits for table room");
+    reset_all();
+    hold_pops = 1'b1;
+    for (int e = 0; e < 15; e++) begin
+      random_event(e, 2, 2, 50);
+      end_frame(e, 1'b1, 0, 1'b1);
+    end
+    wait (dut.u_tracker.count == 5'd15);
+    repeat (10) @(posedge clk);
+    #3;
+    enable = 1'b0;
+    add_marker(2);
+    repeat (20) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    first = word_total;
+    random_event(15, 40, 4, 50);
+    end_frame(15, 1'b1, 2, 1'b1);
+    add_marker(2);
+    offer_rest(2);
+    expect_held(first + 2, "frame behind a full table");
+    if (dut.u_tracker.count != 5'd16) fail($sformatf("%0d entries, expected 16", dut.u_tracker.count));
+    #3;
+    enable = 1'b0;
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    repeat (5) @(posedge clk);
+    add_marker(1);
+    random_event(16, 10, 4, 50);
+    end_frame(16, 1'b1, 0, 1'b1);
+    hold_pops = 1'b0;
+    finish_test("second disable behind a full table", 20000);
+
+    // The first frame word waits behind a frame that waits ahead of the
+    // window and is cut alone; the next one enters the skid buffer after
+    // that disable, and is cut by one of its own.
+    $display("test: disables while frame words wait for the drain of a waiting frame");
+    reset_all();
+    window = 5'd4;
+    random_event(6, 6, 3, 50);
+    end_frame(6, 1'b1, 0, 1'b1);
+    expect_held(word_total, "frame for tag 6");
+    #3;
+    enable = 1'b0;
+    add_marker(2);
+    repeat (10) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    first = word_total;
+    begin_frame(7);
+    add_column(5);
+    add_region(1'b1, 1'b0, 9, 16'h0101);
+    end_frame(7, 1'b1, 0, 1'b1);
+    if (word_total != first + 1) fail($sformatf("stimulus: frame for tag 7 of %0d words", word_total - first));
+    add_marker(2);
+    expect_held(first + 1, "frame word for tag 7");
+    #3;
+    enable = 1'b0;
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    add_marker(1);
+    first = word_total;
+    random_event(8, 40, 4, 50);
+    end_frame(8, 1'b1, 1, 1'b1);
+    add_marker(2);
+    offer_rest(1);
+    expect_held(first + 1, "frame word for tag 8");
+    #3;
+    enable = 1'b0;
+    repeat (5) @(posedge clk);
+    #3;
+    enable = 1'b1;
+    repeat (5) @(posedge clk);
+    add_marker(1);
+    random_event(9, 10, 4, 50);
+    end_frame(9, 1'b1, 0, 1'b1);
+    repeat (50) @(posedge clk);
+    #3;
+    current_tag = 8'd6;
+    finish_test("second disable behind a waiting frame", 20000);
+  endtask
+
   // Long mix of events, cut frames, stray words and idle enable changes
   task automatic test_soak(int events);
     int tag;
@@ -1545,6 +1659,7 @@ module stream_decoder_tb;
     test_soak(400);
     test_reset();
     test_latency_aligned();
+    test_second_disable();
     $display("%0d passed, %0d failed", passed_tests, failed_tests);
     if (failed_tests != 0) $error("stream decoder bench failed");
     $finish;
