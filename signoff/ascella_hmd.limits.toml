@@ -70,5 +70,9 @@ load_ff = 20
 figure = "bench_decode_rate_pct"
 min = 97
 
-# The outline (a 4:3 core at 44% starting utilization) is derived again from
-# the repaired RTL, and its die area rejoins these limits at the next RTL freeze.
+# outline derived from the repaired RTL: die 3377.32 x 2540.48 um, a 4:3 core
+# of 3357.08 x 2518.72 um at 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 8579000
+max = 8581000
