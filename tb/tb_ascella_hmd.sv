@@ -1352,55 +1352,95 @@ package hmd_bench_pkg;
       run_second_disable();
     endtask
 
-    // Offer a frame whose first two words the decoder must hold, and return how many it took
-    task automatic offer_held_frame(bit [7:0] tag, int hits, output int taken);
+    // Offer stream s a frame that the decoder holds, and return how many of its words it took
+    task automatic offer_held_frame(int s, bit [7:0] tag, int hits, output int taken);
       region_t regions[$];
       stream_word_t words[$];
-      longint taken_before = board.streams[0].words_accepted;
+      longint taken_before = board.streams[s].words_accepted;
       generator.make_regions(hits, regions);
       encode_checked(tag, regions, words);
       if (words.size() < 6) fail($sformatf("stimulus: frame for tag %0d has only %0d words", tag, words.size()));
-      queue_words(0, words);
+      queue_words(s, words);
       tick(40);
-      taken = int'(board.streams[0].words_accepted - taken_before);
+      taken = int'(board.streams[s].words_accepted - taken_before);
     endtask
 
-    // A frame word taken after an enable waits behind a frame that waits ahead of the window,
-    // together with the word behind it. A second disable then closes that frame's event after
-    // these two words, and the words taken after the next enable are discarded until the next
-    // frame word. The decoder unit testbench has the same case for a frame word that waits for
-    // table room.
+    // Clear stream s's ENABLE bit and set it again, with stream o enabled throughout
+    task automatic disable_enable(int s, int o, int gap);
+      write_enable_now(4'(1 << o));
+      tick(gap);
+      write_enable_now(4'((1 << s) | (1 << o)));
+    endtask
+
+    // A frame word taken after an enable waits behind a frame that waits ahead of the window.
+    // A second disable then closes that frame's event after the words taken before it, and the
+    // words taken after the next enable are discarded until the next frame word. Shapes: 0, two
+    // words of the frame wait; 1, its one word waits alone, and a second frame's first word
+    // enters the input behind it after the second disable, to be cut by a third; 2, the frame's
+    // first word waits alone, and the rest of it is offered after the second enable. Each
+    // stream in turn; the next one brings the tags into the window. The decoder unit testbench
+    // has the case of a frame word that waits for table room.
     task automatic run_second_disable();
+      for (int s = 0; s < STREAMS; s++)
+        for (int shape = 0; shape < 3; shape++)
+          second_disable_case(s, shape);
+    endtask
+
+    task automatic second_disable_case(int s, int shape);
       bit [255:0] status;
       stream_word_t words[$];
+      int o = (s + 1) % STREAMS;
+      int last_tag = (shape == 1) ? 9 : 8;
       int taken;
+      longint taken_before;
       string label;
       watchdog_limit = cycle + 40000;
-
-      label = "frame for tag 6 ahead of window 4, a disable and an enable, two words of a tag-7 frame, a second disable and enable";
+      case (shape)
+        0: label = "two words of a tag-7 frame wait";
+        1: label = "a one-word tag-7 frame waits, and the first word of a tag-8 frame enters behind it after the disable";
+        default: label = "the first word of a tag-7 frame waits, and the rest is offered after the enable";
+      endcase
+      label = $sformatf("stream %0d: frame for tag 6 ahead of window 4, a disable and an enable; %s; a disable and an enable", s, label);
       start_case(label);
-      config_write(4'd0, 12'h003);
+      config_write(4'd0, 12'((1 << s) | (1 << o)));
       config_write(4'd5, 12'd4);
       tick(10);
       words.delete();
       frame_of_words(8'd6, 2, words);
-      queue_words(0, words);
-      while (board.streams[0].last_accept < 0 || cycle < board.streams[0].last_accept + 30) tick();
-      write_enable_now(4'h2);
-      tick(10);
-      write_enable_now(4'h3);
+      queue_words(s, words);
+      while (board.streams[s].last_accept < 0 || cycle < board.streams[s].last_accept + 30) tick();
+      disable_enable(s, o, 10);
       tick(6);
-      offer_held_frame(8'd7, 90, taken);
-      if (taken != 2) fail($sformatf("stimulus: %0d words of the tag-7 frame taken while tag 6 waits, 2 expected", taken));
-      write_enable_now(4'h2);
-      tick(10);
-      write_enable_now(4'h3);
+      if (shape == 0) begin
+        offer_held_frame(s, 8'd7, 90, taken);
+        if (taken != 2)
+          fail($sformatf("stimulus: %0d words of the tag-7 frame taken while tag 6 waits, 2 expected", taken));
+      end else begin
+        taken_before = board.streams[s].words_accepted;
+        words.delete();
+        frame_of_words(8'd7, (shape == 1) ? 1 : 4, words);
+        queue_words(s, words[0:0]);
+        tick(40);
+        if (board.streams[s].words_accepted != taken_before + 1)
+          fail("stimulus: the first tag-7 word not taken while tag 6 waits");
+      end
+      disable_enable(s, o, 10);
+      tick(6);
+      if (shape == 1) begin
+        offer_held_frame(s, 8'd8, 90, taken);
+        if (taken != 1)
+          fail($sformatf("stimulus: %0d words of the tag-8 frame taken behind the tag-7 word, 1 expected", taken));
+        disable_enable(s, o, 10);
+        tick(6);
+      end else if (shape == 2) begin
+        queue_words(s, words[1:$]);
+      end
       tick(20);
-      send_tags(4'b0010, 0, 9, 16, 48);
-      send_event(0, 8'd8, 2);
+      send_tags(4'(1 << o), 0, last_tag + 1, 16, 48);
+      send_event(s, 8'(last_tag), 2);
       wait_drained(10000, label);
       request_status(status);
-      check_status(label, status, 9, 4'b0011);
+      check_status(label, status, last_tag + 1, (1 << s) | (1 << o));
       check_counters(label, status);
     endtask
 
