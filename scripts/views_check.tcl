@@ -42,15 +42,18 @@ proc arc_value {text pattern type tables pick} {
 # Arcs to compare, by mode
 # The fast model must be faster on every arc that a rule names. A setup or
 # hold requirement at a pin takes the clock insertion delay off the data
-# path, so it need not shrink at the fast corner, and the shift mode's scan
-# inputs only need their arcs.
+# path, so it need not shrink at the fast corner: where the insertion delay
+# is the larger, the requirement is negative and nearer 0 at the fast
+# corner. A setup requirement is therefore compared with the late insertion
+# delay added back (rule data), which leaves the data path's own share, and
+# the shift mode's scan inputs only need their arcs.
 set clock_arcs {
   "clk insertion delay, late"  clk max_clock_tree_path {cell_rise cell_fall}             max {faster positive}
   "clk insertion delay, early" clk min_clock_tree_path {cell_rise cell_fall}             min {faster positive}
   "minimum period"             clk minimum_period      {rise_constraint fall_constraint} max {faster positive}
 }
 dict set mode_arcs func [concat {
-  "hit_ready setup"            hit_ready setup_rising  {rise_constraint fall_constraint} max {faster}
+  "hit_ready setup + insertion" hit_ready setup_rising {rise_constraint fall_constraint} max {faster data}
   "hit_valid clock to output"  hit_valid rising_edge   {cell_rise cell_fall}             max {faster positive}
 } $clock_arcs]
 dict set mode_arcs shift [concat {
@@ -163,6 +166,16 @@ foreach {mode slow_file fast_file} $argv {
     if {$slow_value eq "" || $fast_value eq ""} {
       fault "$label: no $type arc on $pattern in [expr {$slow_value eq "" ? $slow_file : $fast_file}]"
       continue
+    }
+    if {"data" in $rules} {
+      set slow_insertion [arc_value $slow clk max_clock_tree_path {cell_rise cell_fall} max]
+      set fast_insertion [arc_value $fast clk max_clock_tree_path {cell_rise cell_fall} max]
+      if {$slow_insertion eq "" || $fast_insertion eq ""} {
+        fault "$label: no late clock insertion delay in [expr {$slow_insertion eq "" ? $slow_file : $fast_file}]"
+        continue
+      }
+      set slow_value [expr {$slow_value + $slow_insertion}]
+      set fast_value [expr {$fast_value + $fast_insertion}]
     }
     set result pass
     if {"faster" in $rules && $fast_value >= $slow_value} {
