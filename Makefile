@@ -313,7 +313,7 @@ signoff:
 signoff-75mhz: gds
 	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v | tee build/final.sha256
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff.log || failed=" signoff"; \
+	signoff run signoff/$(TOP).toml -j 4 --record $(SIGNOFF_ARGS) | tee build/signoff.log || failed=" signoff"; \
 	tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
 	$(MAKE) timing-78mhz SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
 	  || failed="$$failed timing-78mhz"; \
@@ -329,7 +329,7 @@ signoff-75mhz: gds
 
 signoff-78mhz: eco
 	failed=""; \
-	signoff run signoff/$(TOP)_78mhz.toml -j 6 --record $(SIGNOFF_ARGS) | tee build/signoff_78mhz.log || failed=" signoff"; \
+	signoff run signoff/$(TOP)_78mhz.toml -j 4 --record $(SIGNOFF_ARGS) | tee build/signoff_78mhz.log || failed=" signoff"; \
 	tail -n 1 build/signoff_78mhz.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
 	$(MAKE) eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) scan-sim CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS=build/checks_78mhz || failed="$$failed scan-sim"; \
@@ -348,7 +348,7 @@ signoff-78mhz: eco
 release:
 	failed=""; \
 	for name in $(TOP) $(TOP)_78mhz; do \
-	  signoff run signoff/$$name.toml -j 6 --release --out build/release/$$name | tee build/release_$$name.log \
+	  signoff run signoff/$$name.toml -j 4 --release --out build/release/$$name | tee build/release_$$name.log \
 	    || failed="$$failed $$name"; \
 	  tail -n 1 build/release_$$name.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name-verdict"; \
 	done; \
