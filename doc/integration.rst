@@ -13,17 +13,11 @@ resize, buffer or move cells only.
 What the block does at its ports is specified in :doc:`interface`. This page
 tells you how to place, supply, clock and time the block in the chip.
 
-The figures on this page are those of release 1.2, whose two revisions
-come from one layout: the 75 MHz layout of run R17, and its ECO round 1
-(run R18), which met 12.821 ns without touching a cell. Neither revision of
-release 1.2 is signed off, and its region latency misses the
-specification's bound of 15 cycles by one cycle in one case. The RTL after
-release 1.2 meets that bound and is laid out again (run R20) with the same
-pins, outline, SRAMs, supply grid and constraints, but it has not been
-through a complete sign-off run, so its power, IR drop, clock tree and
-timing figures are not yet given here. The Status section of the
-Ascella-HMD overview and the release notes (:doc:`release_notes`) list the
-open items.
+The figures on this page are those of run R21, which built both revisions
+from one layout: the 75 MHz layout of the RTL frozen at commit 8cc60fd, and
+its ECO round 1, which met 12.821 ns after resizing one buffer and adding
+one. The 75 MHz revision is signed off. The 78 MHz revision's sign-off run was stopped before its power, IR drop, DRC and LVS checks, so those figures are given for the 75 MHz revision only. The Status section of the Ascella-HMD overview
+and the release notes (:doc:`release_notes`) list the open items.
 
 Views
 -----
@@ -404,8 +398,8 @@ Clock
 -----
 
 The clock root is the pin ``clk`` on the west edge, the northernmost of the
-west pins. It drives a tree of 3,309 buffers and inverters and 848 clock
-gates (run R17) that reaches every register and both clock pins of each
+west pins. It drives a tree of 2,446 buffers and inverters and 848 clock
+gates (run R21) that reaches every register and both clock pins of each
 SRAM. The table gives the insertion delay from ``clk`` to the register and
 SRAM clock pins and its spread at both corners, midway between the early
 and late arrivals.
@@ -419,30 +413,29 @@ and late arrivals.
      - Insertion delay (ns)
      - Skew (ns)
    * - 75 MHz
-     - R17
+     - R21
      - ss_100C_1v60
-     - 5.134 to 5.625
-     - 0.491
+     - 6.309 to 6.881
+     - 0.571
    * - 75 MHz
-     - R17
+     - R21
      - ff_n40C_1v95
-     - 1.925 to 2.071
-     - 0.146
+     - 2.314 to 2.518
+     - 0.205
    * - 78 MHz
-     - R18
+     - R21, ECO round 1
      - ss_100C_1v60
-     - 5.134 to 5.625
-     - 0.491
+     - 6.309 to 6.881
+     - 0.571
    * - 78 MHz
-     - R18
+     - R21, ECO round 1
      - ff_n40C_1v95
-     - 1.925 to 2.071
-     - 0.146
+     - 2.314 to 2.518
+     - 0.205
 
 The figures come from the project's clock report (``make clock-report``) on
-the sign-off extraction of each run. Run R18 touched no cell, so the 78 MHz
-revision has the same tree on the same layout, and its report gives the same
-figures. Both revisions miss the latency bounds that the
+the sign-off extraction of each revision. The ECO round touched no cell of
+the tree, so the 78 MHz revision has the same tree. Both revisions miss the latency bounds that the
 specification derives (2.90 ns at ss_100C_1v60, 1.74 ns at ff_n40C_1v95) and
 its skew bound of 0.256 ns at ss_100C_1v60.
 
@@ -510,13 +503,13 @@ corner into ``timing/func_<corner>/summary.txt`` of the views.
      - Mean clock arrival, ss_100C_1v60 (ns)
      - Mean clock arrival, ff_n40C_1v95 (ns)
    * - 75 MHz
-     - R17
-     - 5.398
-     - 1.993
+     - R21
+     - 6.618
+     - 2.440
    * - 78 MHz
-     - R18
-     - 5.398
-     - 1.993
+     - R21, ECO round 1
+     - 6.618
+     - 2.440
 
 Reset
 -----
@@ -541,9 +534,9 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop, stitched by location into 16 chains from
-``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,601 to 1,602 flops,
-25,620 in all, and every one shifts in the scan shift simulation of the
-final netlist of run R17, which is also the final netlist of run R18. The
+``scan_in[i]`` to ``scan_out[i]``. The chains hold 1,603 flops each,
+25,648 in all, and every one shifts in the scan shift simulation of the
+final netlists of both revisions of run R21. The
 order of the flops in each chain is that of the final netlist.
 
 .. list-table::
@@ -602,16 +595,16 @@ is generated from the models by ``scripts/views_shift_table.tcl``
      - ``scan_out`` clock to output, max (ns)
      - Parasitics
    * - ss_100C_1v60
-     - -1.251
-     - 4.218
-     - 7.180
-     - 8.805
+     - -3.090
+     - 5.387
+     - 8.445
+     - 10.000
      - sign-off extraction
    * - ff_n40C_1v95
-     - -0.593
-     - 1.585
-     - 2.587
-     - 3.152
+     - -1.233
+     - 1.999
+     - 3.053
+     - 3.596
      - sign-off extraction
 
 .. End of the scan timing table
@@ -652,18 +645,16 @@ Feed every strap from the chip's grid at both its west and its east end. The
 straps end 10.12 um inside the block's outline, and the abstract leaves met5
 free outside the straps, so your met5 can reach their ends.
 
-The power of the 75 MHz revision is 242.8 mW (run R17, the sign-off
+The power of the 75 MHz revision is 285.5 mW (run R21, the sign-off
 workload of four streams at 16 bits a hit, at tt_025C_1v80, SRAMs
-included). The sign-off's power check passed, but the run was stopped
-before it wrote its figures, so this is the sum of the check's table of
-instances. At 1.80 V that is 134.9 mA in each rail, or 1.47 mA in each VDD
-strap and 1.45 mA in each VSS strap. The static IR drop of run R17 is
-0.051% of the supply at most (0.911 mV in VDD, and 0.046% in VSS), with
-6 mW taken for each SRAM. That is 1.7% of the specification's limit of 3%
-per rail. The 78 MHz revision draws 252.5 mW (run R18, the same workload at
-its own period, by the same table), and its static IR drop is 0.051% at
-most (0.926 mV in VDD). The chip's grid and the block share that limit,
-because their drops add.
+included, by the sign-off's power check). At 1.80 V that is 158.6 mA in
+each rail, or 1.72 mA in each VDD strap and 1.71 mA in each VSS strap. The
+static IR drop of run R21 is 0.051% of the supply at most (0.912 mV in VDD,
+and 0.046% in VSS), with 6 mW taken for each SRAM. That is 1.7% of the
+specification's limit of 3% per rail. The 78 MHz revision's power and IR
+drop have not been measured, because its sign-off run stopped before those
+checks. The chip's grid and the block share that limit, because their drops
+add.
 
 The sign-off's IR analysis feeds every met5 strap along its whole length, so
 its figure covers only the drop below the straps: the met4 straps, the
@@ -678,8 +669,8 @@ technology file's met5 sheet resistance of 0.0285 ohm per square gives a
 strap of 3,357.08 um by 1.60 um a resistance of 59.8 ohm. Each strap carries
 an equal share of its rail's current, spread evenly along its length, and a
 line fed at both ends with an even load drops RI/8 at its middle. At the
-75 MHz revision's currents per strap that is about 11.0 mV in a VDD strap
-and 10.8 mV in a VSS strap (0.61% and 0.60% of 1.80 V). The block has not
+75 MHz revision's currents per strap that is about 12.9 mV in a VDD strap
+and 12.7 mV in a VSS strap (0.72% and 0.71% of 1.80 V). The block has not
 been analysed with its feed at the strap ends alone.
 
 Routing layers and keep-outs
@@ -699,21 +690,13 @@ along the whole south edge between x = 260 um and x = 3110 um.
 Pending and unverified
 ----------------------
 
-* Neither revision is signed off, because of the one-cycle miss of the
-  region latency that the top of this page describes. The sign-off lists
-  the miss as open, and its coverage and mutant checks are not judged while
-  the latency run fails.
-* The 78 MHz revision's sign-off cannot pass the sign-off command's frozen
-  check, which cannot compare a layout that equals the 75 MHz freeze byte
-  for byte. The sign-off lists this as a limit of the tool.
+* The 78 MHz revision is not signed off: its sign-off run was stopped by
+  the machine's out-of-memory killer before its grid, LVS, DRC, power,
+  IR drop and routing checks, each of which passed on the 75 MHz revision.
 * Both revisions' clock trees miss the latency and skew bounds that the
   specification derives, and the clock section gives the figures.
 * The IR figure takes the straps as fed over their whole length. The drop
   along a strap fed at its ends is an estimate from the technology file, not
   a run (see Supply).
-* The 75 MHz revision's sign-off run was stopped by the machine's
-  out-of-memory killer after every check but routing, goals and record had
-  reported, each of them passed or open on a listed row. Its verdict line
-  and recorded figures are missing.
 * The SRAMs have a typical model only, so every SRAM figure of this guide
   is an estimate.

@@ -251,6 +251,11 @@ Where requests meet
        flag and delivered whole
    * - ``ENABLE`` rises while the stream is in mid-frame
      - the stream stays disabled until the next word with its frame bit
+   * - ``ENABLE`` falls while a frame word accepted after an enable waits to
+       start its event, for the drain of an earlier disable or for table room
+     - the event starts with the words accepted before this disable and is
+       closed with its error flag; the words accepted after the next enable
+       are discarded until the next word with its frame bit
    * - ``ENABLE`` written twice before the builder reaches the markers
      - the markers are followed in order
    * - tag passed (``d`` 128 to 255)

@@ -4,9 +4,10 @@ Ascella-HMD release notes
 Since release 1.2
 -----------------
 
-These changes are on main and not yet released. Their layout (run R20) has
-not been through a complete sign-off run, so the README's Targets section,
-not this page, gives its figures.
+These changes are on main and not yet released. The 75 MHz revision of their layout (run R21) is signed off. The 78 MHz revision's sign-off run was stopped before it ended, so no release is tagged yet.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The region latency meets 15 cycles. The aligner shows a word to the
   speculator from its input register in the cycle in which the word is
@@ -15,15 +16,106 @@ not this page, gives its figures.
   present. A 16-hit region on back-to-back words after a single-hit region
   of 18 to 22 bits took 16 cycles before, and 17 to 18 at a 24-bit slice
   when its frame started 16 bits into a slice.
-* The decoder's unit testbench times a 16-hit region first in its frame and
-  after each single-hit size with the frame starting 0, 8 and 16 bits into a
-  24-bit slice. The sign-off command's bench, coverage and mutant checks
-  pass on this RTL, so their pending rows are gone.
+* A disable acts on a frame word that waits to start its event, whether it
+  waits for the drain of an earlier disable or for table room. The event
+  starts with the words taken before that disable and is closed with its
+  error flag, the disable marker follows, and the words taken after the next
+  enable are discarded until a frame word. Before, such a disable entered
+  no marker, and the words taken after the next enable were decoded into
+  the waiting frame's event.
+* New tests: the decoder's unit testbench times a 16-hit region first in its
+  frame and after each single-hit size with the frame starting 0, 8 and
+  16 bits into a 24-bit slice, and disables a frame word that waits behind
+  a full table or behind a waiting frame; the ``enable`` run disables a
+  waiting frame word on each stream in three shapes. Each fails on the RTL
+  before its repair.
 * The routed repair leaves antenna diodes free when it legalizes its
   changed cells, because the antenna repair can leave one against a tie
   cell's padding.
-* The repaired RTL is laid out on the same outline (44.14% at the
-  floorplan), with a new final DEF and netlist.
+* The hand-off views check compares the setup requirement at ``hit_ready``
+  with the late clock insertion delay added back, because a requirement
+  that the insertion delay makes negative is nearer 0 at the fast corner.
+* The repaired RTL is laid out once more on the same outline (44.27% at the
+  floorplan), and the specification's limits hold the outline's die area
+  as a goal again.
+
+Builds of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Final DEF and netlist, SHA-256
+     - Run
+   * - 75 MHz
+     - the flow at commit 8cc60fd (RTL frozen there)
+     - f421f5d4..., 43844351...
+     - R21
+   * - 78 MHz
+     - ECO round 1 on the R21 layout
+     - 40425e0f..., ceda9464...
+     - R21
+
+The layout has been built once. The layouts of releases 1.0 to 1.2 stay
+buildable from their own tags.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 78 MHz
+   * - sign-off
+     - SIGNOFF PASS (commit 4464429)
+     - none: the run was stopped by the out-of-memory killer after 18 checks had passed
+   * - release bars
+     - not run
+     - not run
+   * - setup slack at ss_100C_1v60
+     - +0.733 ns
+     - +0.221 ns (the stopped run)
+   * - hold slack at ff_n40C_1v95
+     - +0.152 ns
+     - +0.152 ns (the stopped run)
+   * - pins over a slew, load or fanout limit
+     - 0
+     - 0 (the stopped run)
+   * - ECO cells touched
+     -
+     - 2 of 249,837 (one buffer resized, one added)
+   * - workload power at tt_025C_1v80
+     - 285.5 mW
+     - not measured
+   * - static IR drop, straps fed over their length
+     - 0.051% (VDD)
+     - not measured
+   * - DRC markers; LVS
+     - 0; clean
+     - not run
+   * - clock insertion delay and skew, ss_100C_1v60
+     - 6.31 to 6.88 ns, 0.571 ns
+     - the same tree and figures
+   * - clock insertion delay and skew, ff_n40C_1v95
+     - 2.31 to 2.52 ns, 0.205 ns
+     - the same tree and figures
+
+Open items
+~~~~~~~~~~
+
+* The 78 MHz revision has no complete sign-off run.
+* The release bars have not been run.
+* The clock tree misses the bounds that the specification derives.
+* The sustained workload's lowest stream fell below 97% on one of 20
+  Verilator seeds (95.8%) on release 1.2's RTL, which were not run again;
+  20 seeds in the simulator give 97.53% to 100.00% on this RTL. The rates at
+  a 32-bit slice stay below 97% for some inputs.
+* The IR drop along a strap fed at its ends is an estimate, not a run, and
+  the other weaknesses that the Status section of the README lists.
 
 Release 1.2
 -----------

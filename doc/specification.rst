@@ -301,8 +301,8 @@ position of the slice. A speculator that decodes each bit position once is
 smaller, but it needs one more pipeline stage, and the 15-cycle latency
 budget below has no cycle to spare for it. The size limit is twice the
 corrected figure, 280,000 logic cells. The eight-slot region queues and the
-64-entry staging FIFOs bring the frozen RTL to 165,725 logic cells and
-25,636 flops (run R20).
+64-entry staging FIFOs bring the frozen RTL to 166,438 logic cells and
+25,648 flops (run R21).
 
 The sustained rates, at least 97% of a slice per cycle at 16 bits per hit,
 hold at the delivered 24 bits. At 32 bits some inputs at 16 bits per hit
@@ -642,7 +642,7 @@ Floorplan
 The outline is a 4:3 rectangle at 44% starting utilization, which is the
 synthesized standard-cell area plus the macro area over the core area. It is
 sized from the synthesis of run R17, and is fixed from then on. The frozen
-RTL's synthesis (run R20) gives 1,456,164 um2 of standard cells, 44.14%:
+RTL's synthesis (run R21) gives 1,466,643 um2 of standard cells, 44.27%:
 
 .. list-table::
    :header-rows: 1
@@ -784,15 +784,16 @@ slices of 24 and 32 bits. With the mutant, 2 of its 733 hits are written
 RTL and layout freeze
 ---------------------
 
-The RTL is frozen at commit 6049109. From then on an RTL change needs a
+The RTL is frozen at commit 8cc60fd. From then on an RTL change needs a
 reason from a report, a review or a failing test, and is named with that
 reason in its commit message. The outline is frozen with it: the die is
 3377.32 x 2540.48 um (8.580 mm2), the core 3357.08 x 2518.72 um, and the
-utilization 44.14% at the floorplan.
+utilization 44.27% at the floorplan.
 
-The 75 MHz layout is frozen at commit 4f445db (run R20). Its netlist,
-macros, pins and clock tree are the start of every 78 MHz ECO round, and the
-78 MHz sign-off holds them to it. The flow at that commit gives these files:
+The 75 MHz layout is frozen at commit 8cc60fd (run R21), whose flow files
+are those of commit 4f445db. Its netlist, macros, pins and clock tree are
+the start of every 78 MHz ECO round, and the 78 MHz sign-off holds them to
+it. The flow at that commit gives these files:
 
 .. list-table::
    :header-rows: 1
@@ -800,11 +801,11 @@ macros, pins and clock tree are the start of every 78 MHz ECO round, and the
    * - File
      - SHA-256
    * - ``build/flow/final.def``
-     - ``3364c53823c986420b392f6570a73d42040288c330aa3a0c8d4ea0cac445acd6``
+     - ``f421f5d4be381b8e7667a86fa13b45d66a9a95c711fea8b640141d54432cebf7``
    * - ``build/flow/final.v``
-     - ``2987d13f095f92de5ed7b186ad566e05199bad1dfde811dbfd71b9294d37a218``
+     - ``438443510215497f3fb9c13b06b6116ddc433ec801eb9dfe9943f9baa9e38ad6``
 
-The layouts frozen before it stay buildable from their releases' own
-commits: R17's (final DEF ``9e091c67...``) from release 1.2, R13's
-(``bd8fdd03...``) from release 1.1 and R08's (``24efc26b...``) from
-release 1.0.
+The layouts frozen before it stay buildable from their own commits: R20's
+(final DEF ``3364c538...``, never released) from commit 0848417, R17's
+(``9e091c67...``) from release 1.2, R13's (``bd8fdd03...``) from release
+1.1 and R08's (``24efc26b...``) from release 1.0.

@@ -9,7 +9,7 @@ block with eight 512x32 SRAMs (two per stream), clocked at 75 MHz, with a
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run R20, which both revisions share:
+The picture shows the routed layout of run R21, which both revisions share:
 the two SRAM columns on the west and east edges, the stream, configuration
 and hit pins on the south edge and the clock, reset and scan pins on the
 west edge. The logic sits in the central region and the south strip, and
@@ -21,132 +21,119 @@ a report, a review or a failing test.
 
 To place, supply, clock and time the block in a chip, read the integration
 guide, [doc/integration.rst](doc/integration.rst), and build the hand-off
-views with `make views` and `make views-78mhz`. The release notes of
-releases 1.0 to 1.2, and the changes made since release 1.2, are in
+views with `make views` and `make views-78mhz`. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets
 
-The head of main is not a release. It carries the aligner repair that meets
-the 15-cycle region latency (RTL frozen at commit 6049109) and its layout,
-run R20, which the flow builds at commit 4f445db. Its 78 MHz revision is ECO round 1 of that layout, which touched no
-cell. Neither revision of this layout has been through a complete sign-off
-run. Release 1.2
-(tag v1.2) holds the earlier RTL and its layout (runs R17 and R18), and its
-figures stay in the release notes. Sign-off timing is at ss_100C_1v60 and
-ff_n40C_1v95 with propagated clocks on the sign-off command's own
-extraction.
+The head of main is not a release. It carries the repair that makes a disable act on a waiting frame word (RTL frozen at commit 8cc60fd) and its layout, run R21, which both revisions share; the 78 MHz revision is ECO round 1 of that layout. The 75 MHz revision is signed off. The 78 MHz revision has no complete sign-off run: its run was stopped by the machine's out-of-memory killer after 18 checks had passed and none had failed. Release 1.2 (tag v1.2) holds the earlier RTL and its layout (runs R17 and R18), and its figures stay in the release notes. Sign-off timing is at ss_100C_1v60 and ff_n40C_1v95 with
+propagated clocks on the sign-off command's own extraction.
 
 | Target | Specification | 75 MHz revision | 78 MHz revision | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | not signed off: no complete sign-off run has been made on this layout; the sign-off command's function checks (bench, coverage, mutants) pass on this RTL, and its timing, equivalence and gate-level simulation checks pass alone on this layout | not signed off: no sign-off run has been made | R20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (2 h 35 min with 6 jobs) | not signed off: the sign-off run was stopped by the out-of-memory killer after 1 h 18 min, with 18 checks passed (frozen among them) and none failed; grid, LVS, DRC, power, IR, macros, routing and the constraint checks had not reported | R21, `make signoff-75mhz` at commit 4464429; the 78 MHz command at the same commit |
 | Release bars | no open item | not run | not run | |
-| Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.534 ns | setup slack +0.020 ns on the 75 MHz sign-off extraction (ECO round 1's start); no sign-off run | R20, sign-off timing group alone |
-| Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.140 ns | +0.140 ns on the same extraction | R20 |
-| Clock raise | 78 MHz by ECO rounds of at most 3% of the cells each, within four rounds | repair margin 0.6 ns at ss asked of the 75 MHz flow: +0.534 ns, 0.066 ns short | one round, 0 of 249,955 cells touched: the 75 MHz layout meets 12.821 ns as it stands (+0.020 ns at ss on the 75 MHz sign-off extraction) | R20 |
-| Size | about 140,000 cells, corrected from a first estimate of 38,000 (sign-off allows 280,000 logic cells) | 165,725 logic cells (168,955 cells, 25,636 registers), 1.456 mm2 of cells after synthesis | the same netlist before the ECO round | R20 synthesis |
-| Outline | a 4:3 core at 44% starting utilization | die 3377.32 x 2540.48 um, core 3357.08 x 2518.72 um; 44.14% at the floorplan | the same outline | R20 |
-| Electrical | every pin within its slew, load and fanout limits | no pin over a limit | no pin over a limit in the ECO round's own check | R20 |
-| Decode rate, sustained workload | at least 97% of a slice per cycle, lowest stream, at either clock | 97.95% at 15.97 bits per hit (the sign-off command's run); 95.8% to 100.0% over seeds, below 97% on one of 20 (seeds measured on the RTL of release 1.2) | the same per cycle | bench `workload` |
+| Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.733 ns | setup slack +0.221 ns (the stopped run's timing reports; its slack check passed) | R21 sign-off runs |
+| Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.152 ns | hold slack +0.152 ns (the same) | R21 sign-off runs |
+| Clock raise | 78 MHz by ECO rounds of at most 3% of the cells each, within four rounds | repair margin 0.6 ns at ss asked of the 75 MHz flow: +0.733 ns, met | one round, 2 of 249,837 cells: its slew and load repair resized one buffer and added one; setup and hold were left alone (+0.219 ns and +0.152 ns at 12.821 ns on the 75 MHz sign-off extraction) | R21 |
+| Size | about 140,000 cells, corrected from a first estimate of 38,000 (sign-off allows 280,000 logic cells) | 166,438 logic cells (169,720 cells, 25,648 registers), 1.467 mm2 of cells after synthesis | the same netlist, with one buffer added and one resized | R21 synthesis |
+| Outline | a 4:3 core at 44% starting utilization; die area 8,579,000 to 8,581,000 um2 | die 3377.32 x 2540.48 um (8,580,012 um2), core 3357.08 x 2518.72 um; 44.27% at the floorplan | the same outline | R21, sign-off goals check |
+| Electrical | every pin within its slew, load and fanout limits | no pin over a limit | no pin over a limit (the stopped run's electrical check passed) | R21 sign-off runs |
+| Decode rate, sustained workload | at least 97% of a slice per cycle, lowest stream, at either clock | 97.95% at 15.97 bits per hit (the sign-off command's run); 97.53% to 100.00% over 20 seeds in the simulator on this RTL; on release 1.2's RTL one of 20 seeds in Verilator gave 95.8% | the same per cycle | bench `workload` |
 | Decode rate, one stream at 16 bits per hit | at least 97% | 99.97% (single-hit regions), 99.98% (10- and 22-bit regions), 99.97% (16-hit regions among 22-bit ones, each stream) | the same per cycle | bench `dense` |
 | Decode rate, four streams of unequal events | at least 97% | 99.99% (sizes 15 to 47 hits), 99.99% (one stream of 120 hits beside three of 40) | the same per cycle | bench `dense` |
 | Region latency to the buffer | at most 15 cycles | 14 cycles for an isolated region, 15 for a 16-hit region on back-to-back words (first in its frame or after a single-hit region, the frame starting 0, 8 or 16 bits into a slice); the 15th hit on the bus 19 to 20 cycles after its word, against 21 | the same in cycles | bench `latency`, decoder assertion, decoder unit testbench |
-| Pins | south edge in the hub's order; clock, reset, scan on the west | as specified | the same pins | floorplan check on the final layout |
-| Layers | signals met1 to met4; power met4 and met5 | as specified; the router reports 0 violations | | floorplan check |
-| Scan | full scan, 16 chains | 16 chains of 1,602 to 1,603 flops, all 25,636 flops shift through | | scan shift simulation of the final netlist |
-| Power | reported | not measured on this layout | not measured | |
-| Static IR drop | 3% per rail with 6 mW per SRAM | not measured on this layout | not measured | |
-| DRC and LVS | clean | not run on this layout; the router reports 0 markers | not run | R20 flow |
-| Coverage | 90% of lines and branches | 99.83% of lines, 99.06% of branches | the same RTL | sign-off coverage check on this RTL |
-| Mutants | the sign-off command's mutant check | 30 of 30 caught, 19 of 20 in control logic; the survivor is the aligner's `word_count[3]`, which the specification shows no test can catch | the same RTL | sign-off mutant check on this RTL |
-| Equivalence | final netlist equal to the RTL | matched to the RTL by the sign-off command's equivalence check (6 of 6); gate-level simulation of the synthesized and final netlists passes every run (24 of 24) | the same netlist (the round changed nothing) | R20 |
-| Clock tree | bounds derived in the specification: skew 0.256 ns, latency 2.90 ns at ss and 1.74 ns at ff | latency 6.96 to 7.59 ns and skew 0.631 ns at ss, 2.53 to 2.77 ns and 0.240 ns at ff, missed | the same tree | `make clock-report` on the R20 extraction |
+| Enable and disable | a disable acts at once, also on a frame word that waits to start its event | a disable while a frame word waits, for the drain of an earlier disable or for table room, closes its event after the words taken before it | the same RTL | bench `enable`, decoder unit testbench |
+| Pins | south edge in the hub's order; clock, reset, scan on the west | as specified | the same pins | floorplan check on each final layout |
+| Layers | signals met1 to met4; power met4 and met5 | as specified; 0 routing violations, opens and shorts | not judged by the sign-off command (the run stopped before its routing check); the ECO round's router left 0 markers | sign-off routing check |
+| Scan | full scan, 16 chains | 16 chains of 1,603 flops, all 25,648 flops shift through | the same, on the round's netlist | scan shift simulation of each final netlist |
+| Power | reported | 285.5 mW at tt_025C_1v80 on the sign-off workload | not measured (the run stopped before its power check) | sign-off power check |
+| Static IR drop | 3% per rail with 6 mW per SRAM | 0.051% on VDD (0.912 mV), 0.046% on VSS | not measured | sign-off IR check |
+| DRC and LVS | clean | 0 markers of the deck's 236 rules; LVS clean (878,515 instances, 252,257 nets) | not run (the run stopped before DRC and LVS) | sign-off DRC and LVS checks |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.07% of branches | the same RTL | sign-off coverage check |
+| Mutants | the sign-off command's mutant check | 30 of 30 caught, 19 of 20 in control logic; the survivor is the aligner's `word_count[3]`, which the specification shows no test can catch | the same RTL | sign-off mutant check |
+| Equivalence | final netlist equal to the RTL | proved against the synthesized netlist (6 of 6 items, with `scan_en` at 0); matched to the RTL (7 of 7 items, 25,083 of 77,696 compare points on random runs rather than proof); gate-level simulation of the synthesized and final netlists passes every run (24 of 24) | the round's netlist proved equal to the 75 MHz netlist (`make eco-equivalence`); the stopped run's equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) checks passed | sign-off equiv, rtl and gatesim checks; `make eco-equivalence` |
+| Clock tree | bounds derived in the specification: skew 0.256 ns, latency 2.90 ns at ss and 1.74 ns at ff | latency 6.309 to 6.881 ns and skew 0.571 ns at ss, 2.314 to 2.518 ns and 0.205 ns at ff, missed | the same figures on its own extraction, missed | `make clock-report` on each revision's sign-off extraction |
 
 The decode rates are shares of a slice per cycle, so they hold for the
 78 MHz revision as well. They hold at the delivered 24-bit slice; the
 specification gives the lower figures at 32 bits. The rates and coverage
-come from the sign-off command's function checks, run alone on the RTL of
-commit 6049109.
+come from the sign-off command's function checks in the 75 MHz run.
 
 ## Status
 
-Neither revision of this layout is signed off, and no complete sign-off run
-has been made on it. A complete run of the 75 MHz revision takes about two
-and a half hours alone on this machine, the 78 MHz one as long again, and
-the two cannot run side by side (see below), so both are still to be made.
-The region latency, the one miss of release 1.2, is met.
+The 75 MHz revision is signed off: `make signoff-75mhz` at commit
+4464429 ran the sign-off command in full, which gave SIGNOFF PASS with 29
+checks passed and recorded its figures in `runs/signoff.csv`. The 78 MHz
+revision has no complete sign-off run. Its run, started alone once the
+75 MHz command had ended, was stopped by the machine's out-of-memory killer
+1 hour 18 minutes in, when the sign-off command's own process held about 24 GB
+beside the routing check's OpenROAD (12.5 GB) and the LVS extractor
+(7.7 GB). It wrote no verdict and no record, so `runs/signoff.csv` still
+holds R18's figures for that revision. Every check that had reported
+passed: lock, design, bench, size, coverage, structure, equiv, mutants,
+gatesim, crossings, frozen, placement, antenna, rtl, electrical,
+parasitics, slack and corners. The sign-off targets now give the command
+4 jobs instead of 6.
 
-R20 built the 75 MHz layout of the repaired RTL with the flow at commit
-4f445db (the routed repair stage took 29.5 minutes with 8 threads). The
-router left no violation, the routed repair ended at +0.588 ns of setup on its own
-extraction at ss_100C_1v60 and +0.146 ns of hold at ff_n40C_1v95 with no
-pin over a limit, and the routed utilization is 54%. The sign-off command's
-timing, equivalence and gate-level simulation groups, run alone on this layout (partial runs, which record
-nothing and give no verdict), passed all ten of their checks (4,812 s with 6 jobs; 106,710 timed endpoints).
+R21 built the 75 MHz layout of the RTL frozen at commit 8cc60fd, whose
+repair makes a disable act on a frame word that waits to start its event
+(the specification's section on enable and disable). `make gds` took 30
+minutes with 8 threads. The router left no violation, the routed repair
+stage started at +0.650 ns of setup on its own extraction and ended after
+one pass at +0.650 ns of setup and +0.156 ns of hold with no pin over a
+limit, and the routed utilization is 54%.
 
-At 13.333 ns the setup slack is +0.534 ns at ss_100C_1v60 and the hold
-slack +0.140 ns at ff_n40C_1v95 on the command's extraction, and no pin is
-over a slew, load or fanout limit. The latency run passes on the
-synthesized and final netlists as on the RTL.
+The 78 MHz revision is ECO round 1 of that layout. Every endpoint met
+12.821 ns on the 75 MHz sign-off extraction (+0.219 ns at ss, +0.152 ns of
+hold at ff), so the round left setup and hold alone; its slew and load
+repair resized one buffer and added one on the net that it found over a
+limit, 2 of 249,837 cells. The 78 MHz layout therefore differs from the
+75 MHz freeze, and the sign-off command's frozen check compares the two
+(it passed, 6 of 6 items, in the stopped run, and the 'tool:' row that stood for it is removed).
 
-The 78 MHz revision is ECO round 1 of that layout. The round touched no
-cell, because every endpoint meets 12.821 ns on the 75 MHz sign-off
-extraction (+0.020 ns at ss, +0.140 ns of hold at ff), so the 78 MHz layout
-is the 75 MHz one byte for byte, as it was in release 1.2. The frozen check
-of the 78 MHz configuration, run alone, again stops with 'frozen.start is
-the final layout itself' (the 'tool:' row in `signoff/pending`). With the
-flow's database as the start, the command's OpenROAD cannot read it
-(database schema 0.139 against 0.129), and with the final netlist as the
-start the check allows only ports, logic, netlist and clock tree, so
-neither stands in. The round's own comparison of its registers, macros,
-pins, pin shapes and clock tree with its start passed.
+The project's own checks on the R21 layouts:
 
-The project's own checks on the R20 layout:
-
-| Check | 75 MHz (R20) | 78 MHz |
+| Check | 75 MHz | 78 MHz |
 | --- | --- | --- |
-| scan shift simulation of the final netlist | pass, 16 chains of 1,602 to 1,603 flops, all 25,636 scan flops | not run |
-| reset from an unknown state, final netlist and RTL | pass | not run |
-| floorplan, pins and scan chains on the final layout | pass | not run |
+| scan shift simulation of the final netlist | pass, 16 chains of 1,603 flops, all 25,648 scan flops | pass, the same chains |
+| reset from an unknown state, final netlist and RTL | pass | pass |
+| floorplan, pins and scan chains on the final layout | pass | pass |
 | 78 MHz timing of the 75 MHz layout on its sign-off extraction | 0 failing endpoints at 12.821 ns | |
-| the ECO round's own checks: share, frozen objects, wires, router markers, antennas, limits on its own extraction and in OpenROAD | | pass, 0 cells touched |
-| equivalence of the ECO round's netlist with the 75 MHz netlist | | proved; the round left the netlist byte for byte as it was |
-| clock report on the sign-off extraction | fails its derived bounds: latency 6.960 to 7.591 ns (bound 2.90) and skew 0.631 ns (bound 0.256) at ss, latency 2.531 to 2.772 ns (bound 1.74) and skew 0.240 ns at ff | the same tree |
-| hand-off views | not built for this layout | not built |
+| the ECO round's own checks: share, frozen objects, wires, router markers, antennas, limits on its own extraction and in OpenROAD | | pass, 2 cells touched |
+| equivalence of the ECO round's netlist with the 75 MHz netlist | | proved |
+| clock report on the sign-off extraction | fails its derived bounds: latency 6.309 to 6.881 ns (bound 2.90) and skew 0.571 ns (bound 0.256) at ss, latency 2.314 to 2.518 ns (bound 1.74) and skew 0.205 ns at ff | the same figures on the 78 MHz run's extraction, missed |
+| hand-off views | pass (after the views check's correction, commit 2ed67de) | pass, on the 78 MHz run's extraction |
 
-Release 1.2's 75 MHz layout (R17) was in a complete sign-off run when the
-repair was made. That run was stopped after 2 hours 14 minutes to free the
-machine for the R20 layout, with every check that had reported as in R17's
-run: open on the latency miss, and passed among others on equivalence,
-timing, power, IR drop and LVS. It wrote no verdict and no record, so
-`runs/signoff.csv` still holds release 1.1's figures for the 75 MHz
-revision and R18's for the 78 MHz revision. Its lines are in R20's record.
+`make signoff-75mhz` ended with an error, on the clock report's bounds (a
+listed row) and, in its run, on the views check, whose rule for the setup
+requirement at `hit_ready` was wrong for a negative requirement; commit
+2ed67de corrects it (run R21 has the figures), and the views were built
+again and passed. The 78 MHz target's own checks were run by hand, with the target's commands, while and after its sign-off command ran: all pass but the clock report.
 
 Open items and weaknesses:
 
-- No complete sign-off run has been made on the R20 layout, for either
-  revision. `make signoff-75mhz` and then `make signoff-78mhz` make them,
-  about two and a half hours each, one after the other.
-- The 78 MHz revision's frozen check cannot run on a layout that equals its
-  start (R14, R15, R18, R20; 'tool:' row).
-- The 75 MHz setup slack at ss is +0.534 ns, 0.066 ns short of the 0.60 ns
-  repair margin that the plan asks. Every endpoint meets 12.821 ns on the
-  sign-off extraction, with +0.020 ns.
+- The 78 MHz revision has no complete sign-off run and no verdict (R21's
+  run was stopped by the out-of-memory killer). `make signoff-78mhz` makes
+  it, alone on the machine; with 4 jobs it is expected to take about three
+  hours.
 - The clock tree misses the latency and skew bounds that the specification
-  derives (latency 6.96 to 7.59 ns against 2.90 ns and skew 0.631 ns against 0.256 ns at ss_100C_1v60, latency 2.53 to 2.77 ns against 1.74 ns at ff_n40C_1v95, on R20's sign-off extraction; 5.13 to 5.63 ns and 0.491 ns at ss on R17's). The tree is the tree builder's, below copies of every
+  derives (on R21's sign-off extraction, latency 6.309 to 6.881 ns against
+  2.90 ns and skew 0.571 ns against 0.256 ns at ss_100C_1v60, latency 2.314
+  to 2.518 ns against 1.74 ns at ff_n40C_1v95; R17 had 5.13 to 5.63 ns and
+  0.491 ns at ss). The latency grew by about 1.2 ns from R17's, and the
+  cause is not traced. The tree is the tree builder's, below copies of every
   clock gate; two designed trunks were tried and gave 1.2 to 1.5 ns of skew
   (R07). The skew bound takes the strictest reading of the sign-off
   command's port window; the command's own clock checks pass.
 - The release bars (`make release`) have not been run since release 1.1.
-- The hand-off views, the power and IR drop figures and the integration
-  guide's figures are release 1.2's (R17, R18) until the R20 layout is
-  signed off.
 - The sustained workload's lowest stream follows the random imbalance of
   the event sizes, because a stream can run only as far ahead as the tag
-  window allows. On release 1.2's RTL, 97.5% to 100.0% over 12 seeds in the
-  simulator, and one of 20 seeds in Verilator (seed 8) gave 95.8%, below
-  97%; the seeds have not been run again on the repaired aligner. The
-  sign-off command's run gives 97.95%.
+  window allows. On the RTL of commit 8cc60fd, 20 seeds in the simulator
+  gave 97.53% to 100.00% (at 15.93 to 16.02 bits per hit), two of them
+  within 0.6 points of the bound. On release 1.2's RTL one of 20 seeds in
+  Verilator (seed 8) gave 95.8%, below 97%; the Verilator seeds have not
+  been run again. The sign-off command's run gives 97.95%.
 - At a 32-bit slice some inputs at 16 bits per hit stay below 97%
   (specification, the table of rates), and the top-level testbench, which
   fixes a 24-bit slice, fails its `workload` and `dense` runs when both it
@@ -156,6 +143,9 @@ Open items and weaknesses:
   third slice, takes 16 to 17 cycles at a 24-bit slice in a sweep of 2,400
   cases (about 470 of them); the specification's 15-cycle bound covers a
   region first in its frame or after one single-hit region.
+- The skid buffer's mark of a word taken behind a cut word changes only the
+  table's markers, which do not reach the ports, so only the decoder unit
+  testbench sees it; the top-level bench passes with the mark held at 0.
 - The ECO round's own extraction does not match the sign-off's exactly: on
   R17's layout its fast corner read hold 9.2 ps kinder (the round allows
   10 ps) and its slow corner setup 0.061 ns harsher. The round repairs on
@@ -187,19 +177,19 @@ its row stands in `signoff/pending` (none is listed now).
 
 `make signoff` builds and signs off both revisions from a clean checkout,
 outside CI, and then builds each revision's hand-off views. `make
-signoff-75mhz` rebuilds every level to GDS (45 minutes with 8 threads in
-R17, 33 of them in the routed repair stage and its checks in OpenROAD; 29.5
-minutes for that stage in R20),
-runs the sign-off command in full (about two hours and a half with 6 jobs;
-its own process holds up to 20 GB, and the DRC deck up to 7.6 GB beside it)
+signoff-75mhz` rebuilds every level to GDS (30 minutes with 8 threads in
+R21, 18.5 of them in the routed repair stage and its checks in OpenROAD),
+runs the sign-off command in full (2 hours 35 minutes with 6 jobs in R21;
+its own process held up to 24 GB, and the DRC deck up to 8.7 GB beside it;
+the targets now give it 4 jobs, because R21's 78 MHz run was stopped by the
+out-of-memory killer at 6)
 and then the project's own checks on the final layout. `make signoff-78mhz` then
 applies the ECO rounds to reach the 78 MHz GDS, runs the sign-off command on
 `signoff/ascella_hmd_78mhz.toml`, proves each round against its start
 netlist and runs the own checks on the round's layout. Either target fails
 when its sign-off run ends other than PASS or an own check fails. Today
-both end with an error at least because the clock report of each revision
-fails its derived bounds, and the 78 MHz run ends open on the frozen
-check's 'tool:' row.
+both end with an error because the clock report of each revision fails its
+derived bounds (a listed row).
 `SIGNOFF_ARGS` passes more options to both sign-off runs. Never run these
 targets with `make -n`: their recipes call make, so make runs them for real,
 and a second sign-off run beside a first one exhausts the machine's memory
@@ -247,7 +237,7 @@ The flow runs at a pinned thread count, so a rebuild repeats exactly. In
 releases 1.0 and 1.1 rebuilds from clean checkouts gave the same final DEF
 and netlist, and release 1.2's layout (R17, SHA-256 beginning 9e091c67 and
 d583ac4c) was built again from an empty build folder with the same hashes
-(R19). The R20 layout (SHA-256 beginning 3364c538 and 2987d13f) has been
+(R19). The R21 layout (SHA-256 beginning f421f5d4 and 43844351) has been
 built once.
 
 Results go under `build/`. A stage is redone only when the content of its
