@@ -225,6 +225,9 @@ database.
 Sign-off of the 78 MHz revision
 -------------------------------
 
+First run, stopped
+~~~~~~~~~~~~~~~~~~
+
 The 78 MHz sign-off command (``--record``, 6 jobs, at commit 4464429) was
 started alone as soon as the 75 MHz command had given its verdict, while
 the 75 MHz target's own checks ran. It was stopped by the machine's
@@ -259,5 +262,76 @@ ss_100C_1v60 (the same path as at 75 MHz) and hold +0.1524 ns at
 ff_n40C_1v95. On its extraction the clock report fails its bounds with the
 75 MHz revision's figures, and ``make views-78mhz`` passed.
 
-The sign-off targets now give the command 4 jobs. A complete 78 MHz run is
-still to be made.
+The sign-off targets now give the command 4 jobs (commit e93f773).
+
+Complete run
+~~~~~~~~~~~~
+
+``make signoff-78mhz`` ran again at commit 400f2b8, alone on the machine,
+with the sign-off command at 4 jobs. The ECO round and the 78 MHz GDS were
+up to date, so the target went straight to the sign-off command. For this
+run the machine had a 32 GB swap file beside its 47 GB of memory, set up by
+hand outside the project: the command's own process grew to 26.2 GB, and
+with the DRC deck, the LVS extractor and the routing check's OpenROAD (up
+to 14.2 GB) beside it, free memory fell to about 4 GB and up to 3 GB of
+swap was in use. The command (``--record``) took 3 hours 12 minutes and
+passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 322 s
+   PASS  coverage     3 of 3 items passed, 663 s
+   PASS  equiv        6 of 6 items passed, 936 s
+   PASS  gatesim      24 of 24 items passed, 1968 s
+   PASS  frozen       6 of 6 items passed, 2224 s
+   PASS  mutants      2 of 2 items passed, 2291 s
+   PASS  rtl          7 of 7 items passed, 4951 s
+   PASS  lvs          10 of 10 items passed, 5816 s
+   PASS  power        3 of 3 items passed, 6275 s
+   PASS  slack        42 of 42 items passed, 7556 s
+   PASS  ir           2 of 2 items passed, 7834 s
+   PASS  drc          3 of 3 items passed, 9410 s
+   PASS  routing      6 of 6 items passed, 11494 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS ascella_hmd_78mhz: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Lock, design, size, structure, crossings, placement, antenna, grid, macros,
+electrical, parasitics, corners, exceptions, constrained, clocks and sdc
+passed as well. The recorded figures (``runs/signoff.csv``) include setup
+slack +0.221 ns at ss_100C_1v60 and 12.821 ns, hold slack +0.152 ns at
+ff_n40C_1v95, 106,755 timed endpoints, 295.0 mW at tt_025C_1v80 on the
+sign-off workload, 2,161,803 um2 of placed cells and the same die of
+8,580,012 um2 inside the goal. The static IR drop is 0.051% on VDD
+(0.926 mV) and 0.047% on VSS (0.838 mV), the DRC deck's 236 rules leave
+0 markers, LVS compares 878,514 instances and 252,258 nets with no fault,
+and the routing check finds 0 violations, opens and shorts in 252,174
+signal nets. The worst paths (``make timing-excerpt
+EXCERPT_OUT=build/signoff/ascella_hmd_78mhz``) are those of the 75 MHz run:
+
+.. code-block:: text
+
+   setup, func, ss_100C_1v60
+   start  u_stream0.u_boundary.parse_state[0]$_SDFFE_PP0P_
+   end    u_stream0.u_boundary.g_slot[1].u_gate.u_cell_copy1
+   slack  +0.2214 ns, 59 stages from the launching register
+   hold, func, ff_n40C_1v95
+   start  u_stream2.u_boundary.g_slot[1].kept_end[132]$_DFF_P_
+   end    u_stream2.u_boundary.g_slot[1].kept_end[133]$_DFF_P_
+   slack  +0.1524 ns, 2 stages from the launching register
+
+The target's own checks then ran: the round's equivalence with the 75 MHz
+netlist was up to date (proved in the first run's session), the scan shift
+simulation of the round's netlist passed (16 chains of 1,603 flops), reset
+from an unknown state passed on the netlist and the RTL, the floorplan
+check passed on the round's database, and ``make views-78mhz`` passed on
+this run's extraction. The clock report failed its derived bounds with the
+same figures as at 75 MHz (latency 6.309 to 6.881 ns and skew 0.571 ns at
+ss_100C_1v60, 2.314 to 2.518 ns and 0.205 ns at ff_n40C_1v95; a listed
+row), so the target ended with an error on that check alone, 3 hours
+15 minutes after its start.
+
+The tree builder's log of the 75 MHz flow gives 2,446 clock buffers and a
+tree of 21 levels for 25,664 sinks, against 3,309 buffers and 17 levels in
+R17, whose flow files differ from R21's only in the ECO stage. The deeper
+tree carries the larger latency; why the builder chose it for this RTL's
+placement is not traced.

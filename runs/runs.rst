@@ -226,9 +226,9 @@ area by the sign-off command (fill and taps aside) for routed runs.
    * - :doc:`r21_second_disable_layout`
      - 8cc60fd
      - layout of the second-disable repair, complete sign-off of the 75 MHz revision and of its ECO round 1 (2 cells touched) at 78 MHz
-     - +0.733 (13.333 ns, sign-off)
+     - +0.733 (13.333 ns, sign-off); +0.221 (12.821 ns, 78 MHz sign-off)
      - 0.000
-     - +0.152 (sign-off)
+     - +0.152 (sign-off, both revisions)
      - 4,852 tracks
      - 0
      - 2,161,796
