@@ -1,10 +1,15 @@
 Ascella-HMD release notes
 =========================
 
-Since release 1.2
------------------
+Release 1.3
+-----------
 
-These changes are on main and not yet released. The 75 MHz revision of their layout (run R21) is signed off. The 78 MHz revision's sign-off run was stopped before it ended, so no release is tagged yet.
+Release 1.3 (tag v1.3) makes a disable act on a frame word that waits to
+start its event, meets the 15-cycle region latency again, and lays the
+block out once more (run R21). Both revisions come from that one layout and
+are signed off: the 75 MHz revision by ``make signoff-75mhz`` at commit
+4464429, and the 78 MHz revision, its ECO round 1, by ``make
+signoff-78mhz`` at commit 400f2b8.
 
 What changed since 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -59,7 +64,7 @@ Builds of the release
      - R21
 
 The layout has been built once. The layouts of releases 1.0 to 1.2 stay
-buildable from their own tags.
+buildable from their own tags (v1.0, v1.1, v1.2).
 
 Verdicts and figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -71,32 +76,32 @@ Verdicts and figures
      - 75 MHz
      - 78 MHz
    * - sign-off
-     - SIGNOFF PASS (commit 4464429)
-     - none: the run was stopped by the out-of-memory killer after 18 checks had passed
+     - SIGNOFF PASS, 29 checks (commit 4464429)
+     - SIGNOFF PASS, 30 checks, frozen among them (commit 400f2b8)
    * - release bars
      - not run
      - not run
    * - setup slack at ss_100C_1v60
      - +0.733 ns
-     - +0.221 ns (the stopped run)
+     - +0.221 ns
    * - hold slack at ff_n40C_1v95
      - +0.152 ns
-     - +0.152 ns (the stopped run)
+     - +0.152 ns
    * - pins over a slew, load or fanout limit
      - 0
-     - 0 (the stopped run)
+     - 0
    * - ECO cells touched
      -
      - 2 of 249,837 (one buffer resized, one added)
    * - workload power at tt_025C_1v80
      - 285.5 mW
-     - not measured
+     - 295.0 mW
    * - static IR drop, straps fed over their length
      - 0.051% (VDD)
-     - not measured
+     - 0.051% (VDD)
    * - DRC markers; LVS
      - 0; clean
-     - not run
+     - 0; clean
    * - clock insertion delay and skew, ss_100C_1v60
      - 6.31 to 6.88 ns, 0.571 ns
      - the same tree and figures
@@ -107,13 +112,16 @@ Verdicts and figures
 Open items
 ~~~~~~~~~~
 
-* The 78 MHz revision has no complete sign-off run.
-* The release bars have not been run.
+* The release bars have not been run; the release rests on the two
+  sign-off runs.
+* The 78 MHz sign-off command filled the machine's 47 GB of memory at
+  4 jobs and used up to 3 GB of swap.
 * The clock tree misses the bounds that the specification derives.
-* The sustained workload's lowest stream fell below 97% on one of 20
-  Verilator seeds (95.8%) on release 1.2's RTL, which were not run again;
-  20 seeds in the simulator give 97.53% to 100.00% on this RTL. The rates at
-  a 32-bit slice stay below 97% for some inputs.
+* The sustained workload's lowest stream falls below 97% on one of 20
+  Verilator seeds on this RTL (seed 8, 95.82%), as on release 1.2's;
+  the other 19 give 98.24% to 100.00%, and 20 seeds in the simulator give
+  97.53% to 100.00%. The rates at a 32-bit slice stay below 97% for some
+  inputs.
 * The IR drop along a strap fed at its ends is an estimate, not a run, and
   the other weaknesses that the Status section of the README lists.
 

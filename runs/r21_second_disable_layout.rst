@@ -53,6 +53,18 @@ hit, as before), coverage 3 of 3, mutants 2 of 2. The sustained workload
 run with seeds 1 to 20 in the simulator (``+seed=N``) gives 97.53% to
 100.00% of a slice at 15.93 to 16.02 bits per hit, every run passing.
 
+The same run was built in Verilator 5.046 (``--binary --timing``, the
+bench's files and the kit's cell models as the simulator takes them) from
+commit 400f2b8, whose RTL and bench are those of commit 4464429, and run
+with ``+test=workload +seed=N +period_ns=13.333`` for seeds 1 to 20.
+Verilator draws other stimulus from a seed. Nineteen seeds gave 98.24% to
+100.00%; seed 8 gave 95.82% on stream 2 (97.78%, 100.00% and 99.33% on the
+others, 15.99 bits per hit) and the bench failed it, as on release 1.2's
+RTL. Without a seed, as the sign-off command runs it, the Verilator build
+gave 100.00% at 15.91 bits per hit. The miss is listed; its cause beyond
+the imbalance of event sizes that the specification describes is not
+traced.
+
 Synthesis and layout
 --------------------
 

@@ -26,33 +26,33 @@ views with `make views` and `make views-78mhz`. The release notes are in
 
 ## Targets
 
-The head of main is not a release. It carries the repair that makes a disable act on a waiting frame word (RTL frozen at commit 8cc60fd) and its layout, run R21, which both revisions share; the 78 MHz revision is ECO round 1 of that layout. The 75 MHz revision is signed off. The 78 MHz revision has no complete sign-off run: its run was stopped by the machine's out-of-memory killer after 18 checks had passed and none had failed. Release 1.2 (tag v1.2) holds the earlier RTL and its layout (runs R17 and R18), and its figures stay in the release notes. Sign-off timing is at ss_100C_1v60 and ff_n40C_1v95 with
+This is release 1.3 (tag v1.3). It carries the repair that makes a disable act on a waiting frame word (RTL frozen at commit 8cc60fd) and its layout, run R21, which both revisions share; the 78 MHz revision is ECO round 1 of that layout. Both revisions are signed off: the 75 MHz figures come from `make signoff-75mhz` at commit 4464429 and the 78 MHz figures from `make signoff-78mhz` at commit 400f2b8, on the same layout files. Release 1.2 (tag v1.2) holds the earlier RTL and its layout (runs R17 and R18), and its figures stay in the release notes. Sign-off timing is at ss_100C_1v60 and ff_n40C_1v95 with
 propagated clocks on the sign-off command's own extraction.
 
 | Target | Specification | 75 MHz revision | 78 MHz revision | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (2 h 35 min with 6 jobs) | not signed off: the sign-off run was stopped by the out-of-memory killer after 1 h 18 min, with 18 checks passed (frozen among them) and none failed; grid, LVS, DRC, power, IR, macros, routing and the constraint checks had not reported | R21, `make signoff-75mhz` at commit 4464429; the 78 MHz command at the same commit |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (2 h 35 min with 6 jobs) | SIGNOFF PASS, 30 checks passed, frozen among them (3 h 12 min with 4 jobs) | R21, `make signoff-75mhz` at commit 4464429, `make signoff-78mhz` at commit 400f2b8 |
 | Release bars | no open item | not run | not run | |
-| Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.733 ns | setup slack +0.221 ns (the stopped run's timing reports; its slack check passed) | R21 sign-off runs |
-| Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.152 ns | hold slack +0.152 ns (the same) | R21 sign-off runs |
+| Main clock | 75 MHz (13.333 ns), 78 MHz (12.821 ns) at ss_100C_1v60 with OCV | setup slack +0.733 ns | setup slack +0.221 ns | R21 sign-off runs |
+| Hold | 50 ps uncertainty, ss_100C_1v60 and ff_n40C_1v95 | hold slack +0.152 ns | hold slack +0.152 ns | R21 sign-off runs |
 | Clock raise | 78 MHz by ECO rounds of at most 3% of the cells each, within four rounds | repair margin 0.6 ns at ss asked of the 75 MHz flow: +0.733 ns, met | one round, 2 of 249,837 cells: its slew and load repair resized one buffer and added one; setup and hold were left alone (+0.219 ns and +0.152 ns at 12.821 ns on the 75 MHz sign-off extraction) | R21 |
 | Size | about 140,000 cells, corrected from a first estimate of 38,000 (sign-off allows 280,000 logic cells) | 166,438 logic cells (169,720 cells, 25,648 registers), 1.467 mm2 of cells after synthesis | the same netlist, with one buffer added and one resized | R21 synthesis |
 | Outline | a 4:3 core at 44% starting utilization; die area 8,579,000 to 8,581,000 um2 | die 3377.32 x 2540.48 um (8,580,012 um2), core 3357.08 x 2518.72 um; 44.27% at the floorplan | the same outline | R21, sign-off goals check |
-| Electrical | every pin within its slew, load and fanout limits | no pin over a limit | no pin over a limit (the stopped run's electrical check passed) | R21 sign-off runs |
-| Decode rate, sustained workload | at least 97% of a slice per cycle, lowest stream, at either clock | 97.95% at 15.97 bits per hit (the sign-off command's run); 97.53% to 100.00% over 20 seeds in the simulator on this RTL; on release 1.2's RTL one of 20 seeds in Verilator gave 95.8% | the same per cycle | bench `workload` |
+| Electrical | every pin within its slew, load and fanout limits | no pin over a limit | no pin over a limit | R21 sign-off runs |
+| Decode rate, sustained workload | at least 97% of a slice per cycle, lowest stream, at either clock | 97.95% at 15.97 bits per hit (the sign-off command's run); 97.53% to 100.00% over 20 seeds in the simulator on this RTL; over 20 seeds in Verilator on this RTL, 98.24% to 100.00% but seed 8 at 95.82%, a miss | the same per cycle | bench `workload` |
 | Decode rate, one stream at 16 bits per hit | at least 97% | 99.97% (single-hit regions), 99.98% (10- and 22-bit regions), 99.97% (16-hit regions among 22-bit ones, each stream) | the same per cycle | bench `dense` |
 | Decode rate, four streams of unequal events | at least 97% | 99.99% (sizes 15 to 47 hits), 99.99% (one stream of 120 hits beside three of 40) | the same per cycle | bench `dense` |
 | Region latency to the buffer | at most 15 cycles | 14 cycles for an isolated region, 15 for a 16-hit region on back-to-back words (first in its frame or after a single-hit region, the frame starting 0, 8 or 16 bits into a slice); the 15th hit on the bus 19 to 20 cycles after its word, against 21 | the same in cycles | bench `latency`, decoder assertion, decoder unit testbench |
 | Enable and disable | a disable acts at once, also on a frame word that waits to start its event | a disable while a frame word waits, for the drain of an earlier disable or for table room, closes its event after the words taken before it | the same RTL | bench `enable`, decoder unit testbench |
 | Pins | south edge in the hub's order; clock, reset, scan on the west | as specified | the same pins | floorplan check on each final layout |
-| Layers | signals met1 to met4; power met4 and met5 | as specified; 0 routing violations, opens and shorts | not judged by the sign-off command (the run stopped before its routing check); the ECO round's router left 0 markers | sign-off routing check |
+| Layers | signals met1 to met4; power met4 and met5 | as specified; 0 routing violations, opens and shorts | as specified; 0 routing violations, opens and shorts | sign-off routing check |
 | Scan | full scan, 16 chains | 16 chains of 1,603 flops, all 25,648 flops shift through | the same, on the round's netlist | scan shift simulation of each final netlist |
-| Power | reported | 285.5 mW at tt_025C_1v80 on the sign-off workload | not measured (the run stopped before its power check) | sign-off power check |
-| Static IR drop | 3% per rail with 6 mW per SRAM | 0.051% on VDD (0.912 mV), 0.046% on VSS | not measured | sign-off IR check |
-| DRC and LVS | clean | 0 markers of the deck's 236 rules; LVS clean (878,515 instances, 252,257 nets) | not run (the run stopped before DRC and LVS) | sign-off DRC and LVS checks |
+| Power | reported | 285.5 mW at tt_025C_1v80 on the sign-off workload | 295.0 mW at tt_025C_1v80 on the sign-off workload | sign-off power check |
+| Static IR drop | 3% per rail with 6 mW per SRAM | 0.051% on VDD (0.912 mV), 0.046% on VSS | 0.051% on VDD (0.926 mV), 0.047% on VSS | sign-off IR check |
+| DRC and LVS | clean | 0 markers of the deck's 236 rules; LVS clean (878,515 instances, 252,257 nets) | 0 markers of the deck's 236 rules; LVS clean (878,514 instances, 252,258 nets) | sign-off DRC and LVS checks |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.07% of branches | the same RTL | sign-off coverage check |
 | Mutants | the sign-off command's mutant check | 30 of 30 caught, 19 of 20 in control logic; the survivor is the aligner's `word_count[3]`, which the specification shows no test can catch | the same RTL | sign-off mutant check |
-| Equivalence | final netlist equal to the RTL | proved against the synthesized netlist (6 of 6 items, with `scan_en` at 0); matched to the RTL (7 of 7 items, 25,083 of 77,696 compare points on random runs rather than proof); gate-level simulation of the synthesized and final netlists passes every run (24 of 24) | the round's netlist proved equal to the 75 MHz netlist (`make eco-equivalence`); the stopped run's equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) checks passed | sign-off equiv, rtl and gatesim checks; `make eco-equivalence` |
+| Equivalence | final netlist equal to the RTL | proved against the synthesized netlist (6 of 6 items, with `scan_en` at 0); matched to the RTL (7 of 7 items, 25,083 of 77,696 compare points on random runs rather than proof); gate-level simulation of the synthesized and final netlists passes every run (24 of 24) | the round's netlist proved equal to the 75 MHz netlist (`make eco-equivalence`); the sign-off command's equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) checks passed on it | sign-off equiv, rtl and gatesim checks; `make eco-equivalence` |
 | Clock tree | bounds derived in the specification: skew 0.256 ns, latency 2.90 ns at ss and 1.74 ns at ff | latency 6.309 to 6.881 ns and skew 0.571 ns at ss, 2.314 to 2.518 ns and 0.205 ns at ff, missed | the same figures on its own extraction, missed | `make clock-report` on each revision's sign-off extraction |
 
 The decode rates are shares of a slice per cycle, so they hold for the
@@ -62,19 +62,16 @@ come from the sign-off command's function checks in the 75 MHz run.
 
 ## Status
 
-The 75 MHz revision is signed off: `make signoff-75mhz` at commit
-4464429 ran the sign-off command in full, which gave SIGNOFF PASS with 29
-checks passed and recorded its figures in `runs/signoff.csv`. The 78 MHz
-revision has no complete sign-off run. Its run, started alone once the
-75 MHz command had ended, was stopped by the machine's out-of-memory killer
-1 hour 18 minutes in, when the sign-off command's own process held about 24 GB
-beside the routing check's OpenROAD (12.5 GB) and the LVS extractor
-(7.7 GB). It wrote no verdict and no record, so `runs/signoff.csv` still
-holds R18's figures for that revision. Every check that had reported
-passed: lock, design, bench, size, coverage, structure, equiv, mutants,
-gatesim, crossings, frozen, placement, antenna, rtl, electrical,
-parasitics, slack and corners. The sign-off targets now give the command
-4 jobs instead of 6.
+Both revisions are signed off. `make signoff-75mhz` at commit 4464429 ran
+the sign-off command in full on the 75 MHz layout, which gave SIGNOFF PASS
+with 29 checks passed. `make signoff-78mhz` at commit 400f2b8 ran it in full
+on the 78 MHz layout, which gave SIGNOFF PASS with 30 checks passed (the
+frozen check among them), in 3 hours 12 minutes with 4 jobs. Both runs
+recorded their figures in `runs/signoff.csv`. A first 78 MHz run at 6
+jobs was stopped by the out-of-memory killer; the complete run at 4 jobs
+had a 32 GB swap file beside the machine's 47 GB of memory, and used up to
+3 GB of it (run R21 has the figures). Both targets end with an error on the clock report's derived
+bounds alone (a listed row).
 
 R21 built the 75 MHz layout of the RTL frozen at commit 8cc60fd, whose
 repair makes a disable act on a frame word that waits to start its event
@@ -90,7 +87,7 @@ hold at ff), so the round left setup and hold alone; its slew and load
 repair resized one buffer and added one on the net that it found over a
 limit, 2 of 249,837 cells. The 78 MHz layout therefore differs from the
 75 MHz freeze, and the sign-off command's frozen check compares the two
-(it passed, 6 of 6 items, in the stopped run, and the 'tool:' row that stood for it is removed).
+(it passed, 6 of 6 items).
 
 The project's own checks on the R21 layouts:
 
@@ -109,31 +106,38 @@ The project's own checks on the R21 layouts:
 listed row) and, in its run, on the views check, whose rule for the setup
 requirement at `hit_ready` was wrong for a negative requirement; commit
 2ed67de corrects it (run R21 has the figures), and the views were built
-again and passed. The 78 MHz target's own checks were run by hand, with the target's commands, while and after its sign-off command ran: all pass but the clock report.
+again and passed. `make signoff-78mhz` ran its own checks after its sign-off command: all pass but the clock report.
 
 Open items and weaknesses:
 
-- The 78 MHz revision has no complete sign-off run and no verdict (R21's
-  run was stopped by the out-of-memory killer). `make signoff-78mhz` makes
-  it, alone on the machine; with 4 jobs it is expected to take about three
-  hours.
 - The clock tree misses the latency and skew bounds that the specification
   derives (on R21's sign-off extraction, latency 6.309 to 6.881 ns against
   2.90 ns and skew 0.571 ns against 0.256 ns at ss_100C_1v60, latency 2.314
   to 2.518 ns against 1.74 ns at ff_n40C_1v95; R17 had 5.13 to 5.63 ns and
-  0.491 ns at ss). The latency grew by about 1.2 ns from R17's, and the
-  cause is not traced. The tree is the tree builder's, below copies of every
+  0.491 ns at ss). The latency grew by about 1.2 ns from R17's: the tree
+  builder made a tree of 21 levels with 2,446 buffers, against R17's 17
+  levels with 3,309, on the same flow files, and why it chose the deeper
+  tree for this RTL's placement is not traced. The tree is the tree builder's, below copies of every
   clock gate; two designed trunks were tried and gave 1.2 to 1.5 ns of skew
   (R07). The skew bound takes the strictest reading of the sign-off
   command's port window; the command's own clock checks pass.
-- The release bars (`make release`) have not been run since release 1.1.
+- The release bars (`make release`) have not been run since release 1.1;
+  release 1.3 rests on the two sign-off runs alone.
+- The 78 MHz sign-off command filled the machine's 47 GB of memory at
+  4 jobs and used up to 3 GB of swap (R21): its own process grows to 26 GB,
+  and the routing check's OpenROAD to 14 GB beside it. Run it alone, with
+  swap or with fewer jobs.
 - The sustained workload's lowest stream follows the random imbalance of
   the event sizes, because a stream can run only as far ahead as the tag
   window allows. On the RTL of commit 8cc60fd, 20 seeds in the simulator
   gave 97.53% to 100.00% (at 15.93 to 16.02 bits per hit), two of them
-  within 0.6 points of the bound. On release 1.2's RTL one of 20 seeds in
-  Verilator (seed 8) gave 95.8%, below 97%; the Verilator seeds have not
-  been run again. The sign-off command's run gives 97.95%.
+  within 0.6 points of the bound. The same 20 seeds in Verilator 5.046
+  (which draws other stimulus from a seed) gave 98.24% to 100.00% on 19
+  of them and 95.82% on seed 8 (stream 2, at 15.99 bits per hit), below
+  97%: the bench fails that draw, as it did on release 1.2's RTL (95.8%).
+  The requirement is missed on that input, and the cause beyond the
+  imbalance that the specification describes is not traced. The sign-off
+  command's run gives 97.95%.
 - At a 32-bit slice some inputs at 16 bits per hit stay below 97%
   (specification, the table of rates), and the top-level testbench, which
   fixes a 24-bit slice, fails its `workload` and `dense` runs when both it
@@ -181,8 +185,9 @@ signoff-75mhz` rebuilds every level to GDS (30 minutes with 8 threads in
 R21, 18.5 of them in the routed repair stage and its checks in OpenROAD),
 runs the sign-off command in full (2 hours 35 minutes with 6 jobs in R21;
 its own process held up to 24 GB, and the DRC deck up to 8.7 GB beside it;
-the targets now give it 4 jobs, because R21's 78 MHz run was stopped by the
-out-of-memory killer at 6)
+the targets now give it 4 jobs, because R21's first 78 MHz run was stopped
+by the out-of-memory killer at 6, and the 78 MHz run took 3 hours 12
+minutes at 4 with swap in use)
 and then the project's own checks on the final layout. `make signoff-78mhz` then
 applies the ECO rounds to reach the 78 MHz GDS, runs the sign-off command on
 `signoff/ascella_hmd_78mhz.toml`, proves each round against its start
