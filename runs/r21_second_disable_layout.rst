@@ -61,9 +61,10 @@ Verilator draws other stimulus from a seed. Nineteen seeds gave 98.24% to
 100.00%; seed 8 gave 95.82% on stream 2 (97.78%, 100.00% and 99.33% on the
 others, 15.99 bits per hit) and the bench failed it, as on release 1.2's
 RTL. Without a seed, as the sign-off command runs it, the Verilator build
-gave 100.00% at 15.91 bits per hit. The miss is listed; its cause beyond
-the imbalance of event sizes that the specification describes is not
-traced.
+gave 100.00% at 15.91 bits per hit. In seed 8 stream 2 carries 6,231 words
+against stream 1's 6,573 (5.2% fewer), and stream 1 runs at 100.00%: the
+imbalance of event sizes that the specification's table of rates
+describes, which the bench fails. The miss is listed.
 
 Synthesis and layout
 --------------------

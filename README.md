@@ -135,9 +135,10 @@ Open items and weaknesses:
   (which draws other stimulus from a seed) gave 98.24% to 100.00% on 19
   of them and 95.82% on seed 8 (stream 2, at 15.99 bits per hit), below
   97%: the bench fails that draw, as it did on release 1.2's RTL (95.8%).
-  The requirement is missed on that input, and the cause beyond the
-  imbalance that the specification describes is not traced. The sign-off
-  command's run gives 97.95%.
+  In that draw stream 2 carries 6,231 words against stream 1's 6,573
+  (5.2% fewer), the imbalance that the specification's table of rates
+  describes, and stream 1 runs at 100.00%. The requirement is missed on
+  that input. The sign-off command's run gives 97.95%.
 - At a 32-bit slice some inputs at 16 bits per hit stay below 97%
   (specification, the table of rates), and the top-level testbench, which
   fixes a 24-bit slice, fails its `workload` and `dense` runs when both it
